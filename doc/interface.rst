@@ -321,7 +321,12 @@ Retire and output packets
 
 Column ``c`` retires once a marker ``m >= c + 2`` has taken effect, in column order. A marker for column 240 retires
 every remaining column through 239 and then returns the window to column 0. Column 239 retires with column 240 read
-as empty, and column 0 with column -1 read as empty.
+as empty, and column 0 with column -1 read as empty. A marker that does not move past the previous one retires
+nothing. Markers for columns 241 to 255 are reserved, and retire through column 238 only.
+
+Each column takes the camera and slice of the marker that made it ready. Up to 16 such markers can wait for their
+columns to retire, which is always enough while every column receives points. If a seventeenth arrives (only a run
+of markers without points can do that), its columns take the camera and slice of the newest marker waiting.
 
 For each pixel of the column the partition computes the output word from the raw words of the column and its two
 neighbours (before any filtering):
@@ -540,7 +545,7 @@ of ``ring_out_*``. Each node adds one cycle. A packet is three symbols: header (
      - Values
    * - ``[3:0]``
      - hop
-     - requests: remaining hops to the target; responses: the hop of the node that answered
+     - requests: remaining hops to the target; responses: counts down to the answering node's hop at ``ring_out_*``
    * - ``[5:4]``
      - operation
      - 0 read, 1 write, 2 read response, 3 write response
@@ -548,13 +553,19 @@ of ``ring_out_*``. Each node adds one cycle. A packet is three symbols: header (
      - status
      - 0 in requests; responses: 0 done, 1 core in reset, 2 no such register
 
-A node passes every packet on, except a request with hop 0, which it takes. It decrements the hop of every other
-request. For a packet that it takes, it makes the access and then sends the response, three symbols with the
-address and the read data (a write response carries the written data), in place of the request. The ring carries
-one request at a time: the host sends the next request only after the previous response has left ``ring_out_*``. A
-request that reaches a node while that node is still answering is dropped without a response. A node drops every
-symbol that is not part of a packet that started with ``sop``, so a packet cut by a ring reset is never misread. A
-request with a hop beyond the last node leaves ``ring_out_*`` unchanged but for its hop, which has gone down by nine.
+A node takes a request whose hop is 0 and passes every other packet on with its hop decremented, responses
+included. For a request that it takes, it makes the access and then sends the response in place of the request:
+three symbols with hop 8, the address, and the read data (a write response carries the written data, and a read
+answered with status 1 or 2 carries 0). Because the partition copies have no identity, the hop of a response counts
+down through the nodes after the one that answered, and leaves ``ring_out_*`` equal to that node's hop (0 for the
+top, 1 to 8 for the partitions in ring order).
+
+The ring carries one request at a time: the host sends the next request only after the previous response has left
+``ring_out_*``. A node is busy from taking a request until the last symbol of its response has left, and a packet
+whose header reaches it in that time is dropped whole, without a response. A node drops every symbol that is not
+part of a packet that started with ``sop``, and every symbol after the third of a packet, so a packet cut by a ring
+reset is never misread. Gaps in ``ring_in_valid`` inside a packet are allowed. A request with a hop beyond the last
+node leaves ``ring_out_*`` with its hop nine lower.
 
 A node reaches its core's registers through a four-phase request and acknowledge handshake with two-flop
 synchronizers on each side. The registers run on the ungated core clock. Each node also keeps a synchronized copy of

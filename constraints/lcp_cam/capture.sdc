@@ -1,0 +1,16 @@
+# Partition, scan capture mode
+
+# Clock clk and ring_clk from the tester in phase at 100 MHz
+set core_period 10000
+source constraints/lcp_cam/clocks.sdc
+
+# Hold test_mode high
+set_case_analysis 1 [get_ports test_mode]
+# Hold scan_en low
+set_case_analysis 0 [get_ports scan_en]
+
+set related_clocks {clk ring_clk}
+source constraints/lcp_cam/crossings.sdc
+source constraints/lcp_cam/ports.sdc
+set reset_mode tester
+source constraints/lcp_cam/resets.sdc

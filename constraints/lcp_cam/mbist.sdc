@@ -1,0 +1,15 @@
+# Partition, memory test mode
+
+set core_period 1000
+source constraints/lcp_cam/clocks.sdc
+
+# Hold test_mode low
+set_case_analysis 0 [get_ports test_mode]
+# Hold scan_en low
+set_case_analysis 0 [get_ports scan_en]
+
+set related_clocks {}
+source constraints/lcp_cam/crossings.sdc
+source constraints/lcp_cam/ports.sdc
+set reset_mode async
+source constraints/lcp_cam/resets.sdc

@@ -1,0 +1,17 @@
+# Partition resets
+
+if {$reset_mode eq "async"} {
+    # Bound the core and ring resets into their two-flop synchronizers, so only the wire length matters
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+    # Drop hold on the same resets, which are released through synchronizers
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+} else {
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -max 4000 [get_ports {rst_n ring_rst_n}]
+    set_input_delay {*}$outside -min 0 [get_ports {rst_n ring_rst_n}]
+}
+
+# Time trst_n for recovery and removal at the segment's flag synchronizer
+set outside [at_mean_arrival tck]
+set_input_delay {*}$outside -max 10000 [get_ports trst_n]
+set_input_delay {*}$outside -min 0 [get_ports trst_n]

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row
+below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run
+that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The window was never cleared after reset, so the first point met an arbitrary word. Column 239's slot kept its
+       data into the next frame's column 15, and nothing returned the window to column 0.
+     - critical
+     - The partition clears all 2,048 pixels after every ``rst_n`` release and after MBIST, with credits at zero. The
+       retire engine clears each pixel it reads. A marker for column 240 retires through 239 and returns the window to
+       column 0.
+     - partition bench ``test=frames``: random SRAM contents, no MBIST, two frames with a near point at (239, r) and
+       a far one at (15, r), and ``rst_n`` in mid-traffic
+   * - R2
+     - Retire work per column (384 reads, 128 clears, 129 output words) outran a 0.8 points per cycle burst at 64
+       points per column, and the output port alone needs 103 points per column.
+     - critical
+     - Retire reads columns ``c`` and ``c + 1`` once a row and keeps column ``c - 1`` in a line buffer, three bank
+       accesses a row. The output bound of 104 points per column is stated, and the burst figure is measured at 128.
+     - partition bench ``test=workload`` (figure at 128 points per column) and ``test=sparse`` (64 points per column
+       against the stated bound)
+   * - R3
+     - A 16-beam lidar puts rows 8 apart, which a hash of ``(r + c) mod 8`` sends to one bank.
+     - major
+     - Bank ``(r[2:0] + r[5:3] + r[6] + c) mod 8``, address ``{c mod 16, r[6:3]}``.
+     - partition bench ``test=pitches``: bursts at row pitches 1, 2, 4, 8 and 16
+   * - R4
+     - A point that loses its bank replays after a younger point to the same pixel has issued. Forwarding only from
+       older points lets it read a stale word and overwrite the younger depth.
+     - major
+     - Forward from any update ahead in the insert pipeline in issue order, and drop that update's write.
+     - Murphi pipeline model; partition bench ``test=pitches`` dual-return case in which the first return loses its
+       bank
+   * - R5
+     - MBIST started while ``dep_tready`` is low and a packet is half sent left a packet without ``dep_tlast`` and
+       deadlocked the merge chain.
+     - major
+     - MBIST entry stops admission, commits every point, finishes any packet already started, then runs.
+       ``MBIST_STATUS`` shows the drain.
+     - top bench ``test=mbist``: run bit set with ``dep_tready`` low in mid-packet
+   * - R6
+     - A TAP behind a release synchronizer is not reset while ``tck`` is stopped, so ``trst_n`` could not abort MBIST.
+     - major
+     - TAP controller, instruction register and ``MBIST_CTRL`` on asynchronous-reset flops driven by ``trst_n``,
+       with recovery and removal timed against ``tck``.
+     - top bench ``test=tap``: ``trst_n`` pulsed with ``tck`` stopped, TMS on the first edge after release, and
+       ``trst_n`` during MBIST
+   * - R7
+     - A ring symbol on the first edge after ``ring_rst_n`` was lost and the rest of its packet misread as a header.
+       A ring read of a core in reset never got its acknowledge.
+     - major
+     - Start-of-packet bit, and a node discards a packet without its start. The first edge after reset is stated.
+       An access to a core in reset completes at once with an error.
+     - partition bench ``test=ring``
+   * - R8
+     - The collar select, held by case analysis in both modes, was timed in neither, yet it switches at 1 GHz.
+     - major
+     - The select is free in ``func``. It changes only while both sides hold ``ce_in`` low for two cycles around it.
+     - sign-off timing of ``func``; top bench ``test=mbist`` enters and leaves MBIST with traffic flowing
+   * - R9
+     - TDO launched on the falling edge and timed against the next rising edge with a 10 ns budget had no time at all.
+     - major
+     - The budget is read as half the period on each side, and the SDC times ``tdo`` against the falling edge one
+       period after launch.
+     - sign-off timing of ``tdo`` in every mode
+   * - R10
+     - The top's IR share was too small, because sign-off charges every partition copy with its own burst power.
+     - major
+     - Shares at 1.0 times the power: partition 0.4%, top 2.0%. The top's M8 and M9 straps are sized from an early top
+       IR run with the real bump map.
+     - ``signoff run --only layout`` on the placed top (not yet run)
+   * - R11
+     - Sized at 53% from the synthesized area, the routed partition would land near 60%.
+     - major
+     - Utilization is measured on the routed partition, and the first outline allows 25% growth.
+     - the project's utilization check on the placed and routed partition
+   * - R12
+     - With fewer than 11 replay entries, admission caps a conflict-free stream below one insertion per cycle.
+     - minor
+     - ``REPLAY_DEPTH`` is sized within 11 to 32.
+     - partition bench ``test=workload`` conflict-free stream at one point per cycle
+   * - S1
+     - With 64 points and one marker per column, retirement lags behind the markers that have arrived. Judged against
+       retire progress, column 29's points would be dropped as 16 beyond the oldest column held, and every later
+       point of the burst lost.
+     - critical
+     - A point is judged against the window of the markers that arrived before it. A point whose slot still holds an
+       older column waits in the replay queue, and admission stops while the queue is full.
+     - Murphi message model; partition bench ``test=sparse`` with ``dep_credit`` held back
+   * - S2
+     - An insert write and a retire access could meet in one single-port bank, and only insert reads were told to
+       wait.
+     - major
+     - Each bank serves an insert write, then a retire access, then an insert read. Each retire access waits on its
+       own in a short per-bank queue.
+     - Murphi pipeline model; partition bench ``test=workload``
+   * - S3
+     - No minimum reset length was given. A 4 ns ``rst_n`` pulse could fall between two ``ring_clk`` edges and leave a
+       ring node waiting forever for an acknowledge.
+     - major
+     - ``rst_n`` lasts at least 50 ns, five ``ring_clk`` periods. A node ends an open access with an error when the
+       core-ready flag falls, and the four-phase handshake realigns by itself.
+     - partition bench ``test=ring``: ``rst_n`` of 50 ns in mid-access
+   * - S4
+     - The slice number in the output header had no defined source, and its value would change with output
+       back-pressure.
+     - minor
+     - The marker carries the slice number, and each column's header takes it from the marker that made the column
+       ready to retire.
+     - partition bench ``test=frames``

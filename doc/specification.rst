@@ -1,0 +1,319 @@
+Ondesa-LCP specification
+========================
+
+Ondesa-LCP projects lidar points into the depth grids of eight surround cameras. Points arrive in azimuth order on a
+64-bit AXI4-Stream at the west edge of the top, ``lcp_top``. The top sends each point to the camera partitions whose
+view covers it. Each partition, ``lcp_cam``, projects the point through its camera's 3x4 matrix, culls it and inserts
+its depth into a sorted list of the four nearest depths of its pixel, held in eight single-port SRAMs. When a column
+is retired, the partition drops see-through points with a 3x3 foreground test, fills holes and sends the column east.
+The top merges the columns of all eight partitions onto a 64-bit AXI4-Stream at its east edge.
+
+The process is ASAP7 at 1.0 GHz. Every figure is at the slow corner (SS, 0.63 V, 100 C) unless it says otherwise.
+Ports, registers, word formats and the exact arithmetic are given in the interface document (``interface.rst``),
+which is part of this specification.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned size
+   * - camera partition, hardened once and placed eight times
+     - ``lcp_cam``
+     - ``u_cam0`` to ``u_cam7``
+     - about 28,000 cells and eight ``fakeram_256x64``
+   * - top
+     - ``lcp_top``
+     -
+     - about 15,000 cells of its own
+
+Instance ``u_camK`` serves camera ``K``. The upper row holds ``u_cam0`` to ``u_cam3`` from west to east in
+orientation R0. The lower row holds ``u_cam4`` to ``u_cam7`` from west to east, mirrored about the x axis (MX), so the
+south edges of both rows face the center channel. All counts are estimates until the first synthesis.
+
+The SRAM is the platform's ``fakeram_256x64``: 256 words of 64 bits, one read/write port, 16.72 x 42.0 um, with its
+pins on M4 along one vertical edge. It has a typical view only, so every figure that rests on it is an estimate, and
+its delays are derated by 10% in timing.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core
+     - ``clk``
+     - 1.0 ns in ``func`` and ``mbist``, 10 ns in ``shift`` and ``capture``
+     - datapath, memories, MBIST engines
+   * - ring
+     - ``ring_clk``
+     - 10 ns
+     - register ring nodes
+   * - TAP
+     - ``tck``
+     - 20 ns
+     - TAP controller and test data registers
+
+The three clocks are asynchronous in ``func`` and ``mbist``. In ``shift`` and ``capture`` the tester drives ``clk``
+and ``ring_clk`` in phase. Uncertainty is 30 ps for setup and 8 ps for hold in every mode, and OCV is 5% on cells and
+nets. The same three clock ports exist at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - What is timed
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - the function at 1 GHz, with the collar select free, so its own switching and both sides of every collar mux
+       are timed
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - the scan chains at 100 MHz
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - capture at 100 MHz
+   * - ``mbist``
+     - ``test_mode`` = 0, ``scan_en`` = 0, collar select = 1
+     - collars, March engines and SRAMs at 1 GHz
+
+Resets
+------
+
+Each domain has its own reset port. ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a
+two-flop synchronizer in each level, so a domain leaves reset on the second rising edge of its clock after the port
+rises. Only the synchronizer flops have an asynchronous reset, because no ASAP7 scan flop has one. Every other core
+and ring flop has a synchronous reset or none. The TAP controller, its instruction register and ``MBIST_CTRL`` are
+reset directly by ``trst_n``, with their recovery and removal timed against ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Why
+   * - ``rst_n``
+     - 50 ns
+     - five ``ring_clk`` periods, so every ring node samples its core's ready flag low at least once and ends an open
+       access with an error
+   * - ``ring_rst_n``
+     - 50 ns
+     - five ``ring_clk`` periods, enough for the synchronizer and one packet position
+   * - ``trst_n``
+     - 40 ns
+     - two ``tck`` periods, although the flops clear at once
+
+What each reset does alone, and the edge on which its domain accepts its first transfer, is given in the interface
+document. A port whose logic is in reset accepts nothing: ``pt_tready`` and every credit stay low.
+
+Data flow
+---------
+
+Word kinds are coded in ``pt_tdata[63:62]``: a point, a matrix word or a retire marker. The top registers each word at
+its west edge and decodes it. For a point it evaluates two half-plane tests for each camera, the left and right edges
+of the camera's view in the lidar's x-y plane, with coefficients from ring registers. The result is an 8-bit
+destination mask. Matrix words and markers go to their camera only. A word leaves the ingress only when every
+destination has a credit for its 16-entry input FIFO, so the point bus never stalls.
+
+The point bus is a broadcast of the 64-bit word with a valid bit for each partition. It runs east along the center
+channel with one register stage per partition column, and branches north and south to the west edge of each
+partition.
+
+In the partition a point passes a fixed-latency pipeline that never stalls: row products (three stages), reciprocal of
+depth by table and one Newton step (four stages), perspective products (two stages), then cull and bank hash (one
+stage). The input FIFO admits a point only when the replay queue has a free entry for every point already in the
+pipeline and for this one, so no point is ever dropped for lack of space.
+
+The insert engine issues one operation per cycle: a replay entry if one is ready, otherwise the new point. It reads
+the pixel's word, inserts the depth into the sorted list of four and writes the word back. In each cycle a bank
+serves an insert write first, then a retire access, then an insert read. A point whose read loses its bank, or whose
+column slot is still held by an older column, joins the replay queue. An operation whose pixel has an update ahead of
+it in the insert pipeline takes that update's result by forwarding and needs no read, and the update ahead drops its
+write. Back-to-back updates to one pixel therefore proceed at one per cycle with a single write at the end.
+
+Latency
+~~~~~~~
+
+A point commits when its depth is written to its bank or handed to a younger update of the same pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - top: input register, decode and half-plane products, mask and credit check, bus launch
+     - 4
+   * - top: point bus, one register per partition column (up to column 3)
+     - up to 3
+   * - partition: input flop and FIFO, row products, reciprocal, perspective, cull and hash
+     - 11
+   * - partition: issue, SRAM read, forward and insert, write
+     - 4
+   * - total to commit, without contention
+     - at most 22, against the specification's limit of 24
+
+Replay queue size
+~~~~~~~~~~~~~~~~~
+
+Admission reserves a replay entry for each point in the ten pipeline stages between the FIFO and the insert engine,
+plus the point being admitted. One insertion per cycle therefore needs at least 11 entries. ``REPLAY_DEPTH`` may be
+set from 11 to 32. The value is chosen from the cell count of the first synthesis and stated in the README with the
+burst figure that it gives.
+
+Memories
+--------
+
+The eight SRAMs of a partition hold a 16-column window of the 240 x 128 grid, 2,048 pixels. The bank of pixel
+``(c, r)`` is ``(r[2:0] + r[5:3] + r[6] + c) mod 8`` and its address is ``{c mod 16, r[6:3]}``. Rows 1, 2, 4, 8 or 16
+apart, as a lidar's beams fall, spread over all eight banks, and words of one row in neighbouring columns fall in
+different banks.
+
+After every release of ``rst_n``, and after every memory test, the partition writes an empty word to all 2,048 pixels
+in 256 cycles, eight banks at a time, with its credits held at zero, because the SRAMs hold arbitrary data until then.
+
+Every SRAM sits behind a wrapper that holds its MBIST collar: a mux on every input and a compare on the read data,
+both registered beside the macro. The collar's mux is the one gate that the function gains on the insert path.
+
+Retire and output
+-----------------
+
+A marker for column ``m`` tells the partition that no later point of its camera lands below column ``m``. Column ``c``
+retires once a marker with ``m >= c + 2`` has taken effect, because its 3x3 filter needs column ``c + 1`` complete. A
+marker takes effect only after every point that arrived before it has been inserted. The retire engine reads the
+words of columns ``c`` and ``c + 1`` for each row, takes the nearest depths of column ``c - 1`` from a 128 x 16-bit line
+buffer, and writes an empty word over each pixel of column ``c`` after reading it. That is three bank accesses a row and
+128 rows a column. Each of the three accesses waits on its own in a short queue for its bank. When the column is done,
+its slot passes to column ``c + 16``.
+
+A point is judged against the window that the markers which arrived before it define, not against the progress of
+retirement. If its slot still holds an older column, it waits in the replay queue, and input slows down, so a lag in
+retirement never drops points. A point below the oldest column held, or 16 or more columns beyond it, is dropped and
+counted, never stalled, because the marker that would move the window may be behind it. A marker for column 240 ends
+the frame: it retires the remaining columns through 239 and returns the window to column 0.
+
+A retired column leaves as a packet of 129 words, a header and 128 pixels. The header carries the camera, the column
+and the slice number of the marker that made the column ready. The top merges packets in a chain of four merge nodes
+in the center channel, one per partition column. Each node takes the stream from the west and from the two partitions
+of its column, and never interleaves two packets. Both hops are credit-based, and ``dep_tready`` low stops the chain.
+
+Throughput
+~~~~~~~~~~
+
+The top takes one word per cycle while every destination has credit. A partition commits one insertion per cycle,
+and drains a one-camera burst at 0.8 points per cycle or better. The partition's output carries one word per cycle,
+and a column takes 129 words, so the burst figure holds only for bursts of at least 104 points per column:
+
+.. math::
+
+   n \ge 0.8 \times 129 = 103.2
+
+The burst on which the figure is measured has 128 points per column, a marker after every column and rows spread as a
+lidar's beams fall. With a marker per column, retire needs 384 bank accesses a column, and the inserts 256, so the
+eight banks are busy about half of the time at 0.8 points per cycle.
+
+Register ring, TAP and memory test
+----------------------------------
+
+The ring carries 8-bit symbols with a valid bit and a start-of-packet bit at 100 MHz, through the top's node,
+``u_cam0`` to ``u_cam3``, ``u_cam7`` to ``u_cam4``, and out. A packet addresses a node by hop count, so the eight
+partition copies need no identity of their own. A node reaches its core's registers through a four-phase handshake
+with synchronizers. The registers run on the ungated core clock, and an access to a core in reset completes at once
+with an error status.
+
+The TAP follows IEEE 1149.1 with ``IDCODE``, ``BYPASS``, ``MBIST_CTRL``, ``MBIST_STATUS`` and ``MBIST_RESULT``.
+Writing the run bit drains the design, runs one March C- engine in each partition on all eight SRAMs in parallel, and
+clears the windows. Each SRAM reports a fail flag and its first failing address. The time from the run bit's update
+to the last result bit is derived below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - run bit through a synchronizer, drain of the bus and pipelines
+     - about 50
+   * - March C-, 10 operations on each of 256 addresses
+     - 2,560
+   * - window clear
+     - 256
+   * - status poll and ``MBIST_RESULT`` scan, 576 bits and TAP overhead at 20 ns a bit
+     - about 12,000
+   * - total
+     - about 15,000, against the specification's limit of 50,000
+
+Scan
+----
+
+There are 32 chains. Chain ``4K + J`` (``J`` = 0 to 3) is top segment ``J`` in the channel of partition ``K``'s column
+followed by segment ``J`` of ``u_camK``. The four partition segments are balanced to one flop, because all eight
+copies are the same netlist, and the top segments make up the difference, so all 32 chains lie within 1% of each
+other. Chains are ordered by placement with no hop inside a partition over 25 um. A lockup latch sits at every
+crossing between top and partition, and between ``ring_clk`` and ``clk`` flops in one segment. The scan flops are
+swapped in by the project's own script, and the TAP and its test data registers stay outside the chains.
+
+Floorplan
+---------
+
+Utilization is cell area (scan flops, clock tree, repair and tap cells included) plus macro area, over core area, on
+the routed partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - 28,000 cells at about 0.13 um2
+     - 3,600 um2
+   * - scan, clock tree and repair, +25%
+     - 4,500 um2
+   * - eight SRAMs at 702 um2
+     - 5,620 um2
+   * - core at 53%
+     - 19,100 um2, about 121 x 158 um
+
+The outline is restated from the first synthesis and frozen from the first routed run. The partition's data flow runs
+west to east: input FIFO and projection in the west third, the SRAMs and insert engine in the middle, retire engine
+and output FIFO in the east third. The SRAMs stand in two rows of four, one on the north edge and one above a 15 um
+band along the south edge, which keeps the south edge free for pins and taps. In each row two mirrored pairs (MY, R0)
+put the pins of two macros on either side of a shared pin channel about 10 um wide. Points enter near the south
+corner of the west edge and depth leaves near the south corner of the east edge. Ring and test pins are on the south
+edge. The partition routes signals up to M6.
+
+The top holds the two rows of partitions with channels of 12 um at most between columns and between rows. A west strip
+about 20 um wide holds the ingress, the TAP and the ring node, and an east strip about 15 um wide holds the egress.
+The center channel holds the point bus registers, the merge nodes and the top scan segments. The top is then about
+20 + 4 x 121 + 3 x 12 + 15 = 555 um wide and 2 x 158 + 12 + 8 = 336 um tall. The partitions route to M6, so the top
+crosses them only on M7. Every east-west wire of the top therefore runs in the center channel, where about 260 wires
+cross the worst cut (point bus 72, credits 8, output chain 67, scan 64, ring and test 45) against about 350 free
+tracks.
+
+Power
+-----
+
+The partition grid ends in M5 and M6 straps, with M6 shapes as its supply pins. The top adds M7 straps over the
+partitions and M8 and M9 meshes fed by bumps at a 50 um pitch, VDD and VSS alternating.
+
+The specification's limit on static IR drop is 3% per rail at 1.25 times the power of the sustained run. Sign-off
+judges the drop at 1.0 times the workload's power, so the limit becomes 3% / 1.25 = 2.4%, shared out as 0.4% inside
+the partition and 2.0% at the top. At the top every partition copy counts with the power of its own burst run, which
+is more than the two or three that insert together in the sustained run draw, so the top's figure errs high. Each
+SRAM counts 1.2 mW on top of its Liberty power. Idle banks have their clocks gated.
+
+Verification
+------------
+
+The insert, replay and retire rules are model-checked in Murphi (``model/murphi``) at two banks, two columns and a
+two-entry replay queue, with replays free to overtake younger points. A Python reference model (``model``) gives the
+expected output of every bench case. The partition has its own bench, and the top's bench runs all eight partitions
+as RTL. The partition's workload run prints ``FIGURE burst_points_per_kcycle``, and the top's runs print
+``FIGURE ingress_points_per_kcycle`` and ``FIGURE mbist_cycles``. Latency to commit, the Vt mix, utilization, chain
+lengths and hops, flat timing and the floorplan rules are measured by the project's own scripts under ``checks``.
