@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row
 below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run
-that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a second one.
+that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a second one, and rows M1 to
+M3 from the Murphi models of the insert, replay and retire rules.
 
 .. list-table::
    :header-rows: 1
@@ -120,3 +121,23 @@ that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 t
      - The marker carries the slice number, and each column's header takes it from the marker that made the column
        ready to retire.
      - partition bench ``test=frames``
+   * - M1
+     - Slot tags held only a column number. Point (0, 5), then a marker for column 240 with no earlier marker, then
+       point (0, 5) again: the second point matched the old frame's unretired column 0, left in the old frame's
+       packet and was then cleared.
+     - major
+     - Points and slot tags carry a frame number, and a point issues only when column and frame both match.
+     - Murphi models (fault ``frame_end_without_hold``); partition bench ``test=frames``
+   * - M2
+     - A frame bit alone fails for an empty frame. Point (0, 1), marker 240, marker 240, point (0, 0): the last point
+       carried the first frame's bit and issued into its column 0.
+     - major
+     - No marker enters the pipeline between a marker for column 240 and the hand-off of column 239's slot to the
+       next frame.
+     - Murphi message model; partition bench ``test=frames``
+   * - M3
+     - Admission stopped only while the marker queue was full. Marker 3, a point of column 17 waiting in replay, then
+       markers 4 to 9 back to back: markers 8 and 9 were admitted while the queue had room and reached it full.
+     - major
+     - A marker is admitted only if the queue has a free entry for every marker in flight and for this one.
+     - Murphi models (fault ``marker_admission_without_reservation``)

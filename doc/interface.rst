@@ -297,6 +297,14 @@ exactly once, even when its slot still holds an older column that waits to be re
 replay queue, and while the queue is full no point enters the projection pipeline, so input slows down instead of
 dropping.
 
+Frames
+~~~~~~
+
+Every point and every slot carries a 3-bit frame number, which goes up by one at each marker for column 240. A point
+is inserted only into a slot that holds its own column of its own frame. Between a marker for column 240 and the
+moment that column 239 has retired and handed its slot to the next frame, no further marker is taken into the
+pipeline, so two frame ends never overlap. Points keep flowing in that time.
+
 Insert order and conflicts
 --------------------------
 
@@ -526,8 +534,8 @@ credit. After ``rst_n`` the count is zero. The partition pulses ``pt_credit`` on
 once its window is cleared, then one each time an entry leaves the FIFO.
 
 The partition keeps a count of credits for its merge buffer at the top (8 entries) and sends a word on
-``dep_valid`` only with a credit. The count is zero after ``rst_n``. The top pulses ``dep_credit`` 8 times starting
-on the fourth cycle after its own reset release, then once each time an entry leaves the merge buffer. A partition
+``dep_valid`` only with a credit. The count is zero after ``rst_n``. The top holds ``dep_credit`` high for 8 cycles
+from the fourth cycle after its own reset release, then pulses it once each time an entry leaves the merge buffer. A partition
 counts credit pulses from the first cycle after its own reset release.
 
 Register ring
@@ -718,8 +726,9 @@ Writing 1 to the run bit of ``MBIST_CTRL`` starts a memory test of all 64 SRAMs:
    cycles before and after.
 3. Clear. Each partition clears its window and raises ``mbist_done``. ``MBIST_STATUS`` shows done and the fail flag.
 
-Writing 0 to the run bit returns the design to functional operation, with ``m_last`` at 0 and the credits as they
-were. ``trst_n`` or a write of 0 during a test stops the engines at once, and the partitions clear their windows
+Points that are still waiting for a slot held by an unretired column when the drain ends are discarded with that
+column. Writing 0 to the run bit returns the design to functional operation, with ``m_last`` at 0 and the credits as
+they were. ``trst_n`` or a write of 0 during a test stops the engines at once, and the partitions clear their windows
 before they accept points again. From the Update-DR of the run bit to the last bit of ``MBIST_RESULT`` at ``tdo``
 takes about 15,000 core cycles with ``dep_tready`` high, against the specification's limit of 50,000.
 
