@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+"""Top bench case generator"""
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lcp_model as lcp  # noqa: E402
+from gen_cases import Camera, Street, beam_rows  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIRECTORY = os.path.join(ROOT, "tests", "cases", "lcp_top")
+
+# Bench commands ride on reserved words with a nonzero opcode, and the bench never sends them.
+# A reserved word with opcode 0 is sent to the design like any other word.
+COMMAND_RING_WRITE = 1
+COMMAND_RING_READ = 2
+COMMAND_FIGURE_START = 3
+COMMAND_FIGURE_END = 4
+COMMAND_SEGMENT_END = 5
+COMMAND_DRAIN = 6
+COMMAND_PADDING = 7
+
+# What the bench does to the design at a segment end, as the model assumes it
+EVENT_NONE = 0
+EVENT_RESET = 1
+EVENT_WINDOW_CLEAR = 2
+
+CAMERA_SPACING_DEGREES = 45.0
+
+
+def command_word(opcode, argument=0):
+    return lcp.KIND_RESERVED << 62 | (opcode & 0x3F) << 56 | (argument & ((1 << 56) - 1))
+
+
+def camera_geometry(camera):
+    return Camera(azimuth_degrees=CAMERA_SPACING_DEGREES * camera)
+
+
+def edge_coefficients(camera, right_margin, left_margin):
+    """EDGE_A and EDGE_B of both half-planes of a wedge from azimuth - right_margin to azimuth + left_margin."""
+    azimuth = CAMERA_SPACING_DEGREES * camera
+    low = math.radians(azimuth - right_margin)
+    high = math.radians(azimuth + left_margin)
+    edges = [(-math.sin(low), math.cos(low)), (math.sin(high), -math.cos(high))]
+    return [(round(127 * a), round(127 * b)) for a, b in edges]
+
+
+class TopCase:
+    def __init__(self, name, seed):
+        self.name = name
+        self.generator = random.Random(seed)
+        self.top = lcp.Top()
+        self.words = []
+        self.packets = []
+        self.segment = 0
+        self.points = 0
+
+    # stream words
+    def send(self, word):
+        self.words.append(word)
+        for camera, packet in self.top.accept(word):
+            self.packets.append((self.segment, packet))
+        if lcp.word_kind(word) == lcp.KIND_POINT:
+            self.points += 1
+
+    def command(self, opcode, argument=0):
+        self.words.append(command_word(opcode, argument))
+
+    def load_matrix(self, camera):
+        for word in lcp.matrix_words(camera, camera_geometry(camera).matrix):
+            self.send(word)
+
+    def point(self, camera, column, row, depth, tag=0, fraction=(0.5, 0.5)):
+        coordinates = camera_geometry(camera).point_at(column, row, depth, self.generator, fraction)
+        if coordinates is None:
+            return False
+        self.send(lcp.point_word(*coordinates, self.generator.randrange(256), tag))
+        return True
+
+    def culled_point(self):
+        """A point that every camera culls, used as padding that the window never sees."""
+        while True:
+            x = self.generator.randrange(-40, 40)
+            y = self.generator.randrange(-40, 40)
+            z = self.generator.randrange(-200, -100)
+            word = lcp.point_word(x, y, z, self.generator.randrange(256), 0)
+            mask = self.top.route(word)
+            if all(self.top.partitions[k].locate(word) is None for k in range(lcp.CAMERAS) if mask >> k & 1):
+                self.send(word)
+                return
+
+    def marker(self, camera, column):
+        self.send(lcp.marker_word(camera, column, self.generator.randrange(1 << 16)))
+
+    # ring registers
+    def ring_write(self, hop, address, data):
+        self.command(COMMAND_RING_WRITE, hop << 16 | address << 8 | data)
+        assert self.top.node(hop).write_register(address, data) == lcp.STATUS_DONE
+
+    def ring_read(self, hop, address):
+        status, data = self.top.node(hop).read_register(address)
+        assert status == lcp.STATUS_DONE
+        self.command(COMMAND_RING_READ, hop << 16 | address << 8 | data)
+
+    def read_counts(self):
+        self.command(COMMAND_DRAIN)
+        self.ring_read(0, 0x02)
+        self.ring_read(0, 0x03)
+        for camera in range(lcp.CAMERAS):
+            hop = lcp.ring_hop(camera)
+            for address in (0x04, 0x05, 0x06, 0x07):
+                self.ring_read(hop, address)
+
+    def padding(self, count):
+        self.command(COMMAND_PADDING)
+        for _ in range(count):
+            self.culled_point()
+
+    def end_segment(self, event=EVENT_NONE):
+        self.command(COMMAND_SEGMENT_END, event << 8 | self.segment)
+        self.segment += 1
+        if event == EVENT_RESET:
+            self.top.reset()
+        elif event == EVENT_WINDOW_CLEAR:
+            self.top.mbist()
+
+    def write(self, directory):
+        banner = (f"// Generated from the reference model by python3 model/gen_top_cases.py; do not edit. "
+                  f"Case {self.name}.\n")
+        with open(os.path.join(directory, f"{self.name}_in.hex"), "w") as stream:
+            stream.write(banner)
+            stream.write(f"{len(self.words):016x}\n")
+            for word in self.words:
+                stream.write(f"{word:016x}\n")
+        with open(os.path.join(directory, f"{self.name}_out.hex"), "w") as stream:
+            stream.write(banner)
+            stream.write(f"{len(self.packets):016x}\n")
+            for segment, packet in self.packets:
+                rows = [(row, word) for row, word in enumerate(packet[1:]) if word != lcp.EMPTY_WORD]
+                stream.write(f"{segment:016x}\n{packet[0]:016x}\n{len(rows):016x}\n")
+                for row, word in rows:
+                    stream.write(f"{row:016x}\n{word:016x}\n")
+
+
+# Traffic
+
+def column_points(case, camera, street, column, rows, firings):
+    items = []
+    for firing in range(firings):
+        fraction = ((firing + 0.5) / firings, 0.5)
+        for row in rows:
+            items.append((camera, column, row, street.depth(column, row), firing & 1, fraction))
+    return items
+
+
+def camera_columns(case, cameras, columns, rows, firings, first_column=0, final_gap=2):
+    """Interleave the columns of several cameras word by word, each column followed by its marker."""
+    streams = []
+    for camera in cameras:
+        street = Street(case.generator, first_column + columns + 4)
+        stream = []
+        for column in range(first_column, first_column + columns):
+            stream.extend(("point", item) for item in column_points(case, camera, street, column, rows, firings))
+            last = column == first_column + columns - 1
+            stream.append(("marker", (camera, column + (final_gap if last else 1))))
+        streams.append(stream)
+    while any(streams):
+        for stream in streams:
+            if stream:
+                kind, item = stream.pop(0)
+                if kind == "marker":
+                    case.marker(*item)
+                else:
+                    camera, column, row, depth, tag, fraction = item
+                    assert case.point(camera, column, row, depth, tag, fraction)
+
+
+def short_traffic(case, cameras, columns=3, rows_count=16):
+    camera_columns(case, cameras, columns, beam_rows(rows_count), 1)
+
+
+# Cases
+
+def ingress_case():
+    """Seven cameras with half-plane routing, one word a cycle."""
+    case = TopCase("ingress", seed=21)
+    generator = case.generator
+    enabled = [k for k in range(lcp.CAMERAS) if k != 6]
+
+    # routing registers: even cameras narrow, odd cameras wide
+    case.ring_write(0, 0x01, sum(1 << k for k in enabled))
+    for camera in range(lcp.CAMERAS):
+        margins = (10, 35) if camera % 2 == 0 else (40, 40)
+        for edge, (a, b) in enumerate(edge_coefficients(camera, *margins)):
+            case.ring_write(0, 0x10 + 4 * camera + 2 * edge, a & 0xFF)
+            case.ring_write(0, 0x11 + 4 * camera + 2 * edge, b & 0xFF)
+    case.ring_read(0, 0x01)
+    case.ring_read(0, 0x1D)
+
+    # filter settings on two partitions, by hop
+    case.ring_write(lcp.ring_hop(2), 0x01, 0x0A)
+    case.ring_write(lcp.ring_hop(5), 0x03, 0x03)
+    case.ring_read(lcp.ring_hop(2), 0x01)
+    case.ring_read(lcp.ring_hop(5), 0x03)
+
+    for camera in range(lcp.CAMERAS):
+        case.load_matrix(camera)
+    case.end_segment()
+
+    # measured stream
+    case.command(COMMAND_FIGURE_START)
+    camera_columns(case, enabled, 4, beam_rows(32), 2)
+
+    # points on an edge line, points in the disabled camera's view, reserved words
+    for camera in (1, 4):
+        for edge, (a, b) in enumerate(edge_coefficients(camera, 40, 40)):
+            for scale in (3, 20, 60):
+                case.send(lcp.point_word(b * scale, -a * scale, generator.randrange(-50, 50)))
+                case.send(lcp.point_word(-b * scale, a * scale, generator.randrange(-50, 50)))
+    for index in range(40):
+        case.point(6, generator.randrange(100, 140), generator.randrange(lcp.ROWS), generator.randrange(300, 2000))
+        if index % 8 == 0:
+            case.send(lcp.KIND_RESERVED << 62 | generator.randrange(1 << 56))
+    case.command(COMMAND_FIGURE_END)
+
+    case.read_counts()
+    case.end_segment()
+    return case
+
+
+def mbist_case():
+    """Traffic into two memory tests, and out of them."""
+    case = TopCase("mbist", seed=22)
+    cameras = (0, 4)
+    case.ring_write(0, 0x01, 0x11)
+    for camera in cameras:
+        case.load_matrix(camera)
+    case.end_segment()
+
+    # entry with a packet stalled on dep_tready
+    camera_columns(case, cameras, 8, beam_rows(32), 1)
+    case.padding(800)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    # exit, then entry with dep_tready high
+    short_traffic(case, cameras, columns=5)
+    case.end_segment()
+    camera_columns(case, cameras, 4, beam_rows(24), 1, first_column=5)
+    case.padding(800)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    short_traffic(case, cameras)
+    case.end_segment()
+    return case
+
+
+def tap_case():
+    """Function before and after each aborted memory test."""
+    case = TopCase("tap", seed=23)
+    cameras = (0, 4)
+    for camera in cameras:
+        case.load_matrix(camera)
+    short_traffic(case, cameras)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+    short_traffic(case, cameras)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+    short_traffic(case, cameras)
+    case.end_segment()
+    return case
+
+
+def resets_case():
+    """Traffic around each reset, every camera enabled, two with a matrix."""
+    case = TopCase("resets", seed=24)
+    cameras = (0, 4)
+
+    # cut by rst_n
+    for camera in cameras:
+        case.load_matrix(camera)
+    camera_columns(case, cameras, 8, beam_rows(24), 1)
+    case.end_segment(EVENT_RESET)
+
+    # presented at the release, runs through ring and TAP resets
+    for camera in cameras:
+        case.load_matrix(camera)
+    camera_columns(case, cameras, 8, beam_rows(24), 1)
+    case.end_segment()
+
+    # cut by all three resets
+    camera_columns(case, cameras, 8, beam_rows(24), 1, first_column=8)
+    case.end_segment(EVENT_RESET)
+
+    # after the sweeps
+    for camera in cameras:
+        case.load_matrix(camera)
+    short_traffic(case, cameras)
+    case.end_segment()
+    return case
+
+
+def ring_case():
+    """Function after the ring test."""
+    case = TopCase("ring", seed=25)
+    for camera in (3, 7):
+        case.load_matrix(camera)
+    case.ring_write(0, 0x01, 0x88)
+    case.ring_write(lcp.ring_hop(3), 0x01, 0x14)
+    short_traffic(case, (3, 7))
+    case.end_segment()
+    return case
+
+
+CASES = (ingress_case, mbist_case, tap_case, resets_case, ring_case)
+
+
+def main():
+    os.makedirs(CASE_DIRECTORY, exist_ok=True)
+    for build in CASES:
+        case = build()
+        case.write(CASE_DIRECTORY)
+        culls = [p.cull_count for p in case.top.partitions]
+        drops = [p.drop_count for p in case.top.partitions]
+        print(f"gen_top_cases: {case.name}: {len(case.words)} words, {case.points} points, "
+              f"{len(case.packets)} packets, {case.segment} segments, unrouted {case.top.unrouted_count}, "
+              f"culled {culls}, dropped {drops}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,81 @@
+include = "signoff/lcp_cam.limits.toml"
+design = "designs/lcp_cam.json"
+
+[files]
+synth = "build/lcp_cam/synth.v"
+odb = "build/lcp_cam/final.odb"
+gds = "build/lcp_cam/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lcp_cam/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lcp_cam/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lcp_cam/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lcp_cam/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Port budgets of the partition, flop to flop across its edge
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "pt_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "dep_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tdr_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "trst_n"
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
