@@ -1,7 +1,7 @@
 // Camera partition
 
 module lcp_cam #(
-  parameter int REPLAY_DEPTH = 16
+  parameter int REPLAY_DEPTH = 11
 ) (
   input  logic        clk,
   input  logic        rst_n,
