@@ -11,6 +11,7 @@ all: place-cam place-top
 # Regenerate the bench cases from the reference model
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_top_cases.py
 
 # Check the protocol models (needs rumur, outside CI)
 model:

@@ -1,0 +1,61 @@
+include = "signoff/lcp_top.limits.toml"
+design = "designs/lcp_top.json"
+
+[files]
+synth = "build/lcp_top/synth.v"
+odb = "build/lcp_top/final.odb"
+gds = "build/lcp_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lcp_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lcp_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lcp_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lcp_top/mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "lcp_cam"
+lef = "build/lcp_cam/lcp_cam.lef"
+gds = "build/lcp_cam/final.gds"
+lib = { slow = "build/lcp_cam/lcp_cam_ss.lib", fast = "build/lcp_cam/lcp_cam_ff.lib" }
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+# Scan ports outside the scan modes, and the resets when the tester drives them
+[[timing.port]]
+name = "scan_*"
+optional = true
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "trst_n"
+input_ns = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
