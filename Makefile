@@ -18,3 +18,21 @@ model:
 	$(MAKE) -C model/murphi
 
 include flow/flow.mk
+
+# Hold the placed partition to its floorplan and scan rules
+check-floorplan: $(CAM)/place.odb
+	LEVEL=lcp_cam DATABASE=$(CAM)/place.odb $(OPENROAD) -no_init -exit checks/floorplan.tcl
+
+# Show that the floorplan check fails on a broken floorplan
+check-floorplan-selftest: $(CAM)/place.odb
+	mkdir -p build/ci
+	DATABASE=$(CAM)/place.odb BAD_DATABASE=build/ci/floorplan_bad.odb $(OPENROAD) -no_init -exit tests/cases/floorplan_bad.tcl
+	if LEVEL=lcp_cam DATABASE=build/ci/floorplan_bad.odb $(OPENROAD) -no_init -exit checks/floorplan.tcl; then \
+	    echo "floorplan selftest: FAIL, the broken floorplan passed"; exit 1; \
+	else \
+	    echo "floorplan selftest: PASS, the broken floorplan was refused"; \
+	fi
+
+# Run the CI checks
+ci:
+	THREADS=$(THREADS) bash checks/ci.sh

@@ -101,15 +101,14 @@ if {$level eq "lcp_cam"} {
 
 # Check the routing layers that the flow was given
 set top_layer [expr {$level eq "lcp_cam" ? "M6" : "M7"}]
-set layer_file build/$level/routing_layers.txt
-if {[file exists $layer_file]} {
-    set handle [open $layer_file]
-    set given [string trim [read $handle]]
+set flow_script flow/$level/place.tcl
+set given ""
+if {[file exists $flow_script]} {
+    set handle [open $flow_script]
+    regexp -line {^\s*set_routing_layers\s.*-signal\s+(\S+)} [read $handle] -> given
     close $handle
-    judge [expr {[lindex $given end] eq $top_layer}] "signal routing up to $top_layer (flow gives $given)"
-} else {
-    judge 0 "routing layers written by the flow ($layer_file is missing)"
 }
+judge [expr {[lindex [split $given -] end] eq $top_layer}] "signal routing up to $top_layer in $flow_script (gives '$given')"
 foreach term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND}} continue
     foreach pin [$term getBPins] {
@@ -150,6 +149,10 @@ if {$level eq "lcp_cam"} {
     judge [expr {[llength $north] == 4 && [llength $south] == 4}] "four SRAMs on the north edge, four above the 15 um south band"
     foreach row [list $north $south] {
         foreach {left right} $row {
+            if {$right eq ""} {
+                judge 0 "[$left getName] has no mirrored partner"
+                continue
+            }
             set left_orient [$left getOrient]
             set right_orient [$right getOrient]
             set gap [expr {[microns [[$right getBBox] xMin]] - [microns [[$left getBBox] xMax]]}]

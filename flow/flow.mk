@@ -1,0 +1,136 @@
+# Implementation flow, synthesis through placement
+
+FLOW_DIR := flow
+BUILD_DIR ?= build
+THREADS ?= 4
+OPENROAD ?= openroad
+YOSYS ?= yosys
+CORE_PERIOD_PS ?= 1000
+
+# RTL lists come from the design files
+design_files = $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null))
+CAM_RTL ?= $(call design_files,lcp_cam)
+TOP_RTL ?= $(or $(call design_files,lcp_top),$(wildcard rtl/common/*.sv rtl/cam/*.sv rtl/top/*.sv))
+CAM_SDC ?= constraints/lcp_cam/func.sdc
+TOP_SDC ?= constraints/lcp_top/func.sdc
+
+CAM := $(BUILD_DIR)/lcp_cam
+TOP := $(BUILD_DIR)/lcp_top
+COMMON_TCL := $(wildcard $(FLOW_DIR)/common/*.tcl)
+SYNTH_TCL := $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/common/libraries.tcl
+CAM_SETUP := $(COMMON_TCL) $(FLOW_DIR)/lcp_cam/setup.tcl $(wildcard $(dir $(CAM_SDC))*.sdc)
+TOP_SETUP := $(COMMON_TCL) $(FLOW_DIR)/lcp_top/setup.tcl $(wildcard $(dir $(TOP_SDC))*.sdc) \
+	$(CAM)/lcp_cam.lef $(CAM)/lcp_cam_ss.lib $(CAM)/lcp_cam_ff.lib
+
+# Rehash a stage's inputs, and touch the hash only when their content changed
+define hash_inputs
+	@mkdir -p $(@D)/logs
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@D)/$(basename $(@F)) changed"; fi
+endef
+
+# Run one OpenROAD session: level, constraints, script, log name and any extra settings
+define run_openroad
+	set -o pipefail; $(5) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD_DIR)/$(1) FLOW_SDC=$(2) FLOW_THREADS=$(THREADS) \
+	$(OPENROAD) -threads $(THREADS) -no_init -exit $(3) 2>&1 | tee $(BUILD_DIR)/$(1)/logs/$(4).log
+endef
+
+define run_yosys
+	@echo "flow: synthesizing $(1), log in $(BUILD_DIR)/$(1)/logs/synth.log"
+	FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD_DIR)/$(1) FLOW_RTL="$(2)" FLOW_BLACKBOXES="$(3)" FLOW_PERIOD_PS=$(CORE_PERIOD_PS) \
+	$(YOSYS) -q -l $(BUILD_DIR)/$(1)/logs/synth.log -c $(FLOW_DIR)/synth.tcl > /dev/null
+	@grep -E '^ +[0-9]+ .* cells$$' $(BUILD_DIR)/$(1)/reports/synth_stat.txt
+endef
+
+define save_picture
+	set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_STAGE=$(2) FLOW_OUT=$(BUILD_DIR)/$(1) \
+	$(OPENROAD) -threads $(THREADS) -gui -no_init -exit $(FLOW_DIR)/common/picture.tcl 2>&1 \
+	| tee $(BUILD_DIR)/$(1)/logs/$(2)_picture.log
+endef
+
+.PHONY: synth-cam floorplan-cam pdn-cam place-cam abstract-cam ci-place-cam
+.PHONY: synth-top floorplan-top pdn-top place-top FORCE
+
+synth-cam: $(CAM)/synth.v
+floorplan-cam: $(CAM)/floorplan.odb
+pdn-cam: $(CAM)/pdn.odb
+place-cam: $(CAM)/place.odb $(CAM)/reports/place.png
+abstract-cam: $(CAM)/lcp_cam.lef
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+place-top: $(TOP)/place.odb $(TOP)/reports/place.png
+
+# Partition
+$(CAM)/synth.hash: $(CAM_RTL) $(SYNTH_TCL) FORCE
+	$(hash_inputs)
+
+$(CAM)/synth.v: $(CAM)/synth.hash
+	@test -n "$(CAM_RTL)" || { echo "flow: no RTL for lcp_cam"; exit 1; }
+	$(call run_yosys,lcp_cam,$(CAM_RTL),)
+
+$(CAM)/floorplan.hash: $(CAM)/synth.v $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/floorplan.tcl $(FLOW_DIR)/scan/swap.tcl FORCE
+	$(hash_inputs)
+
+$(CAM)/floorplan.odb: $(CAM)/floorplan.hash
+	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/floorplan.tcl,floorplan)
+
+$(CAM)/pdn.hash: $(CAM)/floorplan.odb $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/pdn.tcl FORCE
+	$(hash_inputs)
+
+$(CAM)/pdn.odb: $(CAM)/pdn.hash
+	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/pdn.tcl,pdn)
+
+$(CAM)/place.hash: $(CAM)/pdn.odb $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/place.tcl FORCE
+	$(hash_inputs)
+
+$(CAM)/place.odb: $(CAM)/place.hash
+	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/place.tcl,place)
+
+$(CAM)/reports/place.png: $(CAM)/place.odb $(FLOW_DIR)/common/picture.tcl
+	$(call save_picture,lcp_cam,place)
+
+# Write the partition views for the top, one corner a session so each view keeps its own corner
+$(CAM)/abstract.hash: $(CAM)/place.odb $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/abstract.tcl FORCE
+	$(hash_inputs)
+
+$(CAM)/lcp_cam.lef: $(CAM)/abstract.hash
+	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ss,FLOW_CORNERS=ss)
+	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ff,FLOW_CORNERS=ff)
+
+$(CAM)/lcp_cam_ss.lib $(CAM)/lcp_cam_ff.lib: $(CAM)/lcp_cam.lef
+
+# Partition in CI: fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a loose supply
+ci-place-cam: $(CAM)/place.odb
+	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/common/check.tcl,check_place)
+
+# Top
+$(TOP)/synth.hash: $(TOP_RTL) $(SYNTH_TCL) FORCE
+	$(hash_inputs)
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	@test -n "$(TOP_RTL)" || { echo "flow: no RTL for lcp_top"; exit 1; }
+	$(call run_yosys,lcp_top,$(TOP_RTL),lcp_cam)
+
+$(TOP)/floorplan.hash: $(TOP)/synth.v $(TOP_SETUP) $(FLOW_DIR)/lcp_top/floorplan.tcl $(FLOW_DIR)/scan/swap.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.hash
+	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/lcp_top/floorplan.tcl,floorplan)
+
+$(TOP)/pdn.hash: $(TOP)/floorplan.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/pdn.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/pdn.odb: $(TOP)/pdn.hash
+	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/lcp_top/pdn.tcl,pdn)
+
+$(TOP)/place.hash: $(TOP)/pdn.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/place.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/place.odb: $(TOP)/place.hash
+	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/lcp_top/place.tcl,place)
+
+$(TOP)/reports/place.png: $(TOP)/place.odb $(FLOW_DIR)/common/picture.tcl
+	$(call save_picture,lcp_top,place)
+
+FORCE:

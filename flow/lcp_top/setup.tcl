@@ -1,0 +1,14 @@
+# Top setup
+
+set flow_dir [file normalize [file dirname [info script]]/..]
+source $flow_dir/common/setup.tcl
+
+# Load the placed partition's views
+set partition_dir [file dirname $build_dir]/lcp_cam
+set partition_lef $partition_dir/lcp_cam.lef
+foreach corner $corners {
+    read_liberty -corner $corner $partition_dir/lcp_cam_$corner.lib
+}
+
+# Allow the upper row upright and the lower row mirrored
+set macro_orientations {R0 MX}
