@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all cases model ci ci-signoff ci-early test clean-signoff
+.PHONY: all cases model ci check-floorplan check-floorplan-selftest runs-pictures
 
 all: place-cam place-top
 
@@ -36,3 +36,8 @@ check-floorplan-selftest: $(CAM)/place.odb
 # Run the CI checks
 ci:
 	THREADS=$(THREADS) bash checks/ci.sh
+
+# Copy small layout pictures into runs/ for the record
+runs-pictures: $(CAM)/reports/place.png $(TOP)/reports/place.png
+	convert $(CAM)/reports/place.png -resize 360x -colors 64 runs/lcp_cam_place.png
+	convert $(TOP)/reports/place.png -resize 640x -colors 64 runs/lcp_top_place.png

@@ -23,6 +23,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Connect the supplies of the cells that repair added
+global_connect
+
 # Report
 estimate_parasitics -placement
 report_stage place
