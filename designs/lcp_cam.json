@@ -55,7 +55,8 @@
       "+test=rates",
       "+test=frames",
       "+test=ring",
-      "+test=resets +sram_stuck=5c"
+      "+test=resets +sram_stuck=a3",
+      "+test=alias +sram_alias=5d5c9a13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -264,21 +264,26 @@ Floorplan
 ---------
 
 Utilization is cell area (scan flops, clock tree, repair and tap cells included) plus macro area, over core area, on
-the routed partition.
+the routed partition. The plan's first estimate of 28,000 cells did not hold. The first synthesis of ``lcp_cam`` gave
+56,586 cells with 7,460 um2 of cell area, mostly in the projection's 13 pipelined multipliers (about 30,000 cells),
+the retire engine's line buffer and window registers, and the two 64-bit FIFOs. The outline is derived from that
+figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area
-   * - 28,000 cells at about 0.13 um2
-     - 3,600 um2
+   * - cells at the first synthesis
+     - 7,460 um2
    * - scan, clock tree and repair, +25%
-     - 4,500 um2
+     - 9,330 um2
    * - eight SRAMs at 702 um2
      - 5,620 um2
    * - core at 53%
-     - 19,100 um2, about 121 x 158 um
+     - 28,200 um2, 147.3 x 191.4 um
+   * - die with a 0.54 um margin
+     - 148.4 x 192.5 um
 
 The outline is restated from the first synthesis and frozen from the first routed run. The partition's data flow runs
 west to east: input FIFO and projection in the west third, the SRAMs and insert engine in the middle, retire engine
@@ -290,11 +295,12 @@ edge. The partition routes signals up to M6.
 
 The top holds the two rows of partitions with channels of 12 um at most between columns and between rows. A west strip
 about 20 um wide holds the ingress, the TAP and the ring node, and an east strip about 15 um wide holds the egress.
-The center channel holds the point bus registers, the merge nodes and the top scan segments. The top is then about
-20 + 4 x 121 + 3 x 12 + 15 = 555 um wide and 2 x 158 + 12 + 8 = 336 um tall. The partitions route to M6, so the top
-crosses them only on M7. Every east-west wire of the top therefore runs in the center channel, where about 260 wires
-cross the worst cut (point bus 72, credits 8, output chain 67, scan 64, ring and test 45) against about 350 free
-tracks.
+The center channel holds the point bus registers, the merge nodes and the top scan segments. With the restated
+partition the top is 664.6 um wide and 405.3 um tall, against the plan's first estimate of 555 x 336 um. The top's own
+logic synthesizes to about 39,000 cells, against the plan's 15,000, mostly in the 32 half-plane products and the eight
+8-entry merge buffers. The partitions route to M6, so the top crosses them only on M7. Every east-west wire of the top
+therefore runs in the center channel, where about 260 wires cross the worst cut (point bus 72, credits 8, output
+chain 67, scan 64, ring and test 45).
 
 Power
 -----

@@ -41,11 +41,20 @@ def command_word(opcode, argument=0):
 class Camera:
     """Pinhole camera with its matrix in the partition's fixed-point form."""
 
-    def __init__(self, azimuth_degrees=0.0, focal=208.0, offset=(50, 0, 40), centre=(120.0, 64.0)):
+    def __init__(self, azimuth_degrees=0.0, focal=208.0, offset=(50, 0, 40), centre=(120.0, 64.0),
+                 pitch_degrees=0.0, roll_degrees=0.0):
         azimuth = math.radians(azimuth_degrees)
-        self.forward = (math.cos(azimuth), math.sin(azimuth), 0.0)
-        self.right = (math.sin(azimuth), -math.cos(azimuth), 0.0)
-        self.down = (0.0, 0.0, -1.0)
+        pitch = math.radians(pitch_degrees)
+        roll = math.radians(roll_degrees)
+        level = (math.cos(azimuth), math.sin(azimuth), 0.0)
+        right = (math.sin(azimuth), -math.cos(azimuth), 0.0)
+
+        # tilt the view up by the pitch, then turn the image about the view axis by the roll
+        forward = tuple(level[k] * math.cos(pitch) + (0.0, 0.0, 1.0)[k] * math.sin(pitch) for k in range(3))
+        down = tuple(level[k] * math.sin(pitch) + (0.0, 0.0, -1.0)[k] * math.cos(pitch) for k in range(3))
+        self.forward = forward
+        self.right = tuple(right[k] * math.cos(roll) + down[k] * math.sin(roll) for k in range(3))
+        self.down = tuple(down[k] * math.cos(roll) - right[k] * math.sin(roll) for k in range(3))
         self.focal = focal
         self.centre = centre
         self.offset = offset
@@ -356,6 +365,14 @@ def scattered_column(case, camera, column, count, depth_range=(300, 5000), keep_
 
 def out_of_view(case, generator):
     """Points behind the camera, outside its view or so close that the scaled axes saturate."""
+    while True:
+        word = out_of_view_word(generator)
+        if case.partition.locate(word) is None:
+            case.send(word)
+            return
+
+
+def out_of_view_word(generator):
     choice = generator.randrange(6)
     if choice == 0:
         x, y, z = -generator.randrange(100, 8000), generator.randrange(-8000, 8000), generator.randrange(-500, 500)
@@ -369,9 +386,7 @@ def out_of_view(case, generator):
         x, y, z = generator.randrange(70, 120), 0, generator.randrange(6000, 8000)
     else:
         x, y, z = generator.randrange(70, 120), 0, -generator.randrange(6000, 8000)
-    word = lcp.point_word(x, y, z, generator.randrange(256), 0)
-    assert case.partition.locate(word) is None
-    case.send(word)
+    return lcp.point_word(x, y, z, generator.randrange(256), 0)
 
 
 def frames_case():
@@ -418,6 +433,11 @@ def frames_case():
                 case.send(words[3])
                 camera = moved
                 scattered_column(case, camera, column, 3, keep_clear=lane)
+
+            # turn to a camera whose first eleven coefficients are all negative
+            if frame == 1 and column == 150:
+                camera = Camera(azimuth_degrees=195.0, pitch_degrees=-12.0, roll_degrees=90.0, offset=(40, -20, -30))
+                case.load_matrix(camera.matrix)
 
             # change the filter between retires
             if frame == 1 and column == 120:

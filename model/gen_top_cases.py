@@ -74,8 +74,10 @@ class TopCase:
         for word in lcp.matrix_words(camera, camera_geometry(camera).matrix):
             self.send(word)
 
-    def point(self, camera, column, row, depth, tag=0, fraction=(0.5, 0.5)):
-        coordinates = camera_geometry(camera).point_at(column, row, depth, self.generator, fraction)
+    def point(self, camera, column, row, depth, tag=0, fraction=(0.5, 0.5), geometry=None):
+        if geometry is None:
+            geometry = camera_geometry(camera)
+        coordinates = geometry.point_at(column, row, depth, self.generator, fraction)
         if coordinates is None:
             return False
         self.send(lcp.point_word(*coordinates, self.generator.randrange(256), tag))
@@ -279,15 +281,25 @@ def resets_case():
     cameras = (0, 4)
 
     # cut by rst_n
-    for camera in cameras:
+    for camera in range(lcp.CAMERAS):
         case.load_matrix(camera)
     camera_columns(case, cameras, 8, beam_rows(24), 1)
     case.end_segment(EVENT_RESET)
 
-    # presented at the release, runs through ring and TAP resets
+    # Presented at the release, runs through ring and TAP resets. Word 3 alone must meet a shadow
+    # cleared by rst_n, which sends every point to pixel (0, 0) at half its z.
+    for camera in range(lcp.CAMERAS):
+        if camera not in cameras:
+            case.send(lcp.matrix_word(camera, 3, [0, 32768, 0]))
+    for _ in range(4):
+        case.send(lcp.point_word(case.generator.randrange(-500, 500), case.generator.randrange(-500, 500),
+                                 case.generator.randrange(200, 2000)))
     for camera in cameras:
         case.load_matrix(camera)
     camera_columns(case, cameras, 8, beam_rows(24), 1)
+    for camera in range(lcp.CAMERAS):
+        if camera not in cameras:
+            case.marker(camera, 2)
     case.end_segment()
 
     # cut by all three resets
@@ -302,14 +314,89 @@ def resets_case():
     return case
 
 
+def shared_view(case, geometry):
+    """Every camera sees the same points through one matrix, and waits for slots with full replay queues."""
+    generator = case.generator
+    for camera in range(lcp.CAMERAS):
+        for word in lcp.matrix_words(camera, geometry.matrix):
+            case.send(word)
+    street = Street(generator, 20)
+
+    # two columns, then retire column 0 only
+    for column in range(2):
+        for row in beam_rows(16):
+            assert case.point(0, column, row, street.depth(column, row), geometry=geometry)
+    for camera in range(lcp.CAMERAS):
+        case.marker(camera, 2)
+
+    # Column 16 waits for slot 0 while column 0 retires. Each pair goes in back to back, so the
+    # second issues behind the first when the slot frees: one pixel twice, or one word address
+    # in two neighbouring banks.
+    for pair in range(12):
+        row = generator.randrange(lcp.ROWS)
+        if pair % 2 == 0:
+            second = row
+        else:
+            second = next(r for r in range(row & ~7, (row & ~7) + 8) if (r - row) % 8 != 0 and
+                          abs(lcp.bank_of(16, r) - lcp.bank_of(16, row)) == 1 and
+                          min(lcp.bank_of(16, r), lcp.bank_of(16, row)) % 2 == 0)
+        for target in (row, second):
+            assert case.point(0, 16, target, generator.randrange(300, 3000), geometry=geometry)
+
+    # points so close that the scaled image axes saturate
+    for _ in range(16):
+        offset = geometry.offset
+        x, y, z = (offset[k] + generator.randrange(-6, 7) for k in range(3))
+        case.send(lcp.point_word(x, y, z, generator.randrange(256), 0))
+
+    for camera in range(lcp.CAMERAS):
+        case.marker(camera, 18)
+
+
+def edge_sweep(case, points_per_edge, wide_parity=1):
+    """Points close to both edge lines of every camera, with every matrix zero, so the counts show the routing."""
+    generator = case.generator
+    for camera in range(lcp.CAMERAS):
+        for word in lcp.matrix_words(camera, [[0] * 4 for _ in range(3)]):
+            case.send(word)
+    for camera in range(lcp.CAMERAS):
+        margins = (40, 40) if camera % 2 == wide_parity else (10, 35)
+        for edge, (a, b) in enumerate(edge_coefficients(camera, *margins)):
+            case.ring_write(0, 0x10 + 4 * camera + 2 * edge, a & 0xFF)
+            case.ring_write(0, 0x11 + 4 * camera + 2 * edge, b & 0xFF)
+    for camera in range(lcp.CAMERAS):
+        for edge in range(2):
+            a, b = case.top.edge_a[camera][edge], case.top.edge_b[camera][edge]
+            sent = 0
+            while sent < points_per_edge:
+                radius = generator.randrange(100, 8000)
+                x = round(radius * b / math.hypot(a, b)) + generator.randrange(-3, 4)
+                y = round(-radius * a / math.hypot(a, b)) + generator.randrange(-3, 4)
+                if abs(a * x + b * y) > 400 or max(abs(x), abs(y)) > 8191:
+                    continue
+                case.send(lcp.point_word(x, y, generator.randrange(-300, 300), generator.randrange(256), 0))
+                sent += 1
+    case.read_counts()
+
+
 def ring_case():
-    """Function after the ring test."""
+    """Every camera with negative coefficients and full replay queues, function after the ring test, and
+    routing at the edge lines."""
     case = TopCase("ring", seed=25)
+    shared_view(case, Camera(azimuth_degrees=195.0, pitch_degrees=-12.0, roll_degrees=90.0, offset=(40, -20, -30)))
+    case.end_segment()
+
     for camera in (3, 7):
         case.load_matrix(camera)
     case.ring_write(0, 0x01, 0x88)
     case.ring_write(lcp.ring_hop(3), 0x01, 0x14)
-    short_traffic(case, (3, 7))
+    camera_columns(case, (3, 7), 3, beam_rows(16), 1, first_column=20)
+    case.end_segment()
+
+    # sweep the edges of both wedge shapes, so that the coefficients take more Booth digits
+    case.ring_write(0, 0x01, 0xFF)
+    edge_sweep(case, 24, wide_parity=1)
+    edge_sweep(case, 24, wide_parity=0)
     case.end_segment()
     return case
 

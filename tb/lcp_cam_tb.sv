@@ -230,6 +230,7 @@ module lcp_cam_tb;
   int credits_to_return = 0;
   int drain_mode = 0;
   int first_credit_cycle = 4;
+  int first_credits = MERGE_ENTRIES;
 
   always @(posedge clk) begin
     automatic int fill = merge_fill;
@@ -239,7 +240,7 @@ module lcp_cam_tb;
       fill = 0;
       pending = 0;
     end else begin
-      if (core_edges == first_credit_cycle) pending += MERGE_ENTRIES;
+      if (core_edges == first_credit_cycle) pending += first_credits;
       if (dep_valid) begin
         if (fill >= MERGE_ENTRIES) error("dep_valid without an output credit");
         fill++;
@@ -894,14 +895,17 @@ module lcp_cam_tb;
     ring_expect_read(8'h00, STATUS_DONE, 8'h00);
   endtask
 
-  // Credits counted from the first cycle after release, and exactly eight of them
+  // Credits counted from the first cycle after release, and exactly eight of them. A ninth pulse
+  // is sampled on the release edge itself, where the partition is still in reset and must drop it.
   task automatic credit_exactness();
-    $display("[%0t] resets: output credits from the first cycle after release", $time);
-    first_credit_cycle = 1;
+    $display("[%0t] resets: output credits from the release edge on, the first to be dropped", $time);
+    first_credit_cycle = 0;
+    first_credits = MERGE_ENTRIES + 1;
     drain_mode = 2;
     core_reset(CORE_RESET_NS);
     wait_core_ready();
     first_credit_cycle = 4;
+    first_credits = MERGE_ENTRIES;
     fork
       play_case("traffic");
       begin
@@ -1033,29 +1037,67 @@ module lcp_cam_tb;
     if (packet_word != 0) error($sformatf("packet cut after word %0d by %s", packet_word, when));
   endtask
 
-  task automatic mbist_check();
-    int waited = 0;
-    int stuck_address;
-    logic [71:0] expected_segment;
-    expected_segment = '0;
-    if ($value$plusargs("sram_stuck=%h", stuck_address)) begin
-      for (int bank = 0; bank < 8; bank++) expected_segment[9 * bank +: 9] = {8'(stuck_address), 1'b1};
+  // Play March C- on one word of the SRAM model with the faults of the plusargs, and give the
+  // first failing address, or -1. Every bank holds the same faults, so every field is the same.
+  function automatic int march_first_failure();
+    int stuck_address = -1;
+    logic [31:0] alias_pairs = '0;
+    bit memory [256];
+    void'($value$plusargs("sram_stuck=%h", stuck_address));
+    void'($value$plusargs("sram_alias=%h", alias_pairs));
+    for (int element = 0; element < 6; element++) begin
+      for (int step = 0; step < 256; step++) begin
+        automatic int address = (element == 3 || element == 4) ? 255 - step : step;
+        automatic int operations = (element == 0 || element == 5) ? 1 : 2;
+        for (int operation = 0; operation < operations; operation++) begin
+          automatic bit value = (element == 2 || element == 4) ^ (operation == 1);
+          if (element == 0) begin
+            value = 1'b0;
+          end else if (element == 5 || operation == 0) begin
+            if ((memory[address] | (address == stuck_address)) != value) return address;
+            continue;
+          end
+          memory[address] = value;
+          for (int pair = 0; pair < 2; pair++) begin
+            if (alias_pairs[16 * pair +: 16] != 16'h0000 && address == int'(alias_pairs[16 * pair + 8 +: 8])) begin
+              memory[alias_pairs[16 * pair +: 8]] = value;
+            end
+          end
+        end
+      end
     end
+    return -1;
+  endfunction
 
-    // Enter mid-traffic with the output held, and run to the end
-    core_reset(CORE_RESET_NS);
-    wait_core_ready();
-    mbist_during_traffic(300, 0);
+  function automatic logic [71:0] expected_segment();
+    int failing = march_first_failure();
+    expected_segment = '0;
+    if (failing >= 0) begin
+      for (int bank = 0; bank < 8; bank++) expected_segment[9 * bank +: 9] = {8'(failing), 1'b1};
+    end
+  endfunction
+
+  task automatic mbist_wait_done();
+    int waited = 0;
     while (!mbist_done && waited < 20000) begin
       @(posedge clk);
       waited++;
     end
     $display("[%0t] MBIST done %0d cycles after the drain, fail %b", $time, waited, mbist_fail);
     if (!mbist_done) error("mbist_done did not rise");
-    if (mbist_fail != (expected_segment != 0)) error($sformatf("mbist_fail is %b", mbist_fail));
+    if (mbist_fail != (expected_segment() != 0)) error($sformatf("mbist_fail is %b", mbist_fail));
+  endtask
+
+  task automatic mbist_check();
+
+    // Enter mid-traffic with the output held, and run to the end
+    core_reset(CORE_RESET_NS);
+    wait_core_ready();
+    mbist_during_traffic(300, 0);
+    mbist_wait_done();
     check_packet_boundary("MBIST entry");
     repeat (4) @(posedge tck);
-    tdr_check(expected_segment);
+    tdr_check(expected_segment());
     set_mbist_run(1'b0);
     repeat (10) @(posedge clk);
     play_case("traffic");
@@ -1077,6 +1119,21 @@ module lcp_cam_tb;
     play_case("traffic");
   endtask
 
+  // Memory test alone, for faults that would also corrupt traffic
+  task automatic run_alias();
+    logic [31:0] alias_pairs = '0;
+    if (!$value$plusargs("sram_alias=%h", alias_pairs)) error("test alias needs +sram_alias=YYXXYYXX");
+    reset_all();
+    $display("[%0t] alias: writes to %h and %h also write %h and %h, first failure expected at %0d", $time,
+             alias_pairs[31:24], alias_pairs[15:8], alias_pairs[23:16], alias_pairs[7:0], march_first_failure());
+    set_mbist_run(1'b1);
+    mbist_wait_done();
+    repeat (4) @(posedge tck);
+    tdr_check(expected_segment());
+    set_mbist_run(1'b0);
+    repeat (300) @(posedge clk);
+  endtask
+
   // Main
 
   initial begin
@@ -1093,6 +1150,7 @@ module lcp_cam_tb;
       "frames": run_frames();
       "ring": run_ring();
       "resets": run_resets();
+      "alias": run_alias();
       "case": run_single();
       default: error($sformatf("unknown test %s", test_name));
     endcase

@@ -357,6 +357,12 @@ module lcp_top_tb;
     if (waited >= timeout_cycles) begin
       error($sformatf("segment %0d: %0d packets still missing after %0d cycles", segment, pending_packets(segment),
                       timeout_cycles));
+      for (int camera = 0; camera < CAMERAS; camera++) begin
+        if (expected_packets[camera].size() > 0) begin
+          $display("  camera %0d: %0d missing from column %0d", camera, expected_packets[camera].size(),
+                   case_out[expected_packets[camera][0] + 1][58:51]);
+        end
+      end
     end
   endtask
 
@@ -1310,8 +1316,13 @@ module lcp_top_tb;
     $display("[%0t] ring: status 1 during rst_n, registers back to reset values after it", $time);
 
     run_segment(0);
-    wait_packets(0, 20000);
+    wait_packets(0, 40000);
+    $display("[%0t] ring: every camera through one matrix of negative coefficients, replay queues full", $time);
+    run_segment(1);
+    wait_packets(1, 20000);
     $display("[%0t] ring: function after the ring test", $time);
+    run_segment(2);
+    $display("[%0t] ring: routing at the edge lines counted", $time);
   endtask
 
   // Run selection
