@@ -162,14 +162,14 @@ if {$level eq "lcp_cam"} {
         }
     }
 
-    # Check the scan flops: every flop but the reset synchronizers and the TAP segment can shift
+    # Check the scan flops: every flop but the reset synchronizers and the TCK segment (tested through the TAP) can shift
     set plain {}
     set scan 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master]} {
             incr scan
-        } elseif {[string match DFF* $master] && ![string match DFFASRHQN* $master]} {
+        } elseif {[string match DFF* $master] && ![string match DFFASRHQN* $master] && ![string match u_tdr.* [$inst getName]]} {
             lappend plain [$inst getName]
         }
     }

@@ -38,6 +38,19 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
+# Point and depth ports in the scan modes, at their functional budgets
+[[timing.port]]
+name = "pt_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "dep_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
 # Scan ports outside the scan modes, and the resets when the tester drives them
 [[timing.port]]
 name = "scan_*"

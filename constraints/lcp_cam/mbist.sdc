@@ -8,6 +8,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Hold scan_en low
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold the collar select at 1, as the memory test runs it. The select flop drives its QN, so QN is held at 0.
+set_case_analysis 0 [get_pins {u_mbist.bist_select$_SDFFE_PN0P_/QN}]
+
 set related_clocks {}
 source constraints/lcp_cam/crossings.sdc
 source constraints/lcp_cam/ports.sdc

@@ -7,28 +7,4 @@ load_stage pdn
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use $dont_use_cells
 
-# Place globally, driven by timing
-global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
-
-# Repair slew, load and fanout, then legalize
-estimate_parasitics -placement
-repair_design
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-
-# Repair setup on the placed netlist, then legalize again
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Connect the supplies of the cells that repair added
-global_connect
-
-# Report
-estimate_parasitics -placement
-report_stage place
-report_vt_mix $build_dir/reports/place_vt.rpt
-
-save_stage place
+source $flow_dir/common/place_steps.tcl
