@@ -97,8 +97,9 @@ $(CAM)/abstract.hash: $(CAM)/place.odb $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/abstract
 $(CAM)/lcp_cam.lef: $(CAM)/abstract.hash
 	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ss,FLOW_CORNERS=ss)
 	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ff,FLOW_CORNERS=ff)
+	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_tt,FLOW_CORNERS=tt)
 
-$(CAM)/lcp_cam_ss.lib $(CAM)/lcp_cam_ff.lib: $(CAM)/lcp_cam.lef
+$(CAM)/lcp_cam_ss.lib $(CAM)/lcp_cam_ff.lib $(CAM)/lcp_cam_tt.lib: $(CAM)/lcp_cam.lef
 
 # Partition in CI: fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a loose supply
 ci-place-cam: $(CAM)/place.odb

@@ -30,7 +30,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "lcp_cam"
 lef = "build/lcp_cam/lcp_cam.lef"
 gds = "build/lcp_cam/final.gds"
-lib = { slow = "build/lcp_cam/lcp_cam_ss.lib", fast = "build/lcp_cam/lcp_cam_ff.lib" }
+lib = { slow = "build/lcp_cam/lcp_cam_ss.lib", fast = "build/lcp_cam/lcp_cam_ff.lib", typical = "build/lcp_cam/lcp_cam_tt.lib" }
 
 # Drivers and loads of every port
 [[timing.port]]

@@ -10,7 +10,7 @@ set vt_names {L LVT R RVT SL SLVT}
 set primary_vt [lindex $vt_flavours 0]
 
 # Collect Liberty files by corner
-foreach corner {SS FF} {
+foreach corner {SS FF TT} {
     set liberty($corner) {}
     foreach vt $vt_flavours {
         set vt_name [dict get $vt_names $vt]
