@@ -30,20 +30,20 @@ M3 from the Murphi models of the insert, replay and retire rules.
      - critical
      - Retire reads columns ``c`` and ``c + 1`` once a row and keeps column ``c - 1`` in a line buffer, three bank
        accesses a row. The output bound of 104 points per column is stated, and the burst figure is measured at 128.
-     - partition bench ``test=workload`` (figure at 128 points per column) and ``test=sparse`` (64 points per column
+     - partition bench ``test=workload`` (figure at 128 points per column) and ``test=rates`` (64 points per column
        against the stated bound)
    * - R3
      - A 16-beam lidar puts rows 8 apart, which a hash of ``(r + c) mod 8`` sends to one bank.
      - major
      - Bank ``(r[2:0] + r[5:3] + r[6] + c) mod 8``, address ``{c mod 16, r[6:3]}``.
-     - partition bench ``test=pitches``: bursts at row pitches 1, 2, 4, 8 and 16
+     - partition bench ``test=rates``: bursts at row pitches 1, 2, 4, 8 and 16
    * - R4
      - A point that loses its bank replays after a younger point to the same pixel has issued. Forwarding only from
        older points lets it read a stale word and overwrite the younger depth.
      - major
      - Forward from any update ahead in the insert pipeline in issue order, and drop that update's write.
-     - Murphi pipeline model; partition bench ``test=pitches`` dual-return case in which the first return loses its
-       bank
+     - Murphi pipeline model; partition bench ``test=rates``: dual returns behind a point in the same bank, at every gap
+       from 1 to 7 cycles
    * - R5
      - MBIST started while ``dep_tready`` is low and a packet is half sent left a packet without ``dep_tlast`` and
        deadlocked the merge chain.
@@ -91,7 +91,7 @@ M3 from the Murphi models of the insert, replay and retire rules.
      - With fewer than 11 replay entries, admission caps a conflict-free stream below one insertion per cycle.
      - minor
      - ``REPLAY_DEPTH`` is sized within 11 to 32.
-     - partition bench ``test=workload`` conflict-free stream at one point per cycle
+     - partition bench ``test=rates``: a conflict-free stream (974 points per kcycle)
    * - S1
      - With 64 points and one marker per column, retirement lags behind the markers that have arrived. Judged against
        retire progress, column 29's points would be dropped as 16 beyond the oldest column held, and every later
@@ -99,7 +99,7 @@ M3 from the Murphi models of the insert, replay and retire rules.
      - critical
      - A point is judged against the window of the markers that arrived before it. A point whose slot still holds an
        older column waits in the replay queue, and admission stops while the queue is full.
-     - Murphi message model; partition bench ``test=sparse`` with ``dep_credit`` held back
+     - Murphi message model; partition bench ``test=rates`` at 64 points per column
    * - S2
      - An insert write and a retire access could meet in one single-port bank, and only insert reads were told to
        wait.
