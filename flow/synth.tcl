@@ -22,6 +22,11 @@ read_slang {*}$slang_args {*}$::env(FLOW_RTL)
 setattr -unset init
 hierarchy -check -top $top
 
+# Keep register copies apart: a register named *_copy (or *_copy[N]) repeats another one so that placement can put each copy beside
+# its own loads, and merging equal registers would undo that
+yosys proc
+setattr -set keep 1 c:*_copy*
+
 # Elaborate and flatten
 synth -top $top -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -flatten -run fine: -noabc

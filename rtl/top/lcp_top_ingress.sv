@@ -54,9 +54,17 @@ module lcp_top_ingress (
     end
   end
 
+  // One copy of the point position for each camera's half-plane tests, so that each copy drives two adder trees
+  // placed beside it instead of one register driving sixteen across the ingress. Synthesis keeps registers named
+  // *_copy apart.
+  logic [7:0][27:0] point_copy;
+
   always_ff @(posedge clk) begin
     if (stage1_free && (skid_valid || accept)) begin
       input_word <= skid_valid ? skid_word : pt_tdata;
+      for (int camera = 0; camera < 8; camera++) begin
+        point_copy[camera] <= skid_valid ? skid_word[27:0] : pt_tdata[27:0];
+      end
     end
     if (accept) begin
       skid_word <= pt_tdata;
@@ -121,12 +129,7 @@ module lcp_top_ingress (
 
   // Half-plane sums in carry-save form
 
-  logic [13:0]                point_x;
-  logic [13:0]                point_y;
   logic [7:0][1:0][1:0][22:0] edge_partial;
-
-  assign point_x = input_word[13:0];
-  assign point_y = input_word[27:14];
 
   // Reduce the eight rows of A * x + B * y and the correction row to two
   always_comb begin
@@ -140,8 +143,8 @@ module lcp_top_ingress (
         logic [1:0][22:0] level2_second;
         logic [1:0][22:0] level3;
         for (int digit = 0; digit < 4; digit++) begin
-          row[digit] = 23'(booth_row(digits_a[camera][side][digit], point_x)) << (2 * digit);
-          row[digit + 4] = 23'(booth_row(digits_b[camera][side][digit], point_y)) << (2 * digit);
+          row[digit] = 23'(booth_row(digits_a[camera][side][digit], point_copy[camera][13:0])) << (2 * digit);
+          row[digit + 4] = 23'(booth_row(digits_b[camera][side][digit], point_copy[camera][27:14])) << (2 * digit);
         end
         row[8] = correction[camera][side];
         level1_first = compress(row[0], row[1], row[2]);
