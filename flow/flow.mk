@@ -6,6 +6,7 @@ THREADS ?= 4
 OPENROAD ?= openroad
 YOSYS ?= yosys
 CORE_PERIOD_PS ?= 1000
+SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 # RTL lists come from the design files
 design_files = $(wildcard $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null))
@@ -16,7 +17,7 @@ TOP_SDC ?= constraints/lcp_top/func.sdc
 
 CAM := $(BUILD_DIR)/lcp_cam
 TOP := $(BUILD_DIR)/lcp_top
-COMMON_TCL := $(wildcard $(FLOW_DIR)/common/*.tcl)
+COMMON_TCL := $(addprefix $(FLOW_DIR)/common/,setup.tcl libraries.tcl procs.tcl)
 SYNTH_TCL := $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/common/libraries.tcl
 CAM_SETUP := $(COMMON_TCL) $(FLOW_DIR)/lcp_cam/setup.tcl $(wildcard $(dir $(CAM_SDC))*.sdc)
 TOP_SETUP := $(COMMON_TCL) $(FLOW_DIR)/lcp_top/setup.tcl $(wildcard $(dir $(TOP_SDC))*.sdc) \
@@ -48,18 +49,30 @@ define save_picture
 	| tee $(BUILD_DIR)/$(1)/logs/$(2)_picture.log
 endef
 
-.PHONY: synth-cam floorplan-cam pdn-cam place-cam abstract-cam ci-place-cam
-.PHONY: synth-top floorplan-top pdn-top place-top FORCE
+.PHONY: synth-cam floorplan-cam pdn-cam place-cam scan-cam cts-cam groute-cam route-cam final-cam gds-cam abstract-cam ci-place-cam
+.PHONY: synth-top floorplan-top pdn-top place-top scan-top cts-top groute-top route-top final-top gds-top FORCE
 
 synth-cam: $(CAM)/synth.v
 floorplan-cam: $(CAM)/floorplan.odb
 pdn-cam: $(CAM)/pdn.odb
 place-cam: $(CAM)/place.odb $(CAM)/reports/place.png
+scan-cam: $(CAM)/scan.odb
+cts-cam: $(CAM)/cts.odb
+groute-cam: $(CAM)/groute.odb
+route-cam: $(CAM)/route.odb
+final-cam: $(CAM)/final.odb $(CAM)/reports/final.png
+gds-cam: $(CAM)/final.gds
 abstract-cam: $(CAM)/lcp_cam.lef
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb $(TOP)/reports/place.png
+scan-top: $(TOP)/scan.odb
+cts-top: $(TOP)/cts.odb
+groute-top: $(TOP)/groute.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb $(TOP)/reports/final.png
+gds-top: $(TOP)/final.gds
 
 # Partition
 $(CAM)/synth.hash: $(CAM_RTL) $(SYNTH_TCL) FORCE
@@ -81,7 +94,7 @@ $(CAM)/pdn.hash: $(CAM)/floorplan.odb $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/pdn.tcl F
 $(CAM)/pdn.odb: $(CAM)/pdn.hash
 	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/pdn.tcl,pdn)
 
-$(CAM)/place.hash: $(CAM)/pdn.odb $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/place.tcl FORCE
+$(CAM)/place.hash: $(CAM)/pdn.odb $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/place.tcl $(FLOW_DIR)/common/place_steps.tcl FORCE
 	$(hash_inputs)
 
 $(CAM)/place.odb: $(CAM)/place.hash
@@ -90,19 +103,46 @@ $(CAM)/place.odb: $(CAM)/place.hash
 $(CAM)/reports/place.png: $(CAM)/place.odb $(FLOW_DIR)/common/picture.tcl
 	$(call save_picture,lcp_cam,place)
 
-# Write the partition views for the top, one corner a session so each view keeps its own corner
-$(CAM)/abstract.hash: $(CAM)/place.odb $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/abstract.tcl FORCE
+# Stitch scan, build the tree, route and write the final database, each stage from the one before
+CAM_FLOW_SDC := constraints/lcp_cam/flow.sdc
+
+define cam_stage
+$$(CAM)/$(1).hash: $$(CAM)/$(2).odb $$(CAM_SETUP) $$(FLOW_DIR)/lcp_cam/$(1).tcl $(3) FORCE
+	$$(hash_inputs)
+
+$$(CAM)/$(1).odb: $$(CAM)/$(1).hash
+	$$(call run_openroad,lcp_cam,$$(CAM_FLOW_SDC),$$(FLOW_DIR)/lcp_cam/$(1).tcl,$(1))
+endef
+
+$(eval $(call cam_stage,scan,place,$(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/order.tcl))
+$(eval $(call cam_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl))
+$(eval $(call cam_stage,groute,cts,$(FLOW_DIR)/common/groute_steps.tcl))
+$(eval $(call cam_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
+$(eval $(call cam_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl))
+
+$(CAM)/scan_chains.txt: $(CAM)/scan.odb
+$(CAM)/final.def $(CAM)/final.v $(CAM)/final.spef: $(CAM)/final.odb
+
+$(CAM)/reports/final.png: $(CAM)/final.odb $(FLOW_DIR)/common/picture.tcl
+	$(call save_picture,lcp_cam,final)
+
+# Stream the partition out, with the standard cells' layouts merged in; the SRAM model has no layout
+$(CAM)/final.gds: $(CAM)/final.def $(FLOW_DIR)/common/stream.sh
+	LEVEL=lcp_cam OUT=$(CAM) EXTRA_LEFS="$(SRAM_LEF)" EXTRA_GDS="" bash $(FLOW_DIR)/common/stream.sh
+
+# Write the partition views for the top from the final database, one corner a session so each view keeps its own
+$(CAM)/abstract.hash: $(CAM)/final.odb $(CAM)/final.spef $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/abstract.tcl FORCE
 	$(hash_inputs)
 
 $(CAM)/lcp_cam.lef: $(CAM)/abstract.hash
-	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ss,FLOW_CORNERS=ss)
-	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ff,FLOW_CORNERS=ff)
-	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_tt,FLOW_CORNERS=tt)
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ss,FLOW_CORNERS=ss)
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ff,FLOW_CORNERS=ff)
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_tt,FLOW_CORNERS=tt)
 
 $(CAM)/lcp_cam_ss.lib $(CAM)/lcp_cam_ff.lib $(CAM)/lcp_cam_tt.lib: $(CAM)/lcp_cam.lef
 
 # Partition in CI: fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a loose supply
-ci-place-cam: $(CAM)/place.odb
+ci-place-cam: $(CAM)/place.odb $(FLOW_DIR)/common/check.tcl
 	$(call run_openroad,lcp_cam,$(CAM_SDC),$(FLOW_DIR)/common/check.tcl,check_place)
 
 # Top
@@ -125,7 +165,7 @@ $(TOP)/pdn.hash: $(TOP)/floorplan.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/pdn.tcl F
 $(TOP)/pdn.odb: $(TOP)/pdn.hash
 	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/lcp_top/pdn.tcl,pdn)
 
-$(TOP)/place.hash: $(TOP)/pdn.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/place.tcl FORCE
+$(TOP)/place.hash: $(TOP)/pdn.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/place.tcl $(FLOW_DIR)/common/place_steps.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/place.odb: $(TOP)/place.hash
@@ -133,5 +173,37 @@ $(TOP)/place.odb: $(TOP)/place.hash
 
 $(TOP)/reports/place.png: $(TOP)/place.odb $(FLOW_DIR)/common/picture.tcl
 	$(call save_picture,lcp_top,place)
+
+# Write the bump feed points for the top's IR analysis from its grid
+signoff/lcp_top.bumps.toml: $(TOP)/pdn.odb $(FLOW_DIR)/lcp_top/bumps.tcl
+	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/lcp_top/bumps.tcl,bumps,BUMP_FILE=$@)
+
+# Stitch scan, build the tree, route and write the final database of the top
+TOP_FLOW_SDC := constraints/lcp_top/flow.sdc
+
+define top_stage
+$$(TOP)/$(1).hash: $$(TOP)/$(2).odb $$(TOP_SETUP) $$(FLOW_DIR)/lcp_top/$(1).tcl $(3) FORCE
+	$$(hash_inputs)
+
+$$(TOP)/$(1).odb: $$(TOP)/$(1).hash
+	$$(call run_openroad,lcp_top,$$(TOP_FLOW_SDC),$$(FLOW_DIR)/lcp_top/$(1).tcl,$(1))
+endef
+
+$(eval $(call top_stage,scan,place,$(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/order.tcl))
+$(eval $(call top_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl))
+$(eval $(call top_stage,groute,cts,$(FLOW_DIR)/common/groute_steps.tcl))
+$(eval $(call top_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
+$(eval $(call top_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl))
+
+$(TOP)/scan_chains.txt: $(TOP)/scan.odb
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+$(TOP)/reports/final.png: $(TOP)/final.odb $(FLOW_DIR)/common/picture.tcl
+	$(call save_picture,lcp_top,final)
+
+# Stream the top out, with the partition's layout merged in
+$(TOP)/final.gds: $(TOP)/final.def $(CAM)/final.gds $(FLOW_DIR)/common/stream.sh
+	LEVEL=lcp_top OUT=$(TOP) EXTRA_LEFS="$(abspath $(CAM)/lcp_cam.lef) $(SRAM_LEF)" EXTRA_GDS="$(abspath $(CAM)/final.gds)" \
+	bash $(FLOW_DIR)/common/stream.sh
 
 FORCE:

@@ -36,7 +36,15 @@ proc load_stage {stage} {
     puts "flow: loading $::build_dir/$stage.odb"
     read_db $::build_dir/$stage.odb
     set_parasitics_model
+
+    # Count port budgets from the built tree once a stage has one
+    if {$stage in {cts groute route final}} {
+        set ::clock_tree_built 1
+    }
     read_constraints
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc save_stage {stage} {

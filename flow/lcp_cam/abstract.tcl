@@ -1,20 +1,14 @@
 # Partition views for the top
 
 source [file dirname [info script]]/setup.tcl
-load_stage place
+load_stage final
 set corner [lindex $corners 0]
-
-# Build a clock tree in this session only, so the views carry a real insertion delay. The placed clock net is still
-# unbuffered, and its delay would otherwise read as several nanoseconds at the top.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_R -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
-    -sink_clustering_enable
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 puts [format "flow: clock insertion at %s for the views" $corner]
 report_clock_latency -clock clk
 
-# Drive the ports by a sharp edge in place of the SDC's driving cell. write_timing_model counts the driving cell into
-# every arc, and at placement the clock port still drives every register unbuffered.
+# Drive the ports by a sharp edge in place of the SDC's driving cell, which write_timing_model would count into
+# every arc
 set_input_transition 10 [all_inputs]
 
 # Write the outline, pins and blockages once

@@ -12,3 +12,9 @@ foreach corner $corners {
 
 # Allow the upper row upright and the lower row mirrored
 set macro_orientations {R0 MX}
+
+# Route signals up to M7, which crosses the partitions
+set top_signal_layer M7
+
+# Leave hold margin for flat timing across both levels
+set hold_margin_ps 15

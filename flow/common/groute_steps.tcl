@@ -1,0 +1,25 @@
+# Global routing steps of both levels
+
+# Leave room on the lower layers for pin access
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-$top_signal_layer 0.2
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/groute_congestion.rpt -verbose
+
+# Repair on global-route parasitics, then route what the repair moved
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_repair.rpt
+global_connect
+
+# Report
+estimate_parasitics -global_routing
+report_stage groute
+report_vt_mix $build_dir/reports/groute_vt.rpt
+save_stage groute

@@ -1,0 +1,8 @@
+# Partition global routing
+
+source [file dirname [info script]]/setup.tcl
+load_stage cts
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use $dont_use_cells
+source $flow_dir/common/groute_steps.tcl

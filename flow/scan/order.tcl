@@ -1,0 +1,83 @@
+# Scan flop ordering by placement
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set band_height 2.16
+set scan_hop_goal 15.0
+
+proc scan_location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order flops in bands from the south, alternating direction, so that each hop stays short
+proc scan_serpentine {names} {
+    set keyed {}
+    foreach name $names {
+        lassign [scan_location [[ord::get_db_block] findInst $name]] x y
+        set band [expr {int($y / ($::band_height * $::dbu))}]
+        set sort_x [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $sort_x $name]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 1 $keyed] {
+        lappend ordered $item
+    }
+    set result {}
+    foreach item [lsort -integer -index 0 $ordered] {
+        lappend result [lindex $item 2]
+    }
+    return $result
+}
+
+# Shorten the longest hops by reversing a stretch of the order (2-opt), never making a longer hop than the one removed
+proc scan_untangle {names} {
+    set count [llength $names]
+    if {$count < 4} {
+        return $names
+    }
+    set order $names
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set xs {}
+        set ys {}
+        foreach name $order {
+            lassign [scan_location [[ord::get_db_block] findInst $name]] x y
+            lappend xs [expr {double($x) / $::dbu}]
+            lappend ys [expr {double($y) / $::dbu}]
+        }
+        set improved 0
+        for {set i 0} {$i < $count - 1} {incr i} {
+            set old [expr {hypot([lindex $xs $i] - [lindex $xs $i+1], [lindex $ys $i] - [lindex $ys $i+1])}]
+            if {$old <= $::scan_hop_goal} {
+                continue
+            }
+            set best_gain 0.0
+            set best_j -1
+            for {set j 0} {$j < $count - 1} {incr j} {
+                if {$j >= $i - 1 && $j <= $i + 1} {
+                    continue
+                }
+                set other [expr {hypot([lindex $xs $j] - [lindex $xs $j+1], [lindex $ys $j] - [lindex $ys $j+1])}]
+                set first [expr {hypot([lindex $xs $i] - [lindex $xs $j], [lindex $ys $i] - [lindex $ys $j])}]
+                set second [expr {hypot([lindex $xs $i+1] - [lindex $xs $j+1], [lindex $ys $i+1] - [lindex $ys $j+1])}]
+                set gain [expr {max($old, $other) - max($first, $second)}]
+                if {$gain > $best_gain} {
+                    set best_gain $gain
+                    set best_j $j
+                }
+            }
+            if {$best_j < 0} {
+                continue
+            }
+            set low [expr {min($i, $best_j) + 1}]
+            set high [expr {max($i, $best_j)}]
+            set order [concat [lrange $order 0 $low-1] [lreverse [lrange $order $low $high]] [lrange $order $high+1 end]]
+            set xs [concat [lrange $xs 0 $low-1] [lreverse [lrange $xs $low $high]] [lrange $xs $high+1 end]]
+            set ys [concat [lrange $ys 0 $low-1] [lreverse [lrange $ys $low $high]] [lrange $ys $high+1 end]]
+            incr improved
+        }
+        if {!$improved} {
+            break
+        }
+    }
+    return $order
+}
