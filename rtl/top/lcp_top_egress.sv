@@ -95,9 +95,18 @@ module lcp_top_egress (
     end
   end
 
+  // Reset dep_tlast with dep_tvalid, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      dep_tlast <= 1'b0;
+    end else if (pop) begin
+      dep_tlast <= stored[read_pointer][64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      {dep_tlast, dep_tdata} <= stored[read_pointer];
+      dep_tdata <= stored[read_pointer][63:0];
     end
   end
 
