@@ -56,12 +56,15 @@ module lcp_top_ingress (
 
   // One copy of the point position for each camera's half-plane tests, so that each copy drives two adder trees
   // placed beside it instead of one register driving sixteen across the ingress. Synthesis keeps registers named
-  // *_copy apart.
+  // *_copy apart. The copies load whenever stage 1 is free, without waiting for pt_tvalid, because stage 2 takes
+  // their products only with input_valid.
   logic [7:0][27:0] point_copy;
 
   always_ff @(posedge clk) begin
     if (stage1_free && (skid_valid || accept)) begin
       input_word <= skid_valid ? skid_word : pt_tdata;
+    end
+    if (stage1_free) begin
       for (int camera = 0; camera < 8; camera++) begin
         point_copy[camera] <= skid_valid ? skid_word[27:0] : pt_tdata[27:0];
       end
