@@ -9,7 +9,7 @@ the interface document.
 Views
 -----
 
-``make`` builds every view from a clean checkout. The hand-off views of each level are written under
+``make handoff`` builds the hand-off views of both levels from a clean checkout and collects them under
 ``build/handoff/LEVEL``.
 
 .. list-table::
@@ -25,15 +25,40 @@ Views
      - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``
    * - netlist
      - ``LEVEL.v``
-   * - parasitics
-     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``
-   * - constraints, one file for each mode
+   * - parasitics, from the kit's one set of extraction rules
+     - ``LEVEL.spef``
+   * - constraints, one flattened file for each mode
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_mbist.sdc``
    * - scan chain definitions
-     - ``lcp_top_chains.txt``
+     - ``LEVEL_chains.txt``
 
-At this stage of the project both levels are built through placement. Routing, GDS and the hand-off views are not
-built yet, and the design is not signed off.
+The timing views are written from the routed database with extracted parasitics, one corner in each session, with
+the ports driven by a sharp edge. The SRAM has a typical view only, so the partition's views rest on it and their
+timing is an estimate.
+
+Scan chains
+-----------
+
+Drive ``test_mode`` and ``scan_en`` high and clock ``clk`` and ``ring_clk`` in phase at 100 MHz to shift. There are
+32 chains, from ``scan_in[N]`` to ``scan_out[N]``. Every scan flop inverts the shifted bit, and the lockup latches do
+not, so a chain of ``L`` flops delivers a bit on ``scan_out`` after ``L`` shift clocks, inverted when ``L`` is odd.
+
+The chain definition file lists each chain and its elements in shift order, one line each, with ``#`` comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Fields
+   * - ``chain``
+     - index, scan-in port, scan-out port, flop count, lockup latch count
+   * - ``element`` (flop or latch)
+     - chain index, position, ``flop`` or ``latch``, instance, clock, x and y in um
+   * - ``element`` (partition)
+     - chain index, position, ``partition``, partition instance, partition chain
+
+At the top, the last element of chain ``4K + J`` is partition chain ``J`` of ``u_camK``, which the partition's own
+file defines.
 
 Clocks and resets
 -----------------

@@ -86,6 +86,22 @@ nets. The same three clock ports exist at both levels.
      - ``test_mode`` = 0, ``scan_en`` = 0, collar select = 1
      - collars, March engines and SRAMs at 1 GHz
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its own tree of LVT buffers (``BUFx12f`` and ``BUFx16f``), with clock wires estimated on M5. Two
+kinds of clock gate get special handling in the partition, because the tree builder taps a clock gate early by the
+depth of the tree below it.
+
+- The SRAM's clock gate feeds a single macro pin. It is held off the tree while the tree is built and then hung four
+  buffers above the leaf of its nearest register, and it is sized to ``ICGx4`` to drive the SRAM's clock pin. The
+  SRAM is then clocked somewhat ahead of the registers, which favours its read paths, the longest in the partition.
+- The line buffer's gate clocks 2,048 registers. It is split into 64 gates of 32 registers each, placed among their
+  registers, so that its enable is not captured hundreds of picoseconds before the registers that drive it.
+
+The top's tree is balanced against the partition's insertion delay, which the partition's timing views carry as
+clock tree path attributes.
+
 Resets
 ------
 
@@ -260,6 +276,17 @@ other. Chains are ordered by placement with no hop inside a partition over 25 um
 crossing between top and partition, and between ``ring_clk`` and ``clk`` flops in one segment. The scan flops are
 swapped in by the project's own script, and the TAP and its test data registers stay outside the chains.
 
+In the partition the scan flops are cut into four strips of equal count from west to east, one for each chain. A
+chain starts with the strip's ``ring_clk`` flops, which lie near the scan pins, passes a lockup latch and continues
+through the ``clk`` flops. The flops of a strip are ordered in bands 2.16 um tall from the south edge, alternating in
+direction, and any hop over 15 um is then shortened by reversing a stretch of the order. A chain never ends on a
+synchronizer's first stage. At the top each partition takes an equal share of the top's scan flops, those nearest to
+its scan pins, and the share is cut into four segments that end on a lockup latch in front of the partition's scan
+inputs. Every scan flop has only an inverted output, so each flop inverts the shifted bit.
+
+The flow writes the chains to a chain definition file for each level (``scan_chains.txt``), whose format is given
+in the integration notes.
+
 Floorplan
 ---------
 
@@ -306,7 +333,11 @@ Power
 -----
 
 The partition grid ends in M5 and M6 straps, with M6 shapes as its supply pins. The top adds M7 straps over the
-partitions and M8 and M9 meshes fed by bumps at a 50 um pitch, VDD and VSS alternating.
+partitions and M8 and M9 meshes fed by bumps at a 50 um pitch, VDD and VSS alternating, so that the bumps of one
+rail are 71 um apart on the diagonal. M8 and M9 straps are 1.6 um wide at a 10 um pitch, VDD and VSS alternating
+5 um apart. M9 is thin, so its straps are offset to put two straps of each rail under every 16 um bump pad, and
+sign-off feeds each bump at every strap of its rail under the pad (``signoff/lcp_top.bumps.toml``, written from the
+top's grid by ``flow/lcp_top/bumps.tcl``).
 
 The specification's limit on static IR drop is 3% per rail at 1.25 times the power of the sustained run. Sign-off
 judges the drop at 1.0 times the workload's power, so the limit becomes 3% / 1.25 = 2.4%, shared out as 0.4% inside

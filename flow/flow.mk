@@ -20,8 +20,13 @@ TOP := $(BUILD_DIR)/lcp_top
 COMMON_TCL := $(addprefix $(FLOW_DIR)/common/,setup.tcl libraries.tcl procs.tcl)
 SYNTH_TCL := $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/common/libraries.tcl
 CAM_SETUP := $(COMMON_TCL) $(FLOW_DIR)/lcp_cam/setup.tcl $(wildcard $(dir $(CAM_SDC))*.sdc)
+
+# The top reads the routed partition's views, or with CAM_VIEWS=cts those of its clock-tree stage, which let the top
+# start before the partition is routed
+CAM_VIEWS ?= final
+CAM_VIEW_DIR := $(if $(filter final,$(CAM_VIEWS)),$(CAM),$(CAM)/views_$(CAM_VIEWS))
 TOP_SETUP := $(COMMON_TCL) $(FLOW_DIR)/lcp_top/setup.tcl $(wildcard $(dir $(TOP_SDC))*.sdc) \
-	$(CAM)/lcp_cam.lef $(CAM)/lcp_cam_ss.lib $(CAM)/lcp_cam_ff.lib
+	$(CAM_VIEW_DIR)/lcp_cam.lef $(CAM_VIEW_DIR)/lcp_cam_ss.lib $(CAM_VIEW_DIR)/lcp_cam_ff.lib
 
 # Rehash a stage's inputs, and touch the hash only when their content changed
 define hash_inputs
@@ -33,6 +38,7 @@ endef
 # Run one OpenROAD session: level, constraints, script, log name and any extra settings
 define run_openroad
 	set -o pipefail; $(5) FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD_DIR)/$(1) FLOW_SDC=$(2) FLOW_THREADS=$(THREADS) \
+	FLOW_DIR=$(FLOW_DIR) FLOW_PARTITION_VIEWS=$(CAM_VIEW_DIR) \
 	$(OPENROAD) -threads $(THREADS) -no_init -exit $(3) 2>&1 | tee $(BUILD_DIR)/$(1)/logs/$(4).log
 endef
 
@@ -50,6 +56,8 @@ define save_picture
 endef
 
 .PHONY: synth-cam floorplan-cam pdn-cam place-cam scan-cam cts-cam groute-cam route-cam final-cam gds-cam abstract-cam ci-place-cam
+
+.PHONY: handoff
 .PHONY: synth-top floorplan-top pdn-top place-top scan-top cts-top groute-top route-top final-top gds-top FORCE
 
 synth-cam: $(CAM)/synth.v
@@ -131,15 +139,26 @@ $(CAM)/final.gds: $(CAM)/final.def $(FLOW_DIR)/common/stream.sh
 	LEVEL=lcp_cam OUT=$(CAM) EXTRA_LEFS="$(SRAM_LEF)" EXTRA_GDS="" bash $(FLOW_DIR)/common/stream.sh
 
 # Write the partition views for the top from the final database, one corner a session so each view keeps its own
-$(CAM)/abstract.hash: $(CAM)/final.odb $(CAM)/final.spef $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/abstract.tcl FORCE
+$(CAM)/abstract.hash: $(CAM)/final.odb $(CAM)/final.spef $(CAM_SETUP) $(FLOW_DIR)/common/abstract.tcl FORCE
 	$(hash_inputs)
 
 $(CAM)/lcp_cam.lef: $(CAM)/abstract.hash
-	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ss,FLOW_CORNERS=ss)
-	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_ff,FLOW_CORNERS=ff)
-	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/lcp_cam/abstract.tcl,abstract_tt,FLOW_CORNERS=tt)
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ss,FLOW_CORNERS=ss FLOW_DIR=$(FLOW_DIR))
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ff,FLOW_CORNERS=ff FLOW_DIR=$(FLOW_DIR))
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_tt,FLOW_CORNERS=tt FLOW_DIR=$(FLOW_DIR))
 
 $(CAM)/lcp_cam_ss.lib $(CAM)/lcp_cam_ff.lib $(CAM)/lcp_cam_tt.lib: $(CAM)/lcp_cam.lef
+
+# Write early views from the clock-tree stage, with estimated parasitics
+$(CAM)/views_cts/abstract.hash: $(CAM)/cts.odb $(CAM_SETUP) $(FLOW_DIR)/common/abstract.tcl FORCE
+	$(hash_inputs)
+
+$(CAM)/views_cts/lcp_cam.lef: $(CAM)/views_cts/abstract.hash
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_cts_ss,FLOW_CORNERS=ss FLOW_VIEW_STAGE=cts)
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_cts_ff,FLOW_CORNERS=ff FLOW_VIEW_STAGE=cts)
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_cts_tt,FLOW_CORNERS=tt FLOW_VIEW_STAGE=cts)
+
+$(CAM)/views_cts/lcp_cam_ss.lib $(CAM)/views_cts/lcp_cam_ff.lib $(CAM)/views_cts/lcp_cam_tt.lib: $(CAM)/views_cts/lcp_cam.lef
 
 # Partition in CI: fail on an unconstrained endpoint, an unmatched constraint, an illegal macro or a loose supply
 ci-place-cam: $(CAM)/place.odb $(FLOW_DIR)/common/check.tcl
@@ -200,6 +219,32 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 $(TOP)/reports/final.png: $(TOP)/final.odb $(FLOW_DIR)/common/picture.tcl
 	$(call save_picture,lcp_top,final)
+
+# Write the top's views for chip integration, one corner a session
+$(TOP)/abstract.hash: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SETUP) $(FLOW_DIR)/common/abstract.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/lcp_top.lef: $(TOP)/abstract.hash
+	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ss,FLOW_CORNERS=ss FLOW_DIR=$(FLOW_DIR))
+	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ff,FLOW_CORNERS=ff FLOW_DIR=$(FLOW_DIR))
+
+$(TOP)/lcp_top_ss.lib $(TOP)/lcp_top_ff.lib: $(TOP)/lcp_top.lef
+
+# Collect the hand-off views of both levels
+HANDOFF := $(BUILD_DIR)/handoff
+handoff: $(CAM)/final.gds $(CAM)/lcp_cam.lef $(TOP)/final.gds $(TOP)/lcp_top.lef
+	@for level in lcp_cam lcp_top; do \
+	    out=$(HANDOFF)/$$level; src=$(BUILD_DIR)/$$level; mkdir -p $$out; \
+	    cp $$src/final.gds $$out/$$level.gds; cp $$src/$$level.lef $$out/; cp $$src/$${level}_ss.lib $$src/$${level}_ff.lib $$out/; \
+	    cp $$src/final.v $$out/$$level.v; cp $$src/final.spef $$out/$$level.spef; cp $$src/scan_chains.txt $$out/$${level}_chains.txt; \
+	    for mode in func shift capture mbist; do \
+	        FLOW_LEVEL=$$level FLOW_OUT=$$src FLOW_SDC=constraints/$$level/$$mode.sdc FLOW_THREADS=$(THREADS) \
+	        FLOW_DIR=$(FLOW_DIR) SDC_OUT=$$out/$${level}_$$mode.sdc FLOW_CORNERS=ss \
+	        $(OPENROAD) -no_init -exit $(FLOW_DIR)/common/write_sdc.tcl > $$src/logs/handoff_$$mode.log 2>&1 \
+	        || { echo "handoff: $$level $$mode constraints failed, see $$src/logs/handoff_$$mode.log"; exit 1; }; \
+	    done; \
+	    echo "handoff: wrote $$out"; \
+	done
 
 # Stream the top out, with the partition's layout merged in
 $(TOP)/final.gds: $(TOP)/final.def $(CAM)/final.gds $(FLOW_DIR)/common/stream.sh

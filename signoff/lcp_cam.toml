@@ -71,8 +71,16 @@ input_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_*"
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The chains' last flops drive scan_out in every mode, so the functional modes budget it within the core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,5 +1,8 @@
-include = "signoff/lcp_top.limits.toml"
+include = ["signoff/lcp_top.limits.toml", "signoff/lcp_top.bumps.toml"]
 design = "designs/lcp_top.json"
+
+[vars]
+cam_views = "build/lcp_cam"
 
 [files]
 synth = "build/lcp_top/synth.v"
@@ -26,11 +29,13 @@ sdc = ["constraints/lcp_top/mbist.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The partition's views, from its routed database unless the top was built on its clock-tree views
+# (-D cam_views=build/lcp_cam/views_cts)
 [[macro]]
 name = "lcp_cam"
-lef = "build/lcp_cam/lcp_cam.lef"
+lef = "$cam_views/lcp_cam.lef"
 gds = "build/lcp_cam/final.gds"
-lib = { slow = "build/lcp_cam/lcp_cam_ss.lib", fast = "build/lcp_cam/lcp_cam_ff.lib", typical = "build/lcp_cam/lcp_cam_tt.lib" }
+lib = { slow = "$cam_views/lcp_cam_ss.lib", fast = "$cam_views/lcp_cam_ff.lib", typical = "$cam_views/lcp_cam_tt.lib" }
 
 # Drivers and loads of every port
 [[timing.port]]
@@ -51,12 +56,13 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 
-# Scan ports outside the scan modes, and the resets when the tester drives them
+# Scan ports in the functional modes, where the chains' last flops still drive scan_out, and the resets when the
+# tester drives them
 [[timing.port]]
 name = "scan_*"
-optional = true
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "*rst_n"

@@ -34,7 +34,7 @@ set_output_delay {*}$outside -min 0 [get_ports tdr_tdo]
 
 # Scan segments
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -10,11 +10,10 @@ set_case_analysis 0 [get_ports test_mode]
 
 set related_clocks {}
 source constraints/lcp_top/crossings.sdc
+
+# Budget the scan ports against the 1 GHz clock, leaving the sign-off modes some margin
+set scan_budget 400
 source constraints/lcp_top/ports.sdc
 set reset_mode async
 source constraints/lcp_top/resets.sdc
 
-# Budget the scan ports against the 1 GHz clock, since their 4 ns share belongs to the 100 MHz shift mode
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 400 [get_ports scan_in*]
-set_output_delay {*}$outside -max 400 [get_ports scan_out*]

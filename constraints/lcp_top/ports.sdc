@@ -20,9 +20,9 @@ set_output_delay {*}$outside -max 400 [get_ports {dep_tdata[*] dep_tvalid dep_tl
 set_output_delay {*}$outside -min 0 [get_ports {dep_tdata[*] dep_tvalid dep_tlast}]
 
 # Scan chains
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Register ring

@@ -11,6 +11,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 set related_clocks {clk ring_clk}
 source constraints/lcp_top/crossings.sdc
+
+# Budget the scan ports at the tester's 4 ns
+set scan_budget 4000
 source constraints/lcp_top/ports.sdc
 set reset_mode tester
 source constraints/lcp_top/resets.sdc

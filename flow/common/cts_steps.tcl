@@ -2,10 +2,13 @@
 
 source $flow_dir/scan/order.tcl
 
-# Split every clock gate with more than 256 registers into gates of at most 32, each placed among its own registers.
+# Split every clock gate with more than gate_limit registers into gates of at most 32, each placed among its own
+# registers.
 # The builder taps a gate early by the depth of the tree below it, which a wide gate's enable path can't afford.
 set block [ord::get_db_block]
-set gate_limit 256
+if {![info exists gate_limit]} {
+    set gate_limit 256
+}
 set gate_group 32
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -66,8 +69,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Take off the tree the clock gates that feed only a macro, each with the register nearest to it. The builder would
-# put them on a short macro tree, which clocks the SRAMs nearly 200 ps ahead of the registers.
-set macro_gates {}
+# put them on a short macro tree, which clocks the SRAMs nearly 200 ps ahead of the registers. Where the level asks
+# for it (hold_register_gates), take off every other gate too, since each now drives at most 32 registers directly.
+if {![info exists hold_register_gates]} {
+    set hold_register_gates 0
+}
+set held_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
@@ -79,7 +86,11 @@ foreach inst [$block getInsts] {
             incr macro_loads
         }
     }
-    if {$macro_loads == 0 || $macro_loads != [llength $loads] - 1} {
+    if {$macro_loads > 0 && $macro_loads == [llength $loads] - 1} {
+        set levels 4
+    } elseif {$hold_register_gates && $macro_loads == 0} {
+        set levels 1
+    } else {
         continue
     }
     set clock_pin [$inst findITerm CLK]
@@ -101,28 +112,30 @@ foreach inst [$block getInsts] {
         }
     }
     if {$nearest eq ""} {
-        error "clock tree: no register shares the clock of [$inst getName]"
+        puts "flow: [$inst getName] shares its clock with no register and stays on the tree"
+        continue
     }
-    lappend macro_gates [list [$inst getName] $nearest]
+    lappend held_gates [list [$inst getName] $nearest $levels]
     $clock_pin disconnect
 }
-puts "flow: [llength $macro_gates] macro clock gates held off the tree"
+puts "flow: [llength $held_gates] clock gates held off the tree"
 
 # Build the tree from LVT buffers, with clock wires on M5
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$primary_vt \
     -buf_list [list BUFx12f_ASAP7_75t_$primary_vt BUFx16f_ASAP7_75t_$primary_vt] \
-    -sink_clustering_enable
+    -sink_clustering_enable {*}[expr {[info exists cts_arguments] ? $cts_arguments : {}}]
 set_propagated_clock [all_clocks]
 
-# Hang each held gate four buffers above the leaf of its register, and give it the drive for the SRAM's clock pin. The
-# SRAM is then clocked ahead of the registers, which favours its read paths, the longest in the partition.
-set macro_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$primary_vt]
-foreach pair $macro_gates {
-    lassign $pair gate register
-    [$block findInst $gate] swapMaster $macro_gate_master
+# Hang each SRAM gate four buffers above the leaf of its register, and each other held gate one buffer above, and
+# give them the drive for their loads. The SRAM is then clocked ahead of the registers, which favours its read paths,
+# the longest in the partition.
+set held_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$primary_vt]
+foreach held $held_gates {
+    lassign $held gate register levels
+    [$block findInst $gate] swapMaster $held_gate_master
     set net [[[$block findInst $register] findITerm CLK] getNet]
-    for {set level 0} {$level < 4} {incr level} {
+    for {set level 0} {$level < $levels} {incr level} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             break

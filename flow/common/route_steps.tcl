@@ -2,7 +2,7 @@
 
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -or_seed 1 -verbose 1 -drc_report_iter_step 5
+    -or_seed 1 -verbose 1 -drc_report_iter_step 5
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
 
 # Fill the rows with plain fillers, since decap cells placed after routing can break spacing to the wires

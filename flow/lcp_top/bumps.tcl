@@ -20,7 +20,7 @@ foreach net_name {VDD VSS} {
     set straps($net_name) {}
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[[$box getTechLayer] getName] eq "M9" && ![$box isVia]} {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
                 lappend straps($net_name) [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
                     [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
             }

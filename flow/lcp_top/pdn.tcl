@@ -16,11 +16,11 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -fol
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Build M7 straps over everything and the M8 and M9 meshes for the bumps. M9 is thin, so each 16 um bump pad covers
-# at least one strap of its own supply, and the meshes carry the current between bumps 71 um apart.
+# Build M7 straps over everything and the M8 and M9 meshes for the bumps. M9 is thin, so its offset puts two straps of
+# each supply under every 16 um bump pad, and the meshes carry the current between bumps 71 um apart.
 add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.456
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}

@@ -20,7 +20,7 @@ proc pin_location {pin_name} {
     return [list $x $y]
 }
 foreach partition $partitions {
-    set target($partition) [pin_location "$partition/scan_in\[0\]"]
+    set partition_pin($partition) [pin_location "$partition/scan_in\[0\]"]
 }
 
 # Give each partition an equal share of the top's scan flops, the flops with most to lose choosing first
@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set distances {}
         foreach partition $partitions {
-            lassign $target($partition) tx ty
+            lassign $partition_pin($partition) tx ty
             lappend distances [list $partition [expr {hypot($x - $tx, $y - $ty)}]]
         }
         set distances [lsort -real -index 1 $distances]

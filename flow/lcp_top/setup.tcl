@@ -4,7 +4,7 @@ set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/setup.tcl
 
 # Load the placed partition's views
-set partition_dir [file dirname $build_dir]/lcp_cam
+set partition_dir $::env(FLOW_PARTITION_VIEWS)
 set partition_lef $partition_dir/lcp_cam.lef
 foreach corner $corners {
     read_liberty -corner $corner $partition_dir/lcp_cam_$corner.lib
