@@ -4,7 +4,9 @@ SHELL := /bin/bash
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all cases model ci check-floorplan check-floorplan-selftest runs-pictures
+.PHONY: all cases model ci check-floorplan check-floorplan-selftest runs-pictures signoff
+.PHONY: check-scan-chains check-scan-chains-selftest check-scan-shift check-scan-shift-selftest
+.PHONY: check-reset-x check-reset-x-selftest check-mbist-sim check-mbist-sim-selftest
 
 all: place-cam place-top
 
@@ -32,6 +34,34 @@ check-floorplan-selftest: $(CAM)/place.odb
 	else \
 	    echo "floorplan selftest: PASS, the broken floorplan was refused"; \
 	fi
+
+# Follow every scan chain through each level's final database, and shift patterns through the final netlists
+check-scan-chains:
+	LEVEL=lcp_cam DATABASE=$(CAM)/final.odb $(OPENROAD) -threads 1 -no_init -exit checks/scan_chains.tcl
+	LEVEL=lcp_top DATABASE=$(TOP)/final.odb $(OPENROAD) -threads 1 -no_init -exit checks/scan_chains.tcl
+
+check-scan-chains-selftest:
+	LEVEL=lcp_cam DATABASE=$(CAM)/final.odb tests/cases/scan/selftest.sh chains
+
+check-scan-shift:
+	$(PYTHON) checks/scan_shift/run.py --level lcp_cam
+	$(PYTHON) checks/scan_shift/run.py --level lcp_top
+
+check-scan-shift-selftest:
+	LEVEL=lcp_cam NETLIST=$(CAM)/final.v tests/cases/scan/selftest.sh shift
+
+# Check that no control output is unknown after reset, and run the memory test on the final netlists
+check-reset-x:
+	sim/reset_x/run.sh
+
+check-reset-x-selftest:
+	sim/reset_x/run.sh selftest
+
+check-mbist-sim:
+	sim/mbist/run.sh
+
+check-mbist-sim-selftest:
+	sim/mbist/run.sh selftest
 
 # Run the CI checks
 ci:
