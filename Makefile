@@ -20,6 +20,7 @@ model:
 	$(MAKE) -C model/murphi
 
 include flow/flow.mk
+include checks/checks.mk
 
 # Hold the placed partition to its floorplan and scan rules
 check-floorplan: $(CAM)/place.odb
@@ -62,6 +63,14 @@ check-mbist-sim:
 
 check-mbist-sim-selftest:
 	sim/mbist/run.sh selftest
+
+# Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks and their self-tests.
+# This runs outside CI, and each failing step is reported and counted.
+OWN_CHECKS := check-scan-chains check-scan-shift check-reset-x check-mbist-sim checks \
+	check-scan-chains-selftest check-scan-shift-selftest check-reset-x-selftest check-mbist-sim-selftest checks-selftest
+
+signoff:
+	OWN_CHECKS="$(OWN_CHECKS)" THREADS=$(THREADS) BUILD_DIR=$(BUILD_DIR) bash checks/signoff.sh
 
 # Run the CI checks
 ci:

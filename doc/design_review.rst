@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row
 below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run
-that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a second one, and rows M1 to
-M3 from the Murphi models of the insert, replay and retire rules.
+that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a second one, rows M1 to
+M3 from the Murphi models of the insert, replay and retire rules, and row T1 from the top bench.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +141,14 @@ M3 from the Murphi models of the insert, replay and retire rules.
      - major
      - A marker is admitted only if the queue has a free entry for every marker in flight and for this one.
      - Murphi models (fault ``marker_admission_without_reservation``)
+   * - T1
+     - A memory test requested while a partition's input FIFO is full behind a full replay queue, whose points wait
+       for a column that is ready but not yet started, never starts. The drain holds retire, so that column never
+       starts, the replay entries never leave, and the FIFO head keeps the front from going idle. One camera:
+       columns 0 and 1, marker 3, then 27 points for column 17, with ``dep_tready`` low from word 20 of column 0,
+       then the run bit and ``dep_tready`` high. ``MBIST_STATUS`` stayed at draining for 60,000 cycles.
+     - major
+     - Open. The drain must not wait for input words that cannot be admitted for lack of a replay entry, which the
+       specification discards with their columns. The partition's RTL is unchanged in this pass, because its routed
+       database is built from it.
+     - none yet; the case becomes a top bench run with the fix

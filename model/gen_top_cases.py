@@ -83,6 +83,18 @@ class TopCase:
         self.send(lcp.point_word(*coordinates, self.generator.randrange(256), tag))
         return True
 
+    def single_point(self, camera, column, row, depth):
+        """A point on (column, row) that the top sends to this camera alone."""
+        for fraction in ((0.5, 0.5), (0.25, 0.5), (0.75, 0.5), (0.5, 0.25), (0.5, 0.75)):
+            coordinates = camera_geometry(camera).point_at(column, row, depth, self.generator, fraction)
+            if coordinates is None:
+                continue
+            word = lcp.point_word(*coordinates, self.generator.randrange(256), 0)
+            if self.top.route(word) == 1 << camera:
+                self.send(word)
+                return
+        raise AssertionError(f"no point of camera {camera} at ({column}, {row}) routes to it alone")
+
     def culled_point(self):
         """A point that every camera culls, used as padding that the window never sees."""
         while True:
@@ -185,6 +197,146 @@ def short_traffic(case, cameras, columns=3, rows_count=16):
     camera_columns(case, cameras, columns, beam_rows(rows_count), 1)
 
 
+def waiting_pairs(case, camera):
+    """Pairs that replay back to back from the fourth replay entry.
+
+    Three points wait ahead of them for the slot of the second column to retire, so the pairs issue from
+    entry 3 while the first column frees their own slot. Each pair is either one pixel twice in an odd bank,
+    or one word address in an odd bank and then in the even bank below it. Depths lie close together so that
+    no layer is see-through and a lost or misplaced depth shows in the packet.
+    """
+    generator = case.generator
+    base = case.top.partitions[camera].next_retire
+    case.marker(camera, base + 4)
+
+    column = base + 16
+    odd_rows = [r for r in range(8, lcp.ROWS, 3) if lcp.bank_of(column, r) % 2 == 1 and r % 8 != 0]
+    generator.shuffle(odd_rows)
+    used = set()
+    pairs = []
+    for row in odd_rows:
+        if len(pairs) == 5:
+            break
+        second = row if len(pairs) % 2 == 1 else row - 1
+        if used & {row - 2, row - 1, row, row + 1}:
+            continue
+        used |= {row - 1, row}
+        pairs.append((row, second))
+    assert len(pairs) == 5
+
+    depth = generator.randrange(600, 1200)
+    for row in generator.sample(range(0, lcp.ROWS, 16), 3):
+        case.single_point(camera, column + 1, row, depth + generator.randrange(-10, 11))
+    for row, second in pairs:
+        case.single_point(camera, column, row, depth + generator.randrange(-10, 11))
+        case.single_point(camera, column, second, depth + generator.randrange(-10, 11))
+    case.marker(camera, base + 19)
+
+
+def stalled_camera(case, camera, other, count=48):
+    """One camera waits for a slot while another keeps taking words.
+
+    The first camera's points wait for the column 16 below them to retire, which fills its replay queue and
+    input FIFO. Every third word goes to the other camera, which has room all along, so only the first
+    camera's credits may hold the stream.
+    """
+    generator = case.generator
+    base = case.top.partitions[camera].next_retire
+    other_base = case.top.partitions[other].next_retire
+    street = Street(generator, base + 20)
+    case.marker(camera, base + 3)
+
+    rows = sorted(generator.sample(range(lcp.ROWS), count))
+    for index, row in enumerate(rows):
+        case.single_point(camera, base + 16, row, street.depth(base + 16, row))
+        if index % 2 == 1:
+            other_column = other_base + 1 + index % 4 // 2
+            case.single_point(other, other_column, generator.randrange(lcp.ROWS), generator.randrange(300, 3000))
+    case.marker(other, other_base + 4)
+    case.marker(camera, base + 18)
+
+
+def marker_run(case, camera, count=14):
+    """Markers without points, one column apart, faster than the columns retire.
+
+    Every slice is even but the last, so a column whose label changed after its marker would show an odd slice.
+    """
+    generator = case.generator
+    base = case.top.partitions[camera].m_last
+    slices = set()
+    while len(slices) < count:
+        slices.add(generator.randrange(1 << 16) & ~1)
+    slices = sorted(slices, key=lambda _: generator.random())
+    slices[-1] |= 1
+    for index, slice_number in enumerate(slices):
+        case.send(lcp.marker_word(camera, base + 1 + index, slice_number))
+
+
+def saturated_pair(case, camera):
+    """A point inside the image, then a point of the same column whose image row saturates far above the image.
+
+    The second point must be culled, whatever the first left in the row registers.
+    """
+    generator = case.generator
+    partition = case.top.partitions[camera]
+    geometry = camera_geometry(camera)
+    column = partition.window_base()
+    case.single_point(camera, column, generator.randrange(lcp.ROWS), generator.randrange(300, 3000))
+
+    for depth in range(20, 60):
+        for height in range(400, 900, 50):
+            lateral = (column + 0.5 - geometry.centre[0]) * depth / geometry.focal
+            target = [geometry.offset[k] + depth * geometry.forward[k] + lateral * geometry.right[k]
+                      - height * geometry.down[k] for k in range(3)]
+            for dx in (0, -1, 1, -2, 2):
+                for dy in (0, -1, 1, -2, 2):
+                    x, y, z = round(target[0]) + dx, round(target[1]) + dy, round(target[2])
+                    word = lcp.point_word(x, y, z, generator.randrange(256), 0)
+                    if partition.locate(word) is not None or case.top.route(word) != 1 << camera:
+                        continue
+                    if image_axes(geometry.matrix, x, y, z) == (column, True):
+                        case.send(word)
+                        case.marker(camera, column + 2)
+                        return
+    raise AssertionError(f"no saturating point found for camera {camera} column {column}")
+
+
+def image_axes(matrix, x, y, z):
+    """Column of a point and whether its scaled image row saturates low, in the partition's arithmetic."""
+    accumulators = [sum(matrix[i][k] * (x, y, z)[k] for k in range(3)) + (matrix[i][3] << lcp.ROW_SHIFTS[i])
+                    for i in range(3)]
+    depth = accumulators[2] >> 16
+    if depth < lcp.DEPTH_MIN or depth > lcp.DEPTH_MAX:
+        return None
+    shift = 16 - depth.bit_length()
+    mantissa = depth << shift
+    seed = lcp.RECIPROCAL[(mantissa >> 8) & 0x7F]
+    reciprocal = seed + ((-(seed * (mantissa * seed - (1 << 31)))) >> 31)
+    scaled_column = min(max(accumulators[0] >> (16 - shift), -(1 << 19)), (1 << 19) - 1)
+    return (scaled_column * reciprocal) >> 23, (accumulators[1] >> (16 - shift)) < -(1 << 19)
+
+
+def drain_abort_traffic(case, camera):
+    """A packet to hold on dep_tready, points waiting for its slot, and markers queued behind them.
+
+    The four markers after the waiting points fill the marker queue, and the four after those wait in the
+    input FIFO. They leave it only when the held column frees its slot, so the last of them is still in the
+    projection pipeline when the rest of the partition falls quiet.
+    """
+    generator = case.generator
+    street = Street(generator, 20)
+    for column in range(2):
+        for row in beam_rows(16):
+            case.single_point(camera, column, row, street.depth(column, row))
+    case.marker(camera, 2)
+    for row in generator.sample(range(lcp.ROWS), 8):
+        case.single_point(camera, 16, row, generator.randrange(300, 3000))
+    for _ in range(4):
+        case.marker(camera, 2)
+    for column in (10, 20, 30, 40):
+        case.marker(camera, column)
+
+
 # Cases
 
 def ingress_case():
@@ -231,6 +383,26 @@ def ingress_case():
 
     case.read_counts()
     case.end_segment()
+
+    # replays from the fourth entry, in one camera
+    case.ring_write(0, 0x01, 1 << 3)
+    waiting_pairs(case, 3)
+    case.command(COMMAND_DRAIN)
+    case.end_segment()
+
+    # one camera stalled while another keeps taking words
+    case.ring_write(0, 0x01, 1 << 2 | 1 << 5)
+    stalled_camera(case, 2, 5)
+    case.end_segment()
+
+    # a run of markers without points, and a row that saturates right behind a point in the image
+    case.ring_write(0, 0x01, 1 << 1 | 1 << 5)
+    for edge in range(2):
+        case.ring_write(0, 0x10 + 4 * 5 + 2 * edge, 0)
+        case.ring_write(0, 0x11 + 4 * 5 + 2 * edge, 0)
+    marker_run(case, 1)
+    saturated_pair(case, 5)
+    case.end_segment()
     return case
 
 
@@ -270,7 +442,15 @@ def tap_case():
     case.end_segment(EVENT_WINDOW_CLEAR)
     short_traffic(case, cameras)
     case.end_segment(EVENT_WINDOW_CLEAR)
-    short_traffic(case, cameras)
+
+    # aborted while camera 3 drains behind a held packet
+    case.ring_write(0, 0x01, 1 << 3)
+    case.load_matrix(3)
+    drain_abort_traffic(case, 3)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    case.ring_write(0, 0x01, 0xFF)
+    short_traffic(case, cameras + (3,))
     case.end_segment()
     return case
 

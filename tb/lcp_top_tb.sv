@@ -49,6 +49,7 @@ module lcp_top_tb;
   localparam int RESULT_BITS = 576;
   localparam int SEGMENT_BITS = 72;
   localparam int MBIST_TIMEOUT = 60000;
+  localparam int TAP_PAUSE_STEPS = 4;
 
   string test_name;
   int unsigned seed = 1;
@@ -644,16 +645,24 @@ module lcp_top_tb;
     if (captured != 4'b0001) error($sformatf("Capture-IR gave %b, expected 0001", captured));
   endtask
 
-  // Scan a data register from Run-Test/Idle back to Run-Test/Idle, shifting tap_in and filling tap_out
-  task automatic tap_dr(int length);
+  // Scan a data register from Run-Test/Idle back to Run-Test/Idle, shifting tap_in and filling tap_out.
+  // With pause_after set, the scan rests in Pause-DR after that bit.
+  task automatic tap_dr(int length, int pause_after = -1);
     bit out;
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
     for (int index = 0; index < length; index++) begin
-      tap_step(index == length - 1, tap_in[index], out);
+      tap_step(index == length - 1 || index == pause_after, tap_in[index], out);
       tap_out[index] = out;
       if (index == tap_mark_bit) tap_mark_cycle = cycle;
+
+      // Exit1-DR, Pause-DR, Exit2-DR and back to Shift-DR
+      if (index == pause_after && index != length - 1) begin
+        repeat (TAP_PAUSE_STEPS) tap_step(1'b0, 1'b0, out);
+        tap_step(1'b1, 1'b0, out);
+        tap_step(1'b0, 1'b0, out);
+      end
     end
     tap_step(1'b1, 1'b0, out);
 
@@ -712,7 +721,7 @@ module lcp_top_tb;
   endtask
 
   // Scan MBIST_RESULT and a marker pattern behind it, and compare every bank's fields
-  task automatic mbist_check_result(bit faulty, int fault_address);
+  task automatic mbist_check_result(bit faulty, int fault_address, int pause_after = -1);
     logic [15:0] pattern;
     int failures = 0;
     tap_select(IR_MBIST_RESULT);
@@ -720,7 +729,7 @@ module lcp_top_tb;
     tap_in = '0;
     tap_in[15:0] = pattern;
     tap_mark_bit = RESULT_BITS - 1;
-    tap_dr(RESULT_BITS + 16);
+    tap_dr(RESULT_BITS + 16, pause_after);
     tap_mark_bit = -1;
     for (int camera = 0; camera < CAMERAS; camera++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -808,6 +817,17 @@ module lcp_top_tb;
     run_segment(1);
     wait_packets(1, 20000);
     $display("[%0t] ingress: %0d packets received", $time, packets_received);
+
+    // Replays, a stalled camera, a marker run and a saturated row, one segment each
+    run_segment(2);
+    $display("[%0t] ingress: replays from the fourth entry in camera 3", $time);
+    run_segment(3);
+    wait_packets(3, 20000);
+    $display("[%0t] ingress: camera 2 stalled while camera 5 took words", $time);
+    run_segment(4);
+    wait_packets(4, 20000);
+    $display("[%0t] ingress: marker run in camera 1 and a saturated row in camera 5, %0d packets received", $time,
+             packets_received);
   endtask
 
   task automatic test_mbist();
@@ -891,7 +911,9 @@ module lcp_top_tb;
     mbist_write(1'b1);
     mbist_wait_done(status, saw_running);
     if (status[3:0] != 4'b1100) error($sformatf("MBIST_STATUS %b at the end, expected done with fail", status));
-    mbist_check_result(1'b1, stuck_address);
+
+    // Rest in Pause-DR inside the segment of u_cam1, which must hold every segment still
+    mbist_check_result(1'b1, stuck_address, SEGMENT_BITS + 28);
     for (int hop = 0; hop <= LAST_HOP; hop++) ring_read_check(hop, 8'h00, 8'h0C);
     mbist_write(1'b0);
   endtask
@@ -922,6 +944,38 @@ module lcp_top_tb;
     else $display("[%0t] tap: memory test aborted by writing 0, status %b", $time, status);
   endtask
 
+  // Abort by trst_n while camera 3 drains behind a packet held on dep_tready
+  task automatic mbist_abort_draining();
+    logic [7:0] status;
+    int lost;
+
+    // Hold the first packet of camera 3 with the rest of its traffic queued
+    start_segment(2);
+    wait (packet_open && packet_camera == 3 && packet_words >= 20);
+    core_edge();
+    dep_tready = 1'b0;
+    wait_feeder(5000);
+
+    // Request the test, then stop it while camera 3 still drains
+    mbist_write(1'b1);
+    mbist_status(status);
+    if (status[1:0] == 2'b00 || status[2]) begin
+      error($sformatf("MBIST_STATUS %b with a packet held, expected drain or run", status));
+    end
+    tap_reset_stopped();
+    tap_check_idcode("after trst_n during the drain");
+
+    // Release the packet and let the drain end in a window clear
+    core_edge();
+    dep_tready = 1'b1;
+    wait (!packet_open);
+    mbist_status(status);
+    if (status[1:0] != 2'b00) error($sformatf("MBIST_STATUS %b after the abort, expected the engines stopped", status));
+    lost = abandon_segment(2);
+    $display("[%0t] tap: memory test aborted by trst_n during the drain, held packet whole, %0d columns discarded",
+             $time, lost);
+  endtask
+
   task automatic test_tap();
     logic [3:0] captured;
 
@@ -947,9 +1001,10 @@ module lcp_top_tb;
     run_segment(1);
     wait_packets(1, 20000);
     mbist_abort(1'b0);
-    run_segment(2);
-    wait_packets(2, 20000);
-    $display("[%0t] tap: function after both aborts", $time);
+    mbist_abort_draining();
+    run_segment(3);
+    wait_packets(3, 20000);
+    $display("[%0t] tap: function after the three aborts", $time);
   endtask
 
   // A ring write to the top with rst_n released at each nanosecond of one ring_clk period
