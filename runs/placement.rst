@@ -64,3 +64,44 @@ Hold is not judged until the clock trees are built.
      - -79.7
      - -113.9
      - not measured
+
+Ingress copies
+--------------
+
+The ingress now keeps one copy of the point position for each camera (``point_copy``, 224 flops), so that each copy
+drives the two adder trees of its camera. Synthesis keeps registers named ``*_copy`` apart, which it would otherwise
+merge. The top was placed on the partition's clock-tree views (``make place-top CAM_VIEWS=cts``), so the figures
+rest on the partition's estimated parasitics.
+
+With the copies loaded under the same enable as the input word, the worst path moved to the enable itself:
+
+.. code-block:: text
+
+   u_ingress.point_copy[138]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  945.81 1010.99  -65.18 (VIOLATED)
+   Startpoint: pt_tvalid (input port clocked by clk)
+
+``pt_tvalid`` arrives 450 ps into the cycle and its enable had to reach 288 flops along the strip. Stage 2 takes the
+copies' products only with ``input_valid``, so the copies now load whenever stage 1 is free, without ``pt_tvalid``.
+The scan ports in ``func`` were budgeted at the tester's 4 ns in the first of these runs, which the chains' last flops
+cannot meet at 1 GHz, and are now budgeted within the core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - WNS (ps)
+     - TNS (ps)
+     - SLVT
+   * - copies under the input word's enable
+     - lcp_top
+     - -65.2
+     - not recorded
+     - not recorded
+   * - copies loaded whenever stage 1 is free
+     - lcp_top
+     - +109.0
+     - 0
+     - 27.7%
+
+The last run has 39,042 placed cells of the top's own.

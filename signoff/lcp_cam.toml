@@ -75,12 +75,12 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# The chains' last flops drive scan_out in every mode, so the functional modes budget it within the core period
+# The chains' last flops drive scan_out in every mode, so the functional modes budget it within the core period (50 ps outside)
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -61,8 +61,8 @@ output_ns = [0.0, 0.40]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 [[timing.port]]
 name = "*rst_n"

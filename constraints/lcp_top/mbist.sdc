@@ -12,7 +12,7 @@ set related_clocks {}
 source constraints/lcp_top/crossings.sdc
 
 # Budget the scan ports within the core period, since the chains' last flops drive scan_out in this mode too
-set scan_budget 0
+set scan_budget 50
 source constraints/lcp_top/ports.sdc
 set reset_mode async
 source constraints/lcp_top/resets.sdc

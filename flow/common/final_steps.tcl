@@ -1,9 +1,23 @@
 # Final steps of both levels
 
+# Fill the rows with plain fillers of every threshold flavour, since decap cells placed after routing can break
+# spacing to the wires
+set fillers {}
+foreach vt $vt_flavours {
+    lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
 # Extract parasitics from the routed wires
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file delete $build_dir/final.spef
 write_spef $build_dir/final.spef
+if {![file exists $build_dir/final.spef]} {
+    error "final: no parasitics were extracted"
+}
 set_propagated_clock [all_clocks]
 report_stage final
 report_vt_mix $build_dir/reports/final_vt.rpt
@@ -11,7 +25,6 @@ report_design_area
 
 # Write the hand-off views
 write_def $build_dir/final.def
-write_verilog -remove_cells [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt \
-    TAPCELL_ASAP7_75t_$primary_vt] $build_dir/final.v
+write_verilog -remove_cells [concat $fillers [list TAPCELL_ASAP7_75t_$primary_vt]] $build_dir/final.v
 write_sdc -no_timestamp $build_dir/final.sdc
 save_stage final

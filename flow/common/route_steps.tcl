@@ -5,9 +5,4 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_
     -or_seed 1 -verbose 1 -drc_report_iter_step 5
 check_antennas -report_file $build_dir/reports/route_antennas.rpt
 
-# Fill the rows with plain fillers, since decap cells placed after routing can break spacing to the wires
-filler_placement [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt]
-global_connect
-check_placement -verbose
-
 save_stage route
