@@ -10,7 +10,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Extract parasitics from the routed wires
+# Write the database and its views before extraction, which drops the router's patches
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fillers [list TAPCELL_ASAP7_75t_$primary_vt]] $build_dir/final.v
+write_sdc -no_timestamp $build_dir/final.sdc
+save_stage final
+
+# Extract parasitics from the routed wires, and time both corners on them
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 file delete $build_dir/final.spef
@@ -18,13 +24,10 @@ write_spef $build_dir/final.spef
 if {![file exists $build_dir/final.spef]} {
     error "final: no parasitics were extracted"
 }
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
 set_propagated_clock [all_clocks]
 report_stage final
 report_vt_mix $build_dir/reports/final_vt.rpt
 report_design_area
-
-# Write the hand-off views
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fillers [list TAPCELL_ASAP7_75t_$primary_vt]] $build_dir/final.v
-write_sdc -no_timestamp $build_dir/final.sdc
-save_stage final

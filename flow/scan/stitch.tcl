@@ -43,16 +43,28 @@ proc scan_output_net {inst pin} {
     return $net
 }
 
-# Remove a tie cell that is left driving nothing
+# Remove the cells that are left driving nothing, back to the tie cell. Synthesis buffers a tied output port, and a
+# buffer left on a net named like the port would be written out as a second driver of that port.
 proc scan_remove_tie {net} {
     set terms [$net getITerms]
     if {[llength $terms] != 1 || [llength [$net getBTerms]]} {
         return
     }
     set inst [[lindex $terms 0] getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+        return
+    }
+    set inputs {}
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+            lappend inputs [$term getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        scan_remove_tie $input
     }
 }
 
