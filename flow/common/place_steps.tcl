@@ -3,8 +3,9 @@
 # Place globally, driven by timing
 global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 
-# Repair slew, load and fanout, then legalize
+# Buffer the ports, so that no port meets logic directly, then repair slew, load and fanout and legalize
 estimate_parasitics -placement
+buffer_ports
 repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
