@@ -95,5 +95,16 @@ The layout part passed ``size``, ``equiv``, ``placement``, ``grid``, ``macros``,
   removal at ``u_reset_sync.stage2`` by 93 ps for the same reason. The flow times these paths as asynchronous, so it
   never repaired them. In ``func`` one scan input misses hold by 2.3 ps.
 
+- ``routing`` and ``drc``: about 3,200 corner-spacing markers on M2 to M6 and the deck's M2.S.6 and M3.S.6 rules,
+  the same shapes that the router's patches cover. Extraction ran before the database was saved, so the saved
+  database lost its patches too. The final stage's new order fixes this with the ``lvs`` failure.
+- ``ir``: 0.48% on VDD and 0.49% on VSS against the partition's 0.4% share, worst near (19, 43) um beside the
+  south-west SRAMs.
+
+The layout part passed ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` as well. The project's own checks on
+the routed partition gave: scan chains FAIL (the 32.2 um hop), scan shift PASS on all four chains, reset four-state
+PASS (0 of 7 partition and 0 of 110 top control outputs unknown, with the top's synthesized netlist), MBIST PASS with
+seven planted faults (15,010 cycles, top synthesized netlist), latency 21 cycles.
+
 These fixes change the stitching, placement and final stages, so none of them is in the routed database above. The
 next partition run takes them all.
