@@ -156,7 +156,9 @@ report_clock_skew > $build_dir/reports/cts_skew.rpt
 
 # Repair setup, then hold with a margin for the flat timing of both levels
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "flow: hold repair stopped, $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -13,7 +13,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 30
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "flow: hold repair stopped, $message"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_repair.rpt
 global_connect

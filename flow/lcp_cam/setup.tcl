@@ -11,3 +11,4 @@ set top_signal_layer M6
 
 # Leave hold margin for the flat timing of both levels
 set hold_margin_ps 15
+set hold_buffer_percent 30
