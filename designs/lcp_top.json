@@ -55,6 +55,7 @@
       "+test=ingress",
       "+test=mbist",
       "+test=tap",
+      "+test=drain",
       "+test=resets",
       "+test=ring",
       "+test=mbist_fault +sram_stuck=5a"

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row
 below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run
 that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a second one, rows M1 to
-M3 from the Murphi models of the insert, replay and retire rules, and row T1 from the top bench.
+M3 from the Murphi models of the insert, replay and retire rules, and rows T1 and T2 from the top bench.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +146,19 @@ M3 from the Murphi models of the insert, replay and retire rules, and row T1 fro
        for a column that is ready but not yet started, never starts. The drain holds retire, so that column never
        starts, the replay entries never leave, and the FIFO head keeps the front from going idle. One camera:
        columns 0 and 1, marker 3, then 27 points for column 17, with ``dep_tready`` low from word 20 of column 0,
-       then the run bit and ``dep_tready`` high. ``MBIST_STATUS`` stayed at draining for 60,000 cycles.
+       then the run bit and ``dep_tready`` high. ``MBIST_STATUS`` stayed at running for 51,000 cycles.
      - major
-     - Open. The drain must not wait for input words that cannot be admitted for lack of a replay entry, which the
-       specification discards with their columns. The partition's RTL is unchanged in this pass, because its routed
-       database is built from it.
-     - none yet; the case becomes a top bench run with the fix
+     - Fixed. The front reports idle when its head word waits for a replay or marker entry and nothing is in flight,
+       so the drain ends. When the test starts, the points and markers left in the input FIFO are discarded with
+       their credits returned, so that no marker retires a column of the cleared window.
+     - top bench, ``+test=drain``
+   * - T2
+     - A write of 0 to the run bit while the partitions still drain takes the partition from its drain straight to the
+       clear, with no discard. A word that waits in its input FIFO for a replay or marker entry is taken after the
+       clear, and a marker among them retires empty columns of the cleared window, which moves ``m_last``. Seen in
+       a variant of the top bench's drain run with the abort during the drain.
+     - minor
+     - Open. The abort path must discard only the words that came before the run bit, since the top releases the
+       point bus at once and new words may already wait behind them. The routed partition is built from the present
+       RTL.
+     - none yet

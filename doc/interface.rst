@@ -720,17 +720,23 @@ Writing 1 to the run bit of ``MBIST_CTRL`` starts a memory test of all 64 SRAMs:
 
 1. Drain. The top stops accepting input (``pt_tready`` low) and delivers the words already on the point bus. Each
    partition then inserts every point in flight and finishes any packet that it has started. Columns not yet retired
-   are discarded. ``MBIST_STATUS`` shows draining.
+   are discarded. ``MBIST_STATUS`` shows draining while the top drains its point bus, and running from the moment
+   the partitions are started, which includes their own drain.
 2. Run. Each partition runs March C- on its eight SRAMs in parallel, with all-zero and all-one words, 10 operations an
    address, about 2,600 cycles. The collar select changes only while both of its sides hold ``ce_in`` low for two
    cycles before and after.
 3. Clear. Each partition clears its window and raises ``mbist_done``. ``MBIST_STATUS`` shows done and the fail flag.
 
 Points that are still waiting for a slot held by an unretired column when the drain ends are discarded with that
-column. Writing 0 to the run bit returns the design to functional operation, with ``m_last`` at 0 and the credits as
-they were. ``trst_n`` or a write of 0 during a test stops the engines at once, and the partitions clear their windows
-before they accept points again. From the Update-DR of the run bit to the last bit of ``MBIST_RESULT`` at ``tdo``
-takes about 15,000 core cycles with ``dep_tready`` high, against the specification's limit of 50,000.
+column. A word at the head of a partition's input FIFO that waits for a free replay or marker entry does not hold up
+the drain, since retire starts no column until the test ends. When the test starts, the partition discards the points
+and markers still in its FIFO and returns their credits. Matrix words among them are loaded. Writing 0 to the run bit
+returns the design to functional operation, with ``m_last`` at 0 and the credits as they were. ``trst_n`` or a write
+of 0 during a test stops the engines at once, and the partitions clear their windows before they accept points again.
+A write of 0 while the partitions still drain leaves the words that wait in a partition's FIFO in place, and a marker
+among them retires empty columns of the cleared window (design review row T2). From the Update-DR of the run bit to
+the last bit of ``MBIST_RESULT`` at ``tdo`` takes about 15,000 core cycles with ``dep_tready`` high, against the
+specification's limit of 50,000.
 
 Scan
 ----

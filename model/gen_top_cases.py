@@ -31,6 +31,9 @@ EVENT_WINDOW_CLEAR = 2
 
 CAMERA_SPACING_DEGREES = 45.0
 
+# Points of the drain case that fall outside the window
+DRAIN_DROPS = 2
+
 
 def command_word(opcode, argument=0):
     return lcp.KIND_RESERVED << 62 | (opcode & 0x3F) << 56 | (argument & ((1 << 56) - 1))
@@ -337,6 +340,55 @@ def drain_abort_traffic(case, camera):
         case.marker(camera, column)
 
 
+def held_columns(case, camera):
+    """Two columns at the next retire position and a marker that retires both.
+
+    The bench holds the first column's packet on dep_tready, so the second column is ready but cannot start
+    and keeps its slot. Returns the column that then waits.
+    """
+    generator = case.generator
+    base = case.top.partitions[camera].next_retire
+    street = Street(generator, base + 20)
+    for column in (base, base + 1):
+        for row in beam_rows(16):
+            case.single_point(camera, column, row, street.depth(column, row))
+    case.marker(camera, base + 3)
+    return base + 1
+
+
+def blocked_points(case, camera):
+    """More points for the held slot than the replay queue holds.
+
+    The first 11 points fill the replay queue and the other 16 fill the input FIFO, whose head then waits for a
+    replay entry that only a retire can free.
+    """
+    generator = case.generator
+    waiting = held_columns(case, camera) + 16
+    for row in generator.sample(range(lcp.ROWS), 27):
+        case.single_point(camera, waiting, row, generator.randrange(300, 3000))
+
+
+def blocked_markers(case, camera):
+    """Points that fill the replay queue for the held slot, then markers behind them.
+
+    The first four markers wait in the marker queue for the points ahead of them, and the other 16 fill the
+    input FIFO, whose head then waits for a marker entry. Each marker would retire columns if it were taken
+    after the window is cleared.
+    """
+    generator = case.generator
+    held = held_columns(case, camera)
+    for row in generator.sample(range(lcp.ROWS), 11):
+        case.single_point(camera, held + 16, row, generator.randrange(300, 3000))
+    for column in range(held + 3, held + 23):
+        case.marker(camera, column)
+
+
+def read_drop_count(case, camera):
+    hop = lcp.ring_hop(camera)
+    case.ring_read(hop, 0x04)
+    case.ring_read(hop, 0x05)
+
+
 # Cases
 
 def ingress_case():
@@ -452,6 +504,39 @@ def tap_case():
     case.ring_write(0, 0x01, 0xFF)
     short_traffic(case, cameras + (3,))
     case.end_segment()
+    return case
+
+
+def drain_case():
+    """Two memory tests requested while camera 0's input FIFO waits behind a full replay queue or marker queue."""
+    case = TopCase("drain", seed=26)
+    generator = case.generator
+    case.ring_write(0, 0x01, 0x01)
+    case.load_matrix(0)
+
+    # Two points beyond the window, so that DROP_COUNT starts from a value that a clear would change
+    for row in generator.sample(range(lcp.ROWS), DRAIN_DROPS):
+        case.single_point(0, 20, row, generator.randrange(300, 3000))
+    blocked_points(case, 0)
+    read_drop_count(case, 0)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    short_traffic(case, (0,))
+    case.command(COMMAND_DRAIN)
+    read_drop_count(case, 0)
+    case.end_segment()
+
+    blocked_markers(case, 0)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    short_traffic(case, (0,))
+    case.command(COMMAND_DRAIN)
+    read_drop_count(case, 0)
+    case.end_segment()
+
+    # Allow no other drop. The model inserts the points that wait through a test and the design discards them
+    # uncounted, so the two agree only on the first two.
+    assert case.top.partitions[0].drop_count == DRAIN_DROPS
     return case
 
 
@@ -581,7 +666,7 @@ def ring_case():
     return case
 
 
-CASES = (ingress_case, mbist_case, tap_case, resets_case, ring_case)
+CASES = (ingress_case, mbist_case, tap_case, drain_case, resets_case, ring_case)
 
 
 def main():

@@ -49,6 +49,7 @@ module lcp_top_tb;
   localparam int RESULT_BITS = 576;
   localparam int SEGMENT_BITS = 72;
   localparam int MBIST_TIMEOUT = 60000;
+  localparam int MBIST_LIMIT = 50000;
   localparam int TAP_PAUSE_STEPS = 4;
 
   string test_name;
@@ -288,6 +289,8 @@ module lcp_top_tb;
   logic held_valid = 1'b0;
   logic [63:0] held_data;
   logic held_last;
+  int header_cameras [$];
+  int header_columns [$];
 
   task automatic check_depth_word(logic [63:0] data, logic last);
     int row;
@@ -297,6 +300,8 @@ module lcp_top_tb;
       packet_row_errors = 0;
       packet_camera = data[61:59];
       packet_offset = -1;
+      header_cameras.push_back(packet_camera);
+      header_columns.push_back(int'(data[58:51]));
       if (data[63:62] != 2'b10) error($sformatf("packet header %h is not of kind 10", data));
       if (last) error("dep_tlast on a packet header");
       if (expected_packets[packet_camera].size() == 0) begin
@@ -976,6 +981,95 @@ module lcp_top_tb;
              $time, lost);
   endtask
 
+  // A memory test requested while camera 0 holds the packet of one column and the next column, ready behind it,
+  // keeps its slot from the points queued for it. The specification's limit holds with dep_tready high, so the
+  // bound adds the cycles for which the bench holds it low.
+  task automatic drain_test(int segment, bit read_result);
+    logic [7:0] status;
+    int held_column;
+    int held_packets;
+    int headers_before;
+    int lost;
+    longint start;
+    longint bound;
+
+    // Hold the first packet of the segment with the rest of the stream queued behind it
+    start_segment(segment);
+    wait (packet_open && packet_camera == 0 && packet_words >= 20);
+    core_edge();
+    dep_tready = 1'b0;
+    wait_feeder(5000);
+    held_column = int'(case_out[packet_offset + 1][58:51]);
+    held_packets = packets_received;
+    headers_before = header_columns.size();
+    $display("[%0t] drain: dep_tready low at word %0d of column %0d, stream queued behind it", $time, packet_words,
+             held_column);
+
+    // Every word of the segment is in the partition, so the top must start the partitions at once. A word that
+    // camera 0 has no credit for would stay in the top and keep the status at draining.
+    mbist_write(1'b1);
+    start = tap_update_cycle;
+    repeat (500) @(posedge clk);
+    mbist_status(status);
+    if (status[3:0] != 4'b0010) begin
+      error($sformatf("MBIST_STATUS %b with dep_tready low, expected running with the point bus empty", status));
+    end
+    core_edge();
+    dep_tready = 1'b1;
+    bound = MBIST_LIMIT + (cycle - start);
+    $display("[%0t] drain: MBIST_STATUS %b, dep_tready high after %0d cycles, bound %0d cycles", $time, status,
+             cycle - start, bound);
+
+    // Poll until done, and stop the run at the bound
+    do begin
+      mbist_status(status);
+    end while (!status[2] && cycle - start < bound);
+    if (!status[2]) begin
+      error($sformatf("memory test not done %0d cycles after the run bit, MBIST_STATUS %b", cycle - start, status));
+      finish_run();
+      return;
+    end
+    if (status[3:0] != 4'b0100) error($sformatf("MBIST_STATUS %b at the end, expected done without fail", status));
+    if (read_result) begin
+      mbist_check_result(1'b0, 0);
+      if (tap_mark_cycle - start > bound) error($sformatf("last result bit %0d cycles after the run bit", tap_mark_cycle - start));
+      $display("[%0t] drain: done, %0d cycles from the run bit to the last result bit", $time, tap_mark_cycle - start);
+    end else begin
+      $display("[%0t] drain: done %0d cycles after the run bit", $time, cycle - start);
+    end
+    if (packet_open) error("packet still open after the memory test");
+    if (packets_received == held_packets) error($sformatf("the held packet of column %0d never finished", held_column));
+
+    // Leave the test. Between the run bit and the next segment only the column behind the held one may leave, and
+    // only if it had started.
+    mbist_write(1'b0);
+    repeat (200) @(posedge clk);
+    for (int index = headers_before; index < header_columns.size(); index++) begin
+      if (index > headers_before || header_cameras[index] != 0 || header_columns[index] != held_column + 1) begin
+        error($sformatf("camera %0d column %0d left between the run bit and the next segment", header_cameras[index],
+                        header_columns[index]));
+      end
+    end
+    lost = abandon_segment(segment);
+    $display("[%0t] drain: %0d packets after the run bit, %0d columns discarded", $time,
+             header_columns.size() - headers_before, lost);
+  endtask
+
+  task automatic test_drain();
+    power_up();
+    load_case("drain");
+
+    // Leave points in the input FIFO behind a full replay queue, then check new columns and DROP_COUNT
+    drain_test(0, 1'b1);
+    run_segment(1);
+    $display("[%0t] drain: new columns after the test, DROP_COUNT as before it", $time);
+
+    // Leave markers in the input FIFO behind a full marker queue, then check new columns and DROP_COUNT
+    drain_test(2, 1'b0);
+    run_segment(3);
+    $display("[%0t] drain: new columns after the second test, DROP_COUNT as before it", $time);
+  endtask
+
   task automatic test_tap();
     logic [3:0] captured;
 
@@ -1395,6 +1489,7 @@ module lcp_top_tb;
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
       "tap": test_tap();
+      "drain": test_drain();
       "resets": test_resets();
       "ring": test_ring();
       default: error($sformatf("unknown test %s", test_name));

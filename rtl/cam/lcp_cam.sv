@@ -118,6 +118,7 @@ module lcp_cam #(
   // Front: input FIFO, projection and cull
 
   logic        admit_enable;
+  logic        discard_start;
   logic        retire_hold;
   logic [5:0]  replay_free;
   logic [2:0]  marker_free;
@@ -141,6 +142,7 @@ module lcp_cam #(
     .pt_data       (pt_data),
     .pt_credit     (pt_credit),
     .admit_enable  (admit_enable),
+    .discard_start (discard_start),
     .replay_free   (replay_free),
     .marker_free   (marker_free),
     .credit_start  (credit_start),
@@ -322,6 +324,7 @@ module lcp_cam #(
     .clear_busy      (clear_busy),
     .clear_done      (clear_done),
     .admit_enable    (admit_enable),
+    .discard_start   (discard_start),
     .retire_hold     (retire_hold),
     .retire_flush    (retire_flush),
     .window_reset    (window_reset),

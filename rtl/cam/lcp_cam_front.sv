@@ -9,6 +9,7 @@ module lcp_cam_front (
   output logic        pt_credit,
 
   input  logic        admit_enable,
+  input  logic        discard_start,
   input  logic [5:0]  replay_free,
   input  logic [2:0]  marker_free,
   input  logic        credit_start,
@@ -38,6 +39,7 @@ module lcp_cam_front (
   logic        head_valid;
   logic [63:0] head_data;
   logic        head_pop;
+  logic [4:0]  occupancy;
 
   lcp_cam_input_fifo u_fifo (
     .clk          (clk),
@@ -48,7 +50,8 @@ module lcp_cam_front (
     .credit_start (credit_start),
     .head_valid   (head_valid),
     .head_data    (head_data),
-    .head_pop     (head_pop)
+    .head_pop     (head_pop),
+    .occupancy    (occupancy)
   );
 
   // Admit a word only if its queue at the insert engine has room for it
@@ -70,9 +73,26 @@ module lcp_cam_front (
     endcase
   end
 
-  assign head_pop     = head_valid & admit_enable & head_allowed;
-  assign admit_point  = head_pop & (head_kind == KIND_POINT);
-  assign admit_marker = head_pop & (head_kind == KIND_MARKER);
+  // Discard the points and markers left in the FIFO when a memory test starts, since their columns go with the
+  // window. Matrix words among them still load, and every word returns its credit.
+  logic [4:0] discard_count;
+  logic       discarding;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      discard_count <= 5'd0;
+    end else if (discard_start) begin
+      discard_count <= occupancy;
+    end else if (discarding && head_valid) begin
+      discard_count <= discard_count - 5'd1;
+    end
+  end
+
+  assign discarding = discard_count != 5'd0;
+
+  assign head_pop     = head_valid & (discarding | (admit_enable & head_allowed));
+  assign admit_point  = head_pop & ~discarding & (head_kind == KIND_POINT);
+  assign admit_marker = head_pop & ~discarding & (head_kind == KIND_MARKER);
   assign admit_matrix = head_pop & (head_kind == KIND_MATRIX);
 
   // Track points and markers up to the output register
@@ -96,7 +116,9 @@ module lcp_cam_front (
     end
   end
 
-  assign front_idle = ~head_valid & (points_in_flight == 4'd0) & (markers_in_flight == 4'd0);
+  // A head word that waits for a replay entry or a marker entry counts as idle: in a memory test's drain retire starts
+  // no column, so that entry is never freed, and the word is discarded when the test starts (design review row T1).
+  assign front_idle = (~head_valid | ~head_allowed) & (points_in_flight == 4'd0) & (markers_in_flight == 4'd0);
 
   // Carry the marker fields alongside
   logic [26:0] marker_fields [9:1];

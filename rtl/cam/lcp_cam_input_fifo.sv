@@ -11,7 +11,8 @@ module lcp_cam_input_fifo (
 
   output logic        head_valid,
   output logic [63:0] head_data,
-  input  logic        head_pop
+  input  logic        head_pop,
+  output logic [4:0]  occupancy
 );
 
   logic        port_valid;
@@ -44,6 +45,8 @@ module lcp_cam_input_fifo (
   assign fifo_empty = (fill == 5'd0);
   assign head_valid = port_valid | ~fifo_empty;
   assign head_data  = fifo_empty ? port_data : entries[read_pointer];
+
+  assign occupancy = fill + 5'(port_valid);
 
   assign push = port_valid & ~(fifo_empty & head_pop);
   assign pull = head_pop & ~fifo_empty;

@@ -14,6 +14,7 @@ module lcp_cam_mbist (
   input  logic        clear_busy,
   input  logic        clear_done,
   output logic        admit_enable,
+  output logic        discard_start,
   output logic        retire_hold,
   output logic        retire_flush,
   output logic        window_reset,
@@ -91,23 +92,25 @@ module lcp_cam_mbist (
   // Sequence the test
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      test_state   <= TEST_IDLE;
-      guard        <= 3'd0;
-      admit_enable <= 1'b1;
-      retire_hold  <= 1'b0;
-      retire_flush <= 1'b0;
-      window_reset <= 1'b0;
-      clear_start  <= 1'b0;
-      bist_select  <= 1'b0;
-      mbist_done   <= 1'b0;
-      mbist_fail   <= 1'b0;
-      element      <= 3'd0;
-      phase        <= 1'b0;
-      address      <= 8'h00;
+      test_state    <= TEST_IDLE;
+      guard         <= 3'd0;
+      admit_enable  <= 1'b1;
+      discard_start <= 1'b0;
+      retire_hold   <= 1'b0;
+      retire_flush  <= 1'b0;
+      window_reset  <= 1'b0;
+      clear_start   <= 1'b0;
+      bist_select   <= 1'b0;
+      mbist_done    <= 1'b0;
+      mbist_fail    <= 1'b0;
+      element       <= 3'd0;
+      phase         <= 1'b0;
+      address       <= 8'h00;
     end else begin
-      retire_flush <= 1'b0;
-      window_reset <= 1'b0;
-      clear_start  <= 1'b0;
+      retire_flush  <= 1'b0;
+      window_reset  <= 1'b0;
+      clear_start   <= 1'b0;
+      discard_start <= 1'b0;
 
       case (test_state)
         TEST_IDLE: begin
@@ -127,8 +130,9 @@ module lcp_cam_mbist (
             admit_enable <= 1'b0;
             guard        <= 3'd0;
             if (run) begin
-              bist_select <= 1'b1;
-              test_state  <= TEST_SELECT;
+              bist_select   <= 1'b1;
+              discard_start <= 1'b1;
+              test_state    <= TEST_SELECT;
             end else begin
               retire_flush <= 1'b1;
               window_reset <= 1'b1;
