@@ -113,6 +113,7 @@ $(CAM)/reports/place.png: $(CAM)/place.odb $(FLOW_DIR)/common/picture.tcl
 
 # Stitch scan, build the tree, route and write the final database, each stage from the one before
 CAM_FLOW_SDC := constraints/lcp_cam/flow.sdc
+CAM_VIEW_SDC := constraints/lcp_cam/views.sdc
 
 define cam_stage
 $$(CAM)/$(1).hash: $$(CAM)/$(2).odb $$(CAM_SETUP) $$(FLOW_DIR)/lcp_cam/$(1).tcl $(3) FORCE
@@ -143,9 +144,9 @@ $(CAM)/abstract.hash: $(CAM)/final.odb $(CAM)/final.spef $(CAM_SETUP) $(FLOW_DIR
 	$(hash_inputs)
 
 $(CAM)/lcp_cam.lef: $(CAM)/abstract.hash
-	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ss,FLOW_CORNERS=ss FLOW_DIR=$(FLOW_DIR))
-	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ff,FLOW_CORNERS=ff FLOW_DIR=$(FLOW_DIR))
-	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_tt,FLOW_CORNERS=tt FLOW_DIR=$(FLOW_DIR))
+	$(call run_openroad,lcp_cam,$(CAM_VIEW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ss,FLOW_CORNERS=ss FLOW_DIR=$(FLOW_DIR))
+	$(call run_openroad,lcp_cam,$(CAM_VIEW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ff,FLOW_CORNERS=ff FLOW_DIR=$(FLOW_DIR))
+	$(call run_openroad,lcp_cam,$(CAM_VIEW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_tt,FLOW_CORNERS=tt FLOW_DIR=$(FLOW_DIR))
 
 $(CAM)/lcp_cam_ss.lib $(CAM)/lcp_cam_ff.lib $(CAM)/lcp_cam_tt.lib: $(CAM)/lcp_cam.lef
 
@@ -154,9 +155,9 @@ $(CAM)/views_cts/abstract.hash: $(CAM)/cts.odb $(CAM_SETUP) $(FLOW_DIR)/common/a
 	$(hash_inputs)
 
 $(CAM)/views_cts/lcp_cam.lef: $(CAM)/views_cts/abstract.hash
-	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_cts_ss,FLOW_CORNERS=ss FLOW_VIEW_STAGE=cts)
-	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_cts_ff,FLOW_CORNERS=ff FLOW_VIEW_STAGE=cts)
-	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_cts_tt,FLOW_CORNERS=tt FLOW_VIEW_STAGE=cts)
+	$(call run_openroad,lcp_cam,$(CAM_VIEW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_cts_ss,FLOW_CORNERS=ss FLOW_VIEW_STAGE=cts)
+	$(call run_openroad,lcp_cam,$(CAM_VIEW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_cts_ff,FLOW_CORNERS=ff FLOW_VIEW_STAGE=cts)
+	$(call run_openroad,lcp_cam,$(CAM_VIEW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_cts_tt,FLOW_CORNERS=tt FLOW_VIEW_STAGE=cts)
 
 $(CAM)/views_cts/lcp_cam_ss.lib $(CAM)/views_cts/lcp_cam_ff.lib $(CAM)/views_cts/lcp_cam_tt.lib: $(CAM)/views_cts/lcp_cam.lef
 

@@ -17,8 +17,8 @@ if {$stage eq "final"} {
 puts [format "flow: clock insertion at %s for the views" $corner]
 report_clock_latency -clock clk
 
-# Drive the ports by a sharp edge in place of the SDC's driving cell, which write_timing_model would count into
-# every arc
+# Drive the ports by a sharp edge, since the view constraints leave out the driving cell that write_timing_model
+# would count into every arc
 set_input_transition 10 [all_inputs]
 
 # Write the outline, pins and blockages once

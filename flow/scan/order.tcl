@@ -29,7 +29,8 @@ proc scan_serpentine {names} {
     return $result
 }
 
-# Shorten the longest hops by reversing a stretch of the order (2-opt), never making a longer hop than the one removed
+# Shorten the longest hops by reversing a stretch of the order (2-opt), never making a longer hop than the one removed.
+# Hops are measured as Manhattan distance, as the router sees them, and the first name never moves.
 proc scan_untangle {names} {
     set count [llength $names]
     if {$count < 4} {
@@ -46,7 +47,7 @@ proc scan_untangle {names} {
         }
         set improved 0
         for {set i 0} {$i < $count - 1} {incr i} {
-            set old [expr {hypot([lindex $xs $i] - [lindex $xs $i+1], [lindex $ys $i] - [lindex $ys $i+1])}]
+            set old [expr {abs([lindex $xs $i] - [lindex $xs $i+1]) + abs([lindex $ys $i] - [lindex $ys $i+1])}]
             if {$old <= $::scan_hop_goal} {
                 continue
             }
@@ -56,9 +57,9 @@ proc scan_untangle {names} {
                 if {$j >= $i - 1 && $j <= $i + 1} {
                     continue
                 }
-                set other [expr {hypot([lindex $xs $j] - [lindex $xs $j+1], [lindex $ys $j] - [lindex $ys $j+1])}]
-                set first [expr {hypot([lindex $xs $i] - [lindex $xs $j], [lindex $ys $i] - [lindex $ys $j])}]
-                set second [expr {hypot([lindex $xs $i+1] - [lindex $xs $j+1], [lindex $ys $i+1] - [lindex $ys $j+1])}]
+                set other [expr {abs([lindex $xs $j] - [lindex $xs $j+1]) + abs([lindex $ys $j] - [lindex $ys $j+1])}]
+                set first [expr {abs([lindex $xs $i] - [lindex $xs $j]) + abs([lindex $ys $i] - [lindex $ys $j])}]
+                set second [expr {abs([lindex $xs $i+1] - [lindex $xs $j+1]) + abs([lindex $ys $i+1] - [lindex $ys $j+1])}]
                 set gain [expr {max($old, $other) - max($first, $second)}]
                 if {$gain > $best_gain} {
                     set best_gain $gain

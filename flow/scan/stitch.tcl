@@ -113,7 +113,26 @@ foreach segment $scan_segments {
             error "scan stitch: $name is on clock $flop_clock($name)"
         }
     }
-    set order [concat [scan_untangle [scan_serpentine $ring_flops]] [scan_untangle [scan_serpentine $core_flops]]]
+    set order [scan_untangle [scan_serpentine $ring_flops]]
+    if {[llength $order]} {
+        # Start the core flops near the last ring flop, which stays in place as the first name
+        set core_order [scan_untangle [linsert [scan_serpentine $core_flops] 0 [lindex $order end]]]
+        set order [concat $order [lrange $core_order 1 end]]
+    } else {
+        set order [scan_untangle [scan_serpentine $core_flops]]
+    }
+
+    # End a segment that enters a partition at its flop nearest the partition's pin
+    if {[string first / $target] >= 0 && ![llength $ring_flops] && [llength $order] > 1} {
+        set pin_box [[scan_pin_net $target] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        lassign [scan_location [$block findInst [lindex $order 0]]] first_x first_y
+        lassign [scan_location [$block findInst [lindex $order end]]] last_x last_y
+        if {abs($first_x - $pin_x) + abs($first_y - $pin_y) < abs($last_x - $pin_x) + abs($last_y - $pin_y)} {
+            set order [lreverse $order]
+        }
+    }
 
     # Keep a synchronizer's first stage away from the end of a chain
     set last [lindex $order end]
@@ -164,9 +183,12 @@ foreach segment $scan_segments {
     # End on a lockup latch when the segment enters a partition
     if {[string first / $target] >= 0 && $previous_inst ne "NULL"} {
         set latch_name "scan_lockup_${chain}_$latches"
-        set target_location [scan_location [$target_term getInst]]
+        set pin_box [$target_term getBBox]
+        set target_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+            [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        # Place the latch at the partition's pin, since its half-cycle path into the partition is the short one
         lassign [scan_add_latch $latch_name [[$previous_inst findITerm CLK] getNet] $data_net \
-            [scan_location $previous_inst] $target_location] latch data_net
+            $target_location $target_location] latch data_net
         lappend lines [list latch $latch_name $previous_clock [scan_location $latch]]
         incr latches
     }

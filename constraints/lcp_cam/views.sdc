@@ -1,0 +1,5 @@
+# Partition, timing views
+
+# Write the views from the implementation constraints with ideal input edges
+set port_drive 0
+source constraints/lcp_cam/flow.sdc
