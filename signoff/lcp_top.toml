@@ -84,3 +84,46 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) at every crossing into a partition and where a segment changes clock, placed by the flow's stitching script"
 
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["ring_rst_n", "rst_n"]
+reason = "in test mode the reset synchronizers pass their reset ports through, and the tester holds the resets steady"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "two-flop release synchronizer of the core domain, asserted asynchronously"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "two-flop release synchronizer of the ring domain, asserted asynchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_ready"]
+reason = "the core's reset state, which the ring node takes through its own synchronizer to end an open access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.run_request", "u_mbist.mbist_status", "u_ring_node.acknowledge", "u_ring_node.request"]
+reason = "two-flop synchronizers (lcp_sync) in the receiving domain: the run bit into clk, the MBIST status into tck, the ring handshake both ways"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.answer_known", "u_ring_node.answer_data"]
+to = ["u_ring_node.response_read_data", "u_ring_node.response_status"]
+reason = "the core's answer is held until the four-phase handshake's synchronized acknowledge reaches the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_address"]
+to = ["u_ring_node.reg_write_data", "u_ring_node.reg_write", "u_ring_node.reg_address"]
+reason = "the ring's request is held until the four-phase handshake's synchronized request reaches the core domain"

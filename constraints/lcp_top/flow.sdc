@@ -8,12 +8,14 @@ source constraints/lcp_top/clocks.sdc
 # Hold test_mode low
 set_case_analysis 0 [get_ports test_mode]
 
-set related_clocks {}
+# Time ring_clk against clk as the scan modes do, so that hold is repaired on the crossings that the tester clocks
+# in phase
+set related_clocks {clk ring_clk}
 source constraints/lcp_top/crossings.sdc
 
 # Budget the scan ports against the 1 GHz clock, leaving the sign-off modes some margin
 set scan_budget 400
 source constraints/lcp_top/ports.sdc
-set reset_mode async
+set reset_mode flow
 source constraints/lcp_top/resets.sdc
 

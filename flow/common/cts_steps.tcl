@@ -3,7 +3,7 @@
 source $flow_dir/scan/order.tcl
 
 # Split every clock gate with more than gate_limit registers into gates of at most 32, each placed among its own
-# registers.
+# registers, which are taken in bands from the south, or in strips from the west where the level sets gate_strip.
 # The builder taps a gate early by the depth of the tree below it, which a wide gate's enable path can't afford.
 set block [ord::get_db_block]
 if {![info exists gate_limit]} {
@@ -19,14 +19,18 @@ foreach inst [$block getInsts] {
     foreach load [$gated_net getITerms] {
         if {[$load getInst] ne $inst} {
             lassign [scan_location [$load getInst]] x y
-            lappend sinks [list [expr {int($y / ($band_height * $dbu))}] $x $load]
+            if {[info exists gate_strip]} {
+                lappend sinks [list [expr {int($x / ($gate_strip * $dbu))}] $y $load]
+            } else {
+                lappend sinks [list [expr {int($y / ($band_height * $dbu))}] $x $load]
+            }
         }
     }
     if {[llength $sinks] <= $gate_limit} {
         continue
     }
 
-    # Order the registers in bands from the south and cut the order into groups
+    # Order the registers and cut the order into groups
     set ordered {}
     foreach item [lsort -integer -index 1 $sinks] {
         lappend ordered $item

@@ -5,19 +5,28 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top_signal_layer 0.2
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/groute_congestion.rpt -verbose
+if {![info exists groute_iterations]} {
+    set groute_iterations 50
+}
+if {![info exists groute_options]} {
+    set groute_options {}
+}
+global_route -congestion_iterations $groute_iterations {*}$groute_options \
+    -congestion_report_file $build_dir/reports/groute_congestion.rpt -verbose
 
 # Repair on global-route parasitics, then route what the repair moved
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
-    puts "flow: hold repair stopped, $message"
+if {![info exists groute_repair] || $groute_repair} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
+        puts "flow: hold repair stopped, $message"
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_repair.rpt
 }
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_repair.rpt
 global_connect
 
 # Report

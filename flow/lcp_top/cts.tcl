@@ -11,7 +11,12 @@ set_dont_use $dont_use_cells
 set gate_limit 32
 set hold_register_gates 1
 
-# Cluster the leaves tighter, since the top's registers lie sparse along the channels and leaves of 30 registers
-# took 206 ps on their wires
-set cts_arguments {-sink_clustering_size 12 -sink_clustering_max_diameter 20}
+# Group a gate's registers in strips 20 um wide, since bands across the die put registers of one gate in every column
+# and its clock net crossed the partitions
+set gate_strip 20.0
+
+# Buffer long clock wires every 50 um and balance the levels, since the top's registers lie sparse along the channels
+# and unbuffered branches of 150 fF spread the registers' clock arrival from 700 to 1,030 ps. With these settings it
+# was 740 to 980 ps.
+set cts_arguments {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 50 -balance_levels}
 source $flow_dir/common/cts_steps.tcl

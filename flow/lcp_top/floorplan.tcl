@@ -25,10 +25,15 @@ set west_strip 20.0
 set east_strip 15.0
 set channel 12.0
 set edge_band 4.0
-set die_width [expr {$west_strip + 4 * $partition_width + 3 * $channel + $east_strip}]
-set die_height [expr {2 * $edge_band + 2 * $partition_height + $channel}]
-set die_width [expr {ceil($die_width / 0.054) * 0.054}]
-set die_height [expr {ceil($die_height / 0.27) * 0.27}]
+
+# Snap the partitions to sites and rows, with each channel rounded down so that none exceeds 12 um
+set column_step [expr {floor(($partition_width + $channel) / 0.054) * 0.054}]
+set row_step [expr {floor(($partition_height + $channel) / 0.27) * 0.27}]
+set west_x [expr {floor($west_strip / 0.054) * 0.054}]
+set lower_y [expr {ceil($edge_band / 0.27) * 0.27}]
+set upper_y [expr {$lower_y + $row_step}]
+set die_width [expr {ceil(($west_x + 3 * $column_step + $partition_width + $east_strip) / 0.054) * 0.054}]
+set die_height [expr {ceil(($upper_y + $partition_height + $edge_band) / 0.27) * 0.27}]
 set core_margin 0.54
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
@@ -38,12 +43,9 @@ puts [format "flow: top die %.3f x %.3f um around partitions of %.3f x %.3f um" 
     $die_width $die_height $partition_width $partition_height]
 
 # Place u_cam0 to u_cam3 upright above the center channel and u_cam4 to u_cam7 mirrored below it
-set lower_y $edge_band
-set upper_y [expr {$edge_band + $partition_height + $channel}]
 for {set camera 0} {$camera < 8} {incr camera} {
     set column [expr {$camera % 4}]
-    set x [expr {$west_strip + $column * ($partition_width + $channel)}]
-    set x [expr {round($x / 0.054) * 0.054}]
+    set x [expr {$west_x + $column * $column_step}]
     if {$camera < 4} {
         place_macro -macro_name u_cam$camera -location [list $x $upper_y] -orientation R0
     } else {

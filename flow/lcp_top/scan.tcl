@@ -3,60 +3,45 @@
 source [file dirname [info script]]/setup.tcl
 load_stage place
 
-# Find each partition's scan input pins
+# List the partitions
 set block [ord::get_db_block]
 set partitions {}
 for {set camera 0} {$camera < 8} {incr camera} {
     lappend partitions u_cam$camera
 }
-proc pin_location {pin_name} {
-    set term [[ord::get_db_block] findITerm $pin_name]
-    lassign [$term getAvgXY] found x y
-    if {!$found} {
-        set box [[$term getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
-foreach partition $partitions {
-    set partition_pin($partition) [pin_location "$partition/scan_in\[0\]"]
-}
 
-# Give each partition an equal share of the top's scan flops, the flops with most to lose choosing first
+# Give each partition an equal share of the top's scan flops from its own column: cut the flops by x into four
+# columns of equal count, and each column by y into its upper and lower partition's share
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set distances {}
-        foreach partition $partitions {
-            lassign $partition_pin($partition) tx ty
-            lappend distances [list $partition [expr {hypot($x - $tx, $y - $ty)}]]
-        }
-        set distances [lsort -real -index 1 $distances]
-        set regret [expr {[lindex $distances 1 1] - [lindex $distances 0 1]}]
-        lappend flops [list [$inst getName] $regret $distances]
+        lappend flops [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
 }
 set flop_count [llength $flops]
 foreach partition $partitions {
     set share($partition) [expr {$flop_count / 8}]
-    set members($partition) {}
 }
 for {set index 0} {$index < $flop_count % 8} {incr index} {
     incr share([lindex $partitions $index])
 }
-foreach flop [lsort -real -decreasing -index 1 $flops] {
-    lassign $flop name regret distances
-    foreach choice $distances {
-        set partition [lindex $choice 0]
-        if {[llength $members($partition)] < $share($partition)} {
-            lappend members($partition) $name
-            break
-        }
+set by_x [lsort -integer -index 1 $flops]
+set first 0
+for {set column 0} {$column < 4} {incr column} {
+    set upper u_cam$column
+    set lower u_cam[expr {$column + 4}]
+    set count [expr {$share($upper) + $share($lower)}]
+    set by_y [lsort -integer -decreasing -index 2 [lrange $by_x $first [expr {$first + $count - 1}]]]
+    set members($upper) {}
+    set members($lower) {}
+    foreach flop [lrange $by_y 0 [expr {$share($upper) - 1}]] {
+        lappend members($upper) [lindex $flop 0]
     }
+    foreach flop [lrange $by_y $share($upper) end] {
+        lappend members($lower) [lindex $flop 0]
+    }
+    incr first $count
 }
 
 # Cut each share into four segments along a serpentine, segment J ending on the partition's chain J

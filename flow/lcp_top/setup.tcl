@@ -19,6 +19,5 @@ set top_signal_layer M7
 # Leave hold margin for flat timing across both levels
 set hold_margin_ps 15
 
-# Stop hold repair at 5% more cells, since the top's tree still spreads by about 600 ps and repair against that
-# spread ran out of buffers at 30%
-set hold_buffer_percent 5
+# Stop hold repair at 20% more cells, so that a tree that spreads widely ends the repair instead of the stage
+set hold_buffer_percent 20
