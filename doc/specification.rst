@@ -354,3 +354,9 @@ expected output of every bench case. The partition has its own bench, and the to
 as RTL. The partition's workload run prints ``FIGURE burst_points_per_kcycle``, and the top's runs print
 ``FIGURE ingress_points_per_kcycle`` and ``FIGURE mbist_cycles``. Latency to commit, the Vt mix, utilization, chain
 lengths and hops, flat timing and the floorplan rules are measured by the project's own scripts under ``checks``.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that fixed design review row T1. From then on an RTL change needs a reason from a
+report, a review row or a failing test, and its commit names that reason. Row T2 is open and is such a reason.
