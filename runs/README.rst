@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is at SS, hold at FF, with ideal clocks before the clock tree.
-Routing, DRC and overflow are not reached yet.
+Routed figures are signoff's, from its worst mode; the partition's rest on the SRAM's typical-only view and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +58,46 @@ Routing, DRC and overflow are not reached yet.
      - not routed
      - 664.6 x 405.3 um die
      - placement.rst
+   * - clock tree on clock-tree views
+     - lcp_top
+     - clock tree
+     - -547.6
+     -
+     - -184.3
+     - not converged after 28 of 50 rounds
+     - not routed
+     - 664.6 x 405.3 um die
+     - top_clock_tree.rst
+   * - first routed partition
+     - lcp_cam
+     - GDS, signoff
+     - met
+     -
+     - -150
+     - 0
+     - 3,200 routing markers, 870 deck markers (patches lost)
+     - 51.9%, 60,380 cells
+     - routing.rst
+   * - second routed partition
+     - lcp_cam
+     - GDS, signoff
+     - -8.0
+     - -31.5
+     - -4.9
+     - 0
+     - 0
+     - 51.4%, 63,973 cells
+     - second_partition.rst
+   * - top routed on the partition's abstract
+     - lcp_top
+     - detailed routing, one round
+     - -231.5 (after the tree)
+     - -8,006.8
+     - -108.5
+     - 38,229
+     - 104,193 router violations
+     - 664.5 x 405.0 um die, 51,254 cells
+     - top_route.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png`` and
 ``lcp_top_place.png``, copied by ``make runs-pictures``.
