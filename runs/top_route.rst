@@ -76,7 +76,10 @@ nets of the ingress's split gates, ``test_mode`` and the scan nets above. The ch
 The flow run with 50 rounds had not converged after 30 rounds (70 minutes), so global routing now stops after three
 rounds with its overflow left to detailed routing, which stops after its first round. That round took 31 minutes at
 12 threads and left 104,193 violations. A second round was 10% through after 5 minutes with 95,033 violations, and
-was stopped so that the final stage and the GDS could follow within the pass.
+was stopped so that the final stage and the GDS could follow within the pass. The final stage (fill, extraction)
+reports, on its own extraction with the flow's constraints, setup -301.1 ps at SS (TNS -22,331.4 ps) and hold
+-187.1 ps at FF. The GDS was streamed from the final DEF with ``flow/common/stream.sh`` and the partition's GDS. No
+sign-off run of the top was made in this pass.
 
 A target density of 0.35, routability-driven placement and three sites of padding a side were each tried to thin
 the center channel, and each diverged in global placement (GPL-0305, or a wirelength that grew 40 times), so the
