@@ -62,9 +62,12 @@ module lcp_top_tb;
   logic ring_clk = 1'b0;
   logic tck = 1'b0;
   bit tck_running = 1'b1;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+
+  // Start the resets high, so that power_up lowers them at time 0 as an edge. A simulator acts on an asynchronous reset
+  // only at an edge, and the partitions' assertions otherwise judge the random start state before reset has acted.
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic trst_n = 1'b1;
 
   // Top ports
   logic [63:0] pt_tdata = '0;
