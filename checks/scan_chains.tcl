@@ -108,10 +108,15 @@ proc count_kind {elements kind} {
 proc trace_driver {net} {
     set inversions 0
     set cells {}
-    for {set step 0} {$step < 64} {incr step} {
+    set visited [dict create]
+    while {1} {
         if {$net eq "NULL"} {
             return [list none $inversions $cells]
         }
+        if {[dict exists $visited [$net getName]]} {
+            error "buffers and inverters form a loop through net [$net getName]"
+        }
+        dict set visited [$net getName] 1
         set drivers {}
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] in {INPUT INOUT}} {
@@ -151,7 +156,6 @@ proc trace_driver {net} {
         }
         return [list [list pin [$inst getName] [[$object getMTerm] getName]] $inversions $cells]
     }
-    error "no driver found within 64 buffers of net [$net getName]"
 }
 
 # Name the clocks that reach a cell's clock pin in shift mode, sorted and joined by '+'
@@ -303,7 +307,7 @@ if {[catch {
                     incr latches
                     set input D
                     set output Q
-                    set kind_ok [regexp {^DLLx1_ASAP7_75t_} $master]
+                    set kind_ok [regexp {^DLLx[0-9]+_ASAP7_75t_} $master]
                 }
                 partition {
                     set partition_chain [lindex $element 3]
