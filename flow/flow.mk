@@ -55,7 +55,7 @@ define save_picture
 	| tee $(BUILD_DIR)/$(1)/logs/$(2)_picture.log
 endef
 
-.PHONY: synth-cam floorplan-cam pdn-cam place-cam scan-cam cts-cam groute-cam route-cam final-cam gds-cam abstract-cam ci-place-cam
+.PHONY: synth-cam floorplan-cam pdn-cam place-cam scan-cam cts-cam groute-cam route-cam eco-cam final-cam gds-cam abstract-cam ci-place-cam
 
 .PHONY: handoff
 .PHONY: synth-top floorplan-top pdn-top place-top scan-top cts-top groute-top route-top final-top gds-top FORCE
@@ -68,6 +68,7 @@ scan-cam: $(CAM)/scan.odb
 cts-cam: $(CAM)/cts.odb
 groute-cam: $(CAM)/groute.odb
 route-cam: $(CAM)/route.odb
+eco-cam: $(CAM)/eco.odb
 final-cam: $(CAM)/final.odb $(CAM)/reports/final.png
 gds-cam: $(CAM)/final.gds
 abstract-cam: $(CAM)/lcp_cam.lef
@@ -127,7 +128,18 @@ $(eval $(call cam_stage,scan,place,$(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/
 $(eval $(call cam_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl))
 $(eval $(call cam_stage,groute,cts,$(FLOW_DIR)/common/groute_steps.tcl))
 $(eval $(call cam_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
-$(eval $(call cam_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl))
+
+# Mend the routed partition's last slack, slew and port misses by a change order, on parasitics extracted in a
+# session of its own
+$(CAM)/eco.hash: $(CAM)/route.odb $(CAM_SETUP) $(FLOW_DIR)/lcp_cam/eco.tcl $(FLOW_DIR)/lcp_cam/eco_extract.tcl \
+	$(FLOW_DIR)/common/eco_steps.tcl $(FLOW_DIR)/common/extract.tcl FORCE
+	$(hash_inputs)
+
+$(CAM)/eco.odb: $(CAM)/eco.hash
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/lcp_cam/eco_extract.tcl,eco_extract)
+	$(call run_openroad,lcp_cam,$(CAM_FLOW_SDC),$(FLOW_DIR)/lcp_cam/eco.tcl,eco)
+
+$(eval $(call cam_stage,final,eco,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
 
 $(CAM)/scan_chains.txt: $(CAM)/scan.odb
 $(CAM)/final.def $(CAM)/final.v $(CAM)/final.spef: $(CAM)/final.odb
@@ -213,7 +225,7 @@ $(eval $(call top_stage,scan,place,$(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/
 $(eval $(call top_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl))
 $(eval $(call top_stage,groute,cts,$(FLOW_DIR)/common/groute_steps.tcl))
 $(eval $(call top_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
-$(eval $(call top_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl))
+$(eval $(call top_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
 
 $(TOP)/scan_chains.txt: $(TOP)/scan.odb
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb

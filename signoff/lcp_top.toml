@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 cam_views = "build/lcp_cam"
+cam_gds = "build/lcp_cam/final.gds"
 
 [files]
 synth = "build/lcp_top/synth.v"
@@ -31,12 +32,12 @@ sdc = ["constraints/lcp_top/mbist.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# The partition's views, from its routed database unless the top was built on its clock-tree views
-# (-D cam_views=build/lcp_cam/views_cts)
+# The partition's views and layout, from its routed database unless the top was built on other views
+# (-D cam_views=build/lcp_cam/views_cts, or a kept copy of an earlier routed partition with -D cam_gds=...)
 [[macro]]
 name = "lcp_cam"
 lef = "$cam_views/lcp_cam.lef"
-gds = "build/lcp_cam/final.gds"
+gds = "$cam_gds"
 lib = { slow = "$cam_views/lcp_cam_ss.lib", fast = "$cam_views/lcp_cam_ff.lib", typical = "$cam_views/lcp_cam_tt.lib" }
 
 # Drivers and loads of every port
@@ -77,9 +78,9 @@ input_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_cam*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after synthesis; each partition's scan inputs then come from the last flop of the top segment ahead of it, not from the scan_in ports"
+reason = "scan flops are swapped in and chains stitched after synthesis"
 
 [[retimed]]
 registers = [

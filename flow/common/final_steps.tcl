@@ -17,13 +17,8 @@ write_sdc -no_timestamp $build_dir/final.sdc
 save_stage final
 
 # Extract parasitics from the routed wires, and time both corners on them
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file delete $build_dir/final.spef
-write_spef $build_dir/final.spef
-if {![file exists $build_dir/final.spef]} {
-    error "final: no parasitics were extracted"
-}
+source $flow_dir/common/extract.tcl
+extract_to $build_dir/final.spef
 foreach corner $corners {
     read_spef -corner $corner $build_dir/final.spef
 }
