@@ -37,3 +37,7 @@ macro_mw.fakeram_256x64 = 1.2
 [[goal]]
 figure = "bench_burst_points_per_kcycle"
 min = 800
+
+[[goal]]
+figure = "die_area_um2"
+max = 27800

@@ -76,3 +76,7 @@ min = 1000
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 49999
+
+[[goal]]
+figure = "die_area_um2"
+max = 270000
