@@ -158,7 +158,7 @@ M3 from the Murphi models of the insert, replay and retire rules, and rows T1 an
        clear, and a marker among them retires empty columns of the cleared window, which moves ``m_last``. Seen in
        a variant of the top bench's drain run with the abort during the drain.
      - minor
-     - Open. The abort path must discard only the words that came before the run bit, since the top releases the
-       point bus at once and new words may already wait behind them. The routed partition is built from the present
-       RTL.
-     - none yet
+     - Fixed. The partition counts the words in its FIFO when its drain starts and admits only those during the drain.
+       A drain that ends without a test discards the ones still waiting, as a test start does, then clears the
+       window. Words that the top lets in after the write wait behind them and are taken after the clear.
+     - top bench, ``+test=drain_abort``

@@ -733,10 +733,11 @@ the drain, since retire starts no column until the test ends. When the test star
 and markers still in its FIFO and returns their credits. Matrix words among them are loaded. Writing 0 to the run bit
 returns the design to functional operation, with ``m_last`` at 0 and the credits as they were. ``trst_n`` or a write
 of 0 during a test stops the engines at once, and the partitions clear their windows before they accept points again.
-A write of 0 while the partitions still drain leaves the words that wait in a partition's FIFO in place, and a marker
-among them retires empty columns of the cleared window (design review row T2). From the Update-DR of the run bit to
-the last bit of ``MBIST_RESULT`` at ``tdo`` takes about 15,000 core cycles with ``dep_tready`` high, against the
-specification's limit of 50,000.
+A write of 0 while the partitions still drain ends the drain without a test. Each partition admits only the words that
+were in its FIFO when it saw the run bit, discards those still waiting when its drain ends (matrix words among them
+still load, and every discarded word returns its credit), clears its window and then takes the words that arrived
+after the write, with ``m_last`` at 0. From the Update-DR of the run bit to the last bit of ``MBIST_RESULT`` at
+``tdo`` takes about 15,000 core cycles with ``dep_tready`` high, against the specification's limit of 50,000.
 
 Scan
 ----

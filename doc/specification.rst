@@ -293,32 +293,34 @@ Floorplan
 Utilization is cell area (scan flops, clock tree, repair and tap cells included) plus macro area, over core area, on
 the routed partition. The plan's first estimate of 28,000 cells did not hold. The first synthesis of ``lcp_cam`` gave
 56,586 cells with 7,460 um2 of cell area, mostly in the projection's 13 pipelined multipliers (about 30,000 cells),
-the retire engine's line buffer and window registers, and the two 64-bit FIFOs. The outline is derived from that
-figure.
+the retire engine's line buffer and window registers, and the two 64-bit FIFOs. The first outline was sized from that
+figure with 25% for scan, the clock tree and repair, and came out at 51.4% once routed.
+
+The outline is now restated from the second routed partition, whose cells, taps and SRAMs cover 14,503 um2. At 53%
+that needs a core of 27,364 um2. The die area goal of the specification's limits, 27,800 um2, then leaves a 0.54 um
+margin on each side and about 1.3 times the width as height. The floorplan script takes the largest die within the
+goal on whole sites (0.054 um) and rows (0.27 um), and stops if its core is smaller than the 53% figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area
-   * - cells at the first synthesis
-     - 7,460 um2
-   * - scan, clock tree and repair, +25%
-     - 9,330 um2
-   * - eight SRAMs at 702 um2
-     - 5,620 um2
-   * - core at 53%
-     - 28,200 um2, 147.3 x 191.4 um
+     - Figure
+   * - cells, taps and SRAMs of the second routed partition
+     - 14,503 um2
+   * - core needed at 53%
+     - 27,364 um2
+   * - core, 2,688 sites by 700 rows
+     - 145.152 x 189.000 um (27,434 um2, 52.9% on the area above)
    * - die with a 0.54 um margin
-     - 148.4 x 192.5 um
+     - 146.232 x 190.080 um (27,796 um2, within 27,800)
 
-The outline is restated from the first synthesis and frozen from the first routed run. The partition's data flow runs
-west to east: input FIFO and projection in the west third, the SRAMs and insert engine in the middle, retire engine
-and output FIFO in the east third. The SRAMs stand in two rows of four, one on the north edge and one above a 15 um
-band along the south edge, which keeps the south edge free for pins and taps. In each row two mirrored pairs (MY, R0)
-put the pins of two macros on either side of a shared pin channel about 10 um wide. Points enter near the south
-corner of the west edge and depth leaves near the south corner of the east edge. Ring and test pins are on the south
-edge. The partition routes signals up to M6.
+The partition's data flow runs west to east: input FIFO and projection in the west third, the SRAMs and insert engine
+in the middle, retire engine and output FIFO in the east third. The SRAMs stand in two rows of four, one on the north
+edge and one above a 15 um band along the south edge, which keeps the south edge free for pins and taps. In each row
+two mirrored pairs (MY, R0) put the pins of two macros on either side of a shared pin channel about 10 um wide. Points
+enter near the south corner of the west edge and depth leaves near the south corner of the east edge. Ring and test
+pins are on the south edge. The partition routes signals up to M6.
 
 The top holds the two rows of partitions with channels of 12 um at most between columns and between rows. A west strip
 about 20 um wide holds the ingress, the TAP and the ring node, and an east strip about 15 um wide holds the egress.

@@ -18,35 +18,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Put a buffer between each signal port and the logic that it meets directly
-proc eco_is_buffer {iterm} {
-    return [regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![eco_is_buffer $iterm]} {
-            set bare 1
-        }
-    }
-    if {!$bare} {
-        continue
-    }
-    set name eco_port_[incr port_buffers]
-    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name $name -net_name ${name}_net
-    set bbox [$bterm getBBox]
-    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
-    set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    puts "flow: buffered port [$bterm getName] ([$bterm getIoType]) by [$inst getName]"
-}
-puts "flow: $port_buffers ports buffered"
+buffer_bare_ports eco_port
 
 # Repair slew and capacitance at every corner, then setup at SS and hold at FF, with margins for sign-off's
 # extraction and for flat timing

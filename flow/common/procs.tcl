@@ -111,3 +111,40 @@ proc save_layout_image {file} {
     }
     puts "flow: wrote $file"
 }
+
+# Put a buffer at each signal port but the clocks whose net meets anything but a buffer, and return how many were
+# added
+proc buffer_bare_ports {prefix} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^BUFx} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set name ${prefix}_[incr count]
+        insert_buffer -net [$net getName] -buffer_cell $::buffer_cell -buffer_name $name -net_name ${name}_net
+        set bbox [$bterm getBBox]
+        set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        $inst setLocation [expr {([$bbox xMin] + [$bbox xMax]) / 2}] [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+        puts "flow: buffered port [$bterm getName] ([$bterm getIoType]) by [$inst getName]"
+    }
+    puts "flow: $count ports buffered"
+    return $count
+}

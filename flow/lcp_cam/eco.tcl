@@ -12,4 +12,14 @@ set eco_slew_margin_pct 5
 # Leave hold margin for flat timing, which reads hold inside the partition a few ps worse than alone. The stage's
 # 15 ps asked for 323 buffers on 278 endpoints, whose detailed routing took 20 minutes a round.
 set eco_hold_margin_ps 6
+
+# Ask 10 ps more hold at the inputs timed on clk than at the core's flops. Sign-off counts the port budgets from the
+# mean clock arrival of its own extraction and read hold at pt_data[59] and scan_in[3] 7 to 10 ps worse than this
+# session did.
+set port_hold_extra_ps 10
+set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_extra_ps \
+    [get_ports {pt_valid pt_data[*] dep_credit mbist_run scan_in[*]}]
+
+# Route on a fixed thread count, so that the change order repeats exactly
+set_thread_count 8
 source $flow_dir/common/eco_steps.tcl

@@ -17,10 +17,28 @@ read_constraints
 set scan_skip_clocks {tck}
 source $flow_dir/scan/swap.tcl
 
-# Lay out the core, sized from the first synthesis for 53% after routing
-set die_width 148.392
-set die_height 192.51
+# Take the largest die within the specification's area goal at about 1.3 times as tall as wide, on whole sites and
+# rows, and check that its core holds the second routed partition's area (cells, taps and SRAMs) at 53%
+set die_area_goal 27800.0
+set aspect 1.3
 set core_margin 0.54
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {floor((sqrt($die_area_goal / $aspect) - 2 * $core_margin) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set core_height [expr {floor(($die_area_goal / $die_width - 2 * $core_margin) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set routed_area 14502.7
+set core_needed [expr {$routed_area / 0.53}]
+if {$core_width * $core_height < $core_needed} {
+    error [format "floorplan: core %.1f um2 is below the %.1f um2 that 53%% needs" \
+        [expr {$core_width * $core_height}] $core_needed]
+}
+puts [format "flow: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, %.1f%% on the routed area" $die_width \
+    $die_height [expr {$die_width * $die_height}] $core_width $core_height \
+    [expr {100.0 * $routed_area / ($core_width * $core_height)}]]
+
+# Lay out the core
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

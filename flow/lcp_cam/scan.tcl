@@ -29,8 +29,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set chain_file $build_dir/scan_chains.txt
 source $flow_dir/scan/stitch.tcl
 
-# Legalize the latches and buffer the new nets
+# Buffer the scan ports again, since stitching joins them to flops after placement buffered the ports
 set_dont_use $dont_use_cells
+buffer_bare_ports scan_port
+
+# Legalize the latches and buffers and buffer the new nets
 detailed_placement
 estimate_parasitics -placement
 repair_design

@@ -82,3 +82,61 @@ proc scan_untangle {names} {
     }
     return $order
 }
+
+proc scan_distance {first second} {
+    lassign [scan_location [[ord::get_db_block] findInst $first]] x0 y0
+    lassign [scan_location [[ord::get_db_block] findInst $second]] x1 y1
+    return [expr {double(abs($x0 - $x1) + abs($y0 - $y1)) / $::dbu}]
+}
+
+# Split flops into groups whose members lie within the hop goal of another member, the group of the first flop of
+# the serpentine first
+proc scan_clusters {names} {
+    set left [scan_serpentine $names]
+    set groups {}
+    while {[llength $left]} {
+        set group [list [lindex $left 0]]
+        set left [lrange $left 1 end]
+        for {set index 0} {$index < [llength $group]} {incr index} {
+            set member [lindex $group $index]
+            set rest {}
+            foreach name $left {
+                if {[scan_distance $member $name] <= $::scan_hop_goal} {
+                    lappend group $name
+                } else {
+                    lappend rest $name
+                }
+            }
+            set left $rest
+        }
+        lappend groups $group
+    }
+    return $groups
+}
+
+# Insert an ordered group into a chain order where it adds the least wire, either way round, never ahead of the
+# first name
+proc scan_splice {order group} {
+    set count [llength $order]
+    set best_cost Inf
+    set best {}
+    foreach candidate [list $group [lreverse $group]] {
+        set head [lindex $candidate 0]
+        set tail [lindex $candidate end]
+        for {set index 0} {$index < $count} {incr index} {
+            set before [lindex $order $index]
+            if {$index + 1 < $count} {
+                set after [lindex $order $index+1]
+                set cost [expr {[scan_distance $before $head] + [scan_distance $tail $after] \
+                    - [scan_distance $before $after]}]
+            } else {
+                set cost [scan_distance $before $head]
+            }
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best [concat [lrange $order 0 $index] $candidate [lrange $order $index+1 end]]
+            }
+        }
+    }
+    return $best
+}

@@ -113,11 +113,18 @@ foreach segment $scan_segments {
             error "scan stitch: $name is on clock $flop_clock($name)"
         }
     }
-    set order [scan_untangle [scan_serpentine $ring_flops]]
-    if {[llength $order]} {
+    set ring_groups [scan_clusters $ring_flops]
+    if {[llength $ring_groups]} {
         # Start the core flops near the last ring flop, which stays in place as the first name
+        set order [scan_untangle [scan_serpentine [lindex $ring_groups 0]]]
         set core_order [scan_untangle [linsert [scan_serpentine $core_flops] 0 [lindex $order end]]]
         set order [concat $order [lrange $core_order 1 end]]
+
+        # Visit each further group of ring flops from the core flops beside it, so that no hop spans the gap between
+        # two groups
+        foreach group [lrange $ring_groups 1 end] {
+            set order [scan_splice $order [scan_untangle [scan_serpentine $group]]]
+        }
     } else {
         set order [scan_untangle [scan_serpentine $core_flops]]
     }

@@ -119,6 +119,8 @@ module lcp_cam #(
 
   logic        admit_enable;
   logic        discard_start;
+  logic        drain_start;
+  logic        draining;
   logic        retire_hold;
   logic [5:0]  replay_free;
   logic [2:0]  marker_free;
@@ -143,6 +145,8 @@ module lcp_cam #(
     .pt_credit     (pt_credit),
     .admit_enable  (admit_enable),
     .discard_start (discard_start),
+    .drain_start   (drain_start),
+    .draining      (draining),
     .replay_free   (replay_free),
     .marker_free   (marker_free),
     .credit_start  (credit_start),
@@ -325,6 +329,8 @@ module lcp_cam #(
     .clear_done      (clear_done),
     .admit_enable    (admit_enable),
     .discard_start   (discard_start),
+    .drain_start     (drain_start),
+    .draining        (draining),
     .retire_hold     (retire_hold),
     .retire_flush    (retire_flush),
     .window_reset    (window_reset),

@@ -10,6 +10,8 @@ module lcp_cam_front (
 
   input  logic        admit_enable,
   input  logic        discard_start,
+  input  logic        drain_start,
+  input  logic        draining,
   input  logic [5:0]  replay_free,
   input  logic [2:0]  marker_free,
   input  logic        credit_start,
@@ -73,8 +75,27 @@ module lcp_cam_front (
     endcase
   end
 
-  // Discard the points and markers left in the FIFO when a memory test starts, since their columns go with the
-  // window. Matrix words among them still load, and every word returns its credit.
+  // Count the words that wait in the FIFO when a drain starts. The drain admits only those, and the ones left at its
+  // end are discarded, because a write of 0 to the run bit lets new words in behind them (design review row T2).
+  logic [4:0] held_count;
+  logic       held_empty;
+  logic       drain_closed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held_count <= 5'd0;
+    end else if (drain_start) begin
+      held_count <= occupancy - 5'(head_pop);
+    end else if (head_pop && !held_empty) begin
+      held_count <= held_count - 5'd1;
+    end
+  end
+
+  assign held_empty   = held_count == 5'd0;
+  assign drain_closed = draining & held_empty;
+
+  // Discard the held points and markers when a memory test starts or the drain ends without one, since their columns
+  // go with the window. Matrix words among them still load, and every word returns its credit.
   logic [4:0] discard_count;
   logic       discarding;
 
@@ -82,7 +103,7 @@ module lcp_cam_front (
     if (!reset_n) begin
       discard_count <= 5'd0;
     end else if (discard_start) begin
-      discard_count <= occupancy;
+      discard_count <= held_count;
     end else if (discarding && head_valid) begin
       discard_count <= discard_count - 5'd1;
     end
@@ -90,7 +111,7 @@ module lcp_cam_front (
 
   assign discarding = discard_count != 5'd0;
 
-  assign head_pop     = head_valid & (discarding | (admit_enable & head_allowed));
+  assign head_pop     = head_valid & (discarding | (admit_enable & ~drain_closed & head_allowed));
   assign admit_point  = head_pop & ~discarding & (head_kind == KIND_POINT);
   assign admit_marker = head_pop & ~discarding & (head_kind == KIND_MARKER);
   assign admit_matrix = head_pop & (head_kind == KIND_MATRIX);
@@ -118,7 +139,9 @@ module lcp_cam_front (
 
   // A head word that waits for a replay entry or a marker entry counts as idle: in a memory test's drain retire starts
   // no column, so that entry is never freed, and the word is discarded when the test starts (design review row T1).
-  assign front_idle = (~head_valid | ~head_allowed) & (points_in_flight == 4'd0) & (markers_in_flight == 4'd0);
+  // So does a word that arrived after the drain started.
+  assign front_idle = (~head_valid | ~head_allowed | drain_closed) & (points_in_flight == 4'd0)
+                    & (markers_in_flight == 4'd0);
 
   // Carry the marker fields alongside
   logic [26:0] marker_fields [9:1];

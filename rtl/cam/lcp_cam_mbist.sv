@@ -15,6 +15,8 @@ module lcp_cam_mbist (
   input  logic        clear_done,
   output logic        admit_enable,
   output logic        discard_start,
+  output logic        drain_start,
+  output logic        draining,
   output logic        retire_hold,
   output logic        retire_flush,
   output logic        window_reset,
@@ -134,10 +136,11 @@ module lcp_cam_mbist (
               discard_start <= 1'b1;
               test_state    <= TEST_SELECT;
             end else begin
-              retire_flush <= 1'b1;
-              window_reset <= 1'b1;
-              clear_start  <= 1'b1;
-              test_state   <= TEST_CLEAR;
+              discard_start <= 1'b1;
+              retire_flush  <= 1'b1;
+              window_reset  <= 1'b1;
+              clear_start   <= 1'b1;
+              test_state    <= TEST_CLEAR;
             end
           end
         end
@@ -213,6 +216,8 @@ module lcp_cam_mbist (
     end
   end
 
+  assign drain_start   = test_state == TEST_IDLE && run;
+  assign draining      = test_state == TEST_DRAIN;
   assign mbist_active  = test_state != TEST_IDLE;
   assign mbist_running = mbist_active && !mbist_done;
   assign clear_results = test_state == TEST_SELECT;
