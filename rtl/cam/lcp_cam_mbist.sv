@@ -58,6 +58,7 @@ module lcp_cam_mbist (
   logic        phase;
   logic [7:0]  address;
   logic        clear_results;
+  logic        march_complete;
   logic        element_single;
   logic        element_down;
   logic        operation_read;
@@ -94,20 +95,21 @@ module lcp_cam_mbist (
   // Sequence the test
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      test_state    <= TEST_IDLE;
-      guard         <= 3'd0;
-      admit_enable  <= 1'b1;
-      discard_start <= 1'b0;
-      retire_hold   <= 1'b0;
-      retire_flush  <= 1'b0;
-      window_reset  <= 1'b0;
-      clear_start   <= 1'b0;
-      bist_select   <= 1'b0;
-      mbist_done    <= 1'b0;
-      mbist_fail    <= 1'b0;
-      element       <= 3'd0;
-      phase         <= 1'b0;
-      address       <= 8'h00;
+      test_state     <= TEST_IDLE;
+      guard          <= 3'd0;
+      admit_enable   <= 1'b1;
+      discard_start  <= 1'b0;
+      retire_hold    <= 1'b0;
+      retire_flush   <= 1'b0;
+      window_reset   <= 1'b0;
+      clear_start    <= 1'b0;
+      bist_select    <= 1'b0;
+      mbist_done     <= 1'b0;
+      mbist_fail     <= 1'b0;
+      march_complete <= 1'b0;
+      element        <= 3'd0;
+      phase          <= 1'b0;
+      address        <= 8'h00;
     end else begin
       retire_flush  <= 1'b0;
       window_reset  <= 1'b0;
@@ -116,7 +118,8 @@ module lcp_cam_mbist (
 
       case (test_state)
         TEST_IDLE: begin
-          guard <= 3'd0;
+          guard          <= 3'd0;
+          march_complete <= 1'b0;
           if (run) begin
             retire_hold <= 1'b1;
             test_state  <= TEST_DRAIN;
@@ -160,6 +163,9 @@ module lcp_cam_mbist (
           if (!run || (last_element && last_address && last_operation)) begin
             test_state <= TEST_FINISH;
           end
+          if (last_element && last_address && last_operation) begin
+            march_complete <= 1'b1;
+          end
           if (last_operation) begin
             phase   <= 1'b0;
             address <= address + 8'd1;
@@ -191,11 +197,13 @@ module lcp_cam_mbist (
           end
         end
 
+        // Report done only for a March that ran to its end in this pass. A run bit that was written 0 and then 1
+        // again during the drain or the clear starts a new drain and test instead.
         TEST_CLEAR: begin
           if (clear_done) begin
             admit_enable <= 1'b1;
             retire_hold  <= 1'b0;
-            if (run) begin
+            if (run && march_complete) begin
               mbist_done <= 1'b1;
               mbist_fail <= |fail;
               test_state <= TEST_DONE;
