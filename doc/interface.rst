@@ -736,8 +736,10 @@ of 0 during a test stops the engines at once, and the partitions clear their win
 A write of 0 while the partitions still drain ends the drain without a test. Each partition admits only the words that
 were in its FIFO when it saw the run bit, discards those still waiting when its drain ends (matrix words among them
 still load, and every discarded word returns its credit), clears its window and then takes the words that arrived
-after the write, with ``m_last`` at 0. From the Update-DR of the run bit to the last bit of ``MBIST_RESULT`` at
-``tdo`` takes about 15,000 core cycles with ``dep_tready`` high, against the specification's limit of 50,000.
+after the write, with ``m_last`` at 0. A write of 1 that follows before a partition has finished this clear starts a
+new drain and a full test once the clear ends, and ``mbist_done`` rises only after a March that ran to its end. From
+the Update-DR of the run bit to the last bit of ``MBIST_RESULT`` at ``tdo`` takes about 15,000 core cycles with
+``dep_tready`` high, against the specification's limit of 50,000.
 
 Scan
 ----
