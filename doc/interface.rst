@@ -253,6 +253,11 @@ is dropped and counted. A matrix word or a marker goes to the camera in its came
 ingress only when every destination partition has a credit for its input FIFO, so the order of words is kept at each
 partition. The top accepts one word a cycle while every destination has credit.
 
+Counting the edge that accepts a word as edge 0, the word waits in the port register at the west edge, is copied
+beside the half-plane products on edge 1 and is launched toward the partitions on edge 4, if every destination has a
+credit by then. The point bus adds one register for each further partition column, so a partition of column ``c``
+(0 to 3) takes the word on edge ``5 + c``.
+
 Projection in the partition
 ---------------------------
 

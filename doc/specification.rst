@@ -166,8 +166,8 @@ A point commits when its depth is written to its bank or handed to a younger upd
 
    * - Stage
      - Cycles
-   * - top: input register, decode and half-plane products, mask and credit check, bus launch
-     - 4
+   * - top: port register, point copies, half-plane products, mask and credit check, bus launch
+     - 5
    * - top: point bus, one register per partition column (up to column 3)
      - up to 3
    * - partition: input flop and FIFO, row products, reciprocal, perspective, cull and hash
@@ -175,7 +175,7 @@ A point commits when its depth is written to its bank or handed to a younger upd
    * - partition: issue, SRAM read, forward and insert, write
      - 4
    * - total to commit, without contention
-     - at most 22, against the specification's limit of 24
+     - at most 23, against the specification's limit of 24
 
 Replay queue size
 ~~~~~~~~~~~~~~~~~

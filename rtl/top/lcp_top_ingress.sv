@@ -28,6 +28,7 @@ module lcp_top_ingress (
 
   logic        accept;
   logic        stage1_free;
+  logic        copy_free;
   logic        stage2_free;
   logic        stage3_free;
 
@@ -54,25 +55,47 @@ module lcp_top_ingress (
     end
   end
 
-  // One copy of the point position for each camera's half-plane tests, so that each copy drives two adder trees
-  // placed beside it instead of one register driving sixteen across the ingress. Synthesis keeps registers named
-  // *_copy apart. The copies load whenever stage 1 is free, without waiting for pt_tvalid, because stage 2 takes
-  // their products only with input_valid.
-  logic [7:0][27:0] point_copy;
-
+  // Only these two registers capture pt_tdata, so that both can stand at the pins
   always_ff @(posedge clk) begin
     if (stage1_free && (skid_valid || accept)) begin
       input_word <= skid_valid ? skid_word : pt_tdata;
-    end
-    if (stage1_free) begin
-      for (int camera = 0; camera < 8; camera++) begin
-        point_copy[camera] <= skid_valid ? skid_word[27:0] : pt_tdata[27:0];
-      end
     end
     if (accept) begin
       skid_word <= pt_tdata;
     end
   end
+
+  assign stage1_free = ~input_valid | copy_free;
+
+  // Point copies
+
+  // One copy of the point position for each camera's half-plane tests, so that each copy drives two adder trees
+  // placed beside it instead of one register driving sixteen across the ingress. Synthesis keeps registers named
+  // *_copy apart. The copies load from the port register a cycle after the pins, because the trees lie too far from
+  // the pins for pt_tdata to reach them within its input budget. They load whenever the stage is free, without
+  // waiting for input_valid, because stage 2 takes their products only with copy_valid.
+  logic             copy_valid;
+  logic [63:0]      word_copy;
+  logic [7:0][27:0] point_copy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      copy_valid <= 1'b0;
+    end else if (copy_free) begin
+      copy_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_free) begin
+      word_copy <= input_word;
+      for (int camera = 0; camera < 8; camera++) begin
+        point_copy[camera] <= input_word[27:0];
+      end
+    end
+  end
+
+  assign copy_free = ~copy_valid | stage2_free;
 
   // Booth digits of the edge coefficients
 
@@ -173,12 +196,12 @@ module lcp_top_ingress (
     if (!reset_n) begin
       word2_valid <= 1'b0;
     end else if (stage2_free) begin
-      word2_valid <= input_valid;
+      word2_valid <= copy_valid;
     end
   end
 
   // Gate the clock of this wide register instead of giving every flop a hold mux
-  assign stage2_load = stage2_free & input_valid;
+  assign stage2_load = stage2_free & copy_valid;
 
   lcp_icg u_stage2_gate (
     .clk         (clk),
@@ -188,11 +211,9 @@ module lcp_top_ingress (
   );
 
   always_ff @(posedge stage2_clk) begin
-    word2 <= input_word;
+    word2 <= word_copy;
     partial2 <= edge_partial;
   end
-
-  assign stage1_free = ~input_valid | stage2_free;
 
   // Destination mask
 
@@ -292,6 +313,7 @@ module lcp_top_ingress (
   end
 
   // Report words still held in the ingress
-  assign ingress_busy = accept | skid_valid | input_valid | word2_valid | word3_valid | (launch_valid != 8'b0);
+  assign ingress_busy = accept | skid_valid | input_valid | copy_valid | word2_valid | word3_valid
+                        | (launch_valid != 8'b0);
 
 endmodule
