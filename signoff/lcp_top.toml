@@ -82,43 +82,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
-[[retimed]]
-registers = [
-    "u_ingress.partial2[691]",
-    "u_ingress.partial2[690]",
-    "u_ingress.partial2[645]",
-    "u_ingress.partial2[644]",
-    "u_ingress.partial2[599]",
-    "u_ingress.partial2[598]",
-    "u_ingress.partial2[553]",
-    "u_ingress.partial2[552]",
-    "u_ingress.partial2[507]",
-    "u_ingress.partial2[506]",
-    "u_ingress.partial2[461]",
-    "u_ingress.partial2[460]",
-    "u_ingress.partial2[415]",
-    "u_ingress.partial2[414]",
-    "u_ingress.partial2[369]",
-    "u_ingress.partial2[368]",
-    "u_ingress.partial2[323]",
-    "u_ingress.partial2[322]",
-    "u_ingress.partial2[277]",
-    "u_ingress.partial2[276]",
-    "u_ingress.partial2[231]",
-    "u_ingress.partial2[230]",
-    "u_ingress.partial2[185]",
-    "u_ingress.partial2[184]",
-    "u_ingress.partial2[139]",
-    "u_ingress.partial2[138]",
-    "u_ingress.partial2[93]",
-    "u_ingress.partial2[92]",
-    "u_ingress.partial2[47]",
-    "u_ingress.partial2[46]",
-    "u_ingress.partial2[1]",
-    "u_ingress.partial2[0]"
-]
-reason = "only the sign of each half-plane sum is read, the carry word's two low bits are zero by construction, and no carry can leave the sum word's two low bits, so synthesis removes these stage-2 flops"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -188,7 +188,7 @@ module lcp_top_ingress (
 
   logic                       word2_valid;
   logic [63:0]                word2;
-  logic [7:0][1:0][1:0][22:0] partial2;
+  logic [7:0][1:0][1:0][22:2] partial2;
   logic                       stage2_load;
   logic                       stage2_clk;
 
@@ -210,9 +210,16 @@ module lcp_top_ingress (
     .gated_clk   (stage2_clk)
   );
 
+  // Register bits 22 to 2 of both words only. The carry word's two low bits are zero, so no carry leaves the sum
+  // word's two low bits, and the sign that the mask reads needs neither.
   always_ff @(posedge stage2_clk) begin
     word2 <= word_copy;
-    partial2 <= edge_partial;
+    for (int camera = 0; camera < 8; camera++) begin
+      for (int side = 0; side < 2; side++) begin
+        partial2[camera][side][0] <= edge_partial[camera][side][0][22:2];
+        partial2[camera][side][1] <= edge_partial[camera][side][1][22:2];
+      end
+    end
   end
 
   // Destination mask
@@ -221,7 +228,7 @@ module lcp_top_ingress (
   logic [7:0]         camera_select;
   logic [7:0]         destination;
   logic               drop_counted;
-  logic signed [22:0] edge_sum [8][2];
+  logic signed [22:2] edge_sum [8][2];
 
   always_comb begin
     for (int camera = 0; camera < 8; camera++) begin
