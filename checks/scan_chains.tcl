@@ -209,10 +209,12 @@ if {[catch {
     # Read the chain definitions
     set chains [read_chains $chain_file]
     set partition_flops [dict create]
+    set partition_clock [dict create]
     if {$level eq "lcp_top"} {
         puts "scan chains: partition chains $partition_file"
         dict for {index chain} [read_chains $partition_file] {
             dict set partition_flops $index [count_kind [dict get $chain elements] flop]
+            dict set partition_clock $index [lindex [dict get $chain elements] end 3]
         }
     }
 
@@ -278,7 +280,7 @@ if {[catch {
         set inversions 0
         set chain_hop 0.0
         set partition_length 0
-        set last_position [lindex $elements end 0]
+        set first_position [lindex $elements 0 0]
         foreach element $elements {
             lassign $element position kind name
             set at "$where position $position ($name)"
@@ -318,8 +320,8 @@ if {[catch {
                     if {$name ne $wanted_name || $partition_chain != $index % 4} {
                         fail "$at: partition chain $name $partition_chain, wanted $wanted_name [expr {$index % 4}]"
                     }
-                    if {$position != $last_position} {
-                        fail "$at: the partition is not the last element"
+                    if {$position != $first_position} {
+                        fail "$at: the partition is not the first element"
                     }
                     if {[dict exists $partition_flops $partition_chain]} {
                         set partition_length [dict get $partition_flops $partition_chain]
@@ -351,28 +353,37 @@ if {[catch {
             incr path_cells [llength $cells]
             incr inversions $hop_inversions
 
-            # Find the sequential cell that actually drives the scan input, and its clock
+            # Find the sequential cell or partition chain that actually drives the scan input, and its clock. A
+            # partition chain's clock is that of its last flops.
             set driver_kind ""
             set driver_clock ""
             if {[lindex $source 0] eq "pin"} {
-                set driver_name [lindex $source 1]
+                lassign $source - driver_name driver_pin
                 set driver_master [[[$block findInst $driver_name] getMaster] getName]
                 if {[regexp {^(SDF|DFF)} $driver_master]} {
                     set driver_kind flop
+                    set driver_clock [clock_of $driver_name]
                 } elseif {[regexp {^(DLL|DHL)} $driver_master]} {
                     set driver_kind latch
-                }
-                if {$driver_kind ne ""} {
                     set driver_clock [clock_of $driver_name]
+                } elseif {$driver_master eq "lcp_cam"} {
+                    set driver_kind partition
+                    set driver_clock unknown
+                    if {[regexp {^scan_out\[([0-9]+)\]$} $driver_pin - driver_chain]
+                        && [dict exists $partition_clock $driver_chain]} {
+                        set driver_clock [dict get $partition_clock $driver_chain]
+                    }
                 }
+            }
+
+            # Let a partition's scan output enter the top only through a lockup latch
+            if {$driver_kind eq "partition" && $kind ne "latch"} {
+                fail "$at: $input is driven by $driver_name's scan output without a lockup latch"
             }
 
             # Check the clock, and the lockup latches where the clock changes
             if {$kind eq "partition"} {
                 set clock partition
-                if {$driver_kind ne "latch"} {
-                    fail "$at: the partition's scan input is not driven by a lockup latch"
-                }
             } else {
                 set clock [clock_of $name]
                 if {$clock ne [lindex $element 3]} {
@@ -383,7 +394,7 @@ if {[catch {
                 }
                 if {$kind eq "latch"} {
                     if {$driver_kind eq ""} {
-                        fail "$at: a lockup latch not driven by a flop or latch"
+                        fail "$at: a lockup latch not driven by a flop, latch or partition"
                     } elseif {$clock ne $driver_clock} {
                         fail "$at: latch clocked by $clock, the cell driving it by $driver_clock"
                     }
@@ -457,8 +468,8 @@ if {[catch {
         if {$inversions % 2} {
             fail "$where: $inversions inverters on the scan path, so the chain does not invert as its flop count says"
         }
-        if {$level eq "lcp_top" && [lindex $elements end 1] ne "partition"} {
-            fail "$where: does not end in a partition chain"
+        if {$level eq "lcp_top" && [lindex $elements 0 1] ne "partition"} {
+            fail "$where: does not start with a partition chain"
         }
         lappend lengths $length
         lappend rows [list $index $flops $partition_length $length $latches $path_cells $inversions $chain_hop]

@@ -746,6 +746,10 @@ specification's limit of 50,000.
 Scan
 ----
 
-``scan_in[4K + J]`` enters top segment ``J`` in the channel of partition ``K``'s column, passes a lockup latch into
-``scan_in[J]`` of ``u_camK``, and leaves ``scan_out[J]`` of ``u_camK`` through ``scan_out[4K + J]``. The chains are
-stitched after synthesis. In the RTL the scan inputs drive nothing and the scan outputs are tied low.
+``scan_in[4K + J]`` drives ``scan_in[J]`` of ``u_camK`` directly, so chain ``4K + J`` runs first through chain ``J``
+of the partition. From ``scan_out[J]`` of ``u_camK`` it passes a lockup latch at the partition's pin, then top segment
+``J`` of that partition in the channel of its column, and leaves through ``scan_out[4K + J]``. Every partition chain
+ends on ``clk`` flops, and the latch is clocked by ``clk`` and open while it is low, so it passes each bit half a
+cycle after the partition launches it. In the RTL each ``scan_out`` port carries its partition's scan output, which
+the partition ties low. Stitching after placement drives the port from the top segment's last flop instead, and
+changes no other connection of the RTL.

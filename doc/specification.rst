@@ -269,20 +269,23 @@ to the last result bit is derived below.
 Scan
 ----
 
-There are 32 chains. Chain ``4K + J`` (``J`` = 0 to 3) is top segment ``J`` in the channel of partition ``K``'s column
-followed by segment ``J`` of ``u_camK``. The four partition segments are balanced to one flop, because all eight
+There are 32 chains. Chain ``4K + J`` (``J`` = 0 to 3) is segment ``J`` of ``u_camK`` followed by top segment ``J``
+in the channel of partition ``K``'s column. The four partition segments are balanced to one flop, because all eight
 copies are the same netlist, and the top segments make up the difference, so all 32 chains lie within 1% of each
 other. Chains are ordered by placement with no hop inside a partition over 25 um. A lockup latch sits at every
 crossing between top and partition, and between ``ring_clk`` and ``clk`` flops in one segment. The scan flops are
 swapped in by the project's own script, and the TAP and its test data registers stay outside the chains.
 
-In the partition the scan flops are cut into four strips of equal count from west to east, one for each chain. A
-chain starts with the strip's ``ring_clk`` flops, which lie near the scan pins, passes a lockup latch and continues
-through the ``clk`` flops. The flops of a strip are ordered in bands 2.16 um tall from the south edge, alternating in
+In the partition the scan flops are cut into four strips of equal count from west to east, one for each chain. A chain
+starts with the strip's ``ring_clk`` flops, which lie near the scan pins, passes a lockup latch and continues through
+the ``clk`` flops. The flops of a strip are ordered in bands 2.16 um tall from the south edge, alternating in
 direction, and any hop over 15 um is then shortened by reversing a stretch of the order. A chain never ends on a
 synchronizer's first stage. At the top each partition takes an equal share of the top's scan flops, those nearest to
-its scan pins, and the share is cut into four segments that end on a lockup latch in front of the partition's scan
-inputs. Every scan flop has only an inverted output, so each flop inverts the shifted bit.
+its scan pins, and the share is cut into four segments. Each ``scan_in`` port drives its partition chain directly, as
+in the RTL. The partition chain's scan output passes a lockup latch on ``clk`` placed at the partition's pin, because
+every partition chain ends on ``clk`` flops. The top segment then runs from that latch to the ``scan_out`` port. It
+starts at its flop nearest the pin, unless it holds ``ring_clk`` flops, which come first. Only the ``scan_out`` ports
+are rewired by stitching. Every scan flop has only an inverted output, so each flop inverts the shifted bit.
 
 The flow writes the chains to a chain definition file for each level (``scan_chains.txt``), whose format is given
 in the integration notes.

@@ -78,14 +78,14 @@ input_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after synthesis"
+reason = "scan flops are swapped in after synthesis, and stitching drives each scan_out port from its top segment's last flop instead of its partition's scan output"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches (DLLx1) at every crossing into a partition and where a segment changes clock, placed by the flow's stitching script"
+reason = "lockup latches (DLLx1) at every partition's scan output and where a top segment changes clock, placed by the flow's stitching script"
 
 
 # Clock-domain crossings

@@ -44,7 +44,8 @@ for {set column 0} {$column < 4} {incr column} {
     incr first $count
 }
 
-# Cut each share into four segments along a serpentine, segment J ending on the partition's chain J
+# Cut each share into four segments along a serpentine. Chain 4K + J runs from its scan-in port through chain J of
+# u_camK, whose chains end on clk flops, and then through segment J to its scan-out port.
 source $flow_dir/scan/order.tcl
 set scan_segments {}
 foreach partition $partitions {
@@ -55,7 +56,7 @@ foreach partition $partitions {
         set first [expr {$segment * [llength $ordered] / 4}]
         set last [expr {($segment + 1) * [llength $ordered] / 4 - 1}]
         lappend scan_segments [dict create chain $chain scan_in "scan_in\[$chain\]" scan_out "scan_out\[$chain\]" \
-            target "$partition/scan_in\[$segment\]" partition "$partition $segment" \
+            target "scan_out\[$chain\]" partition "$partition $segment" partition_clock clk \
             group [lrange $ordered $first $last]]
     }
 }

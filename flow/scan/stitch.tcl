@@ -1,8 +1,10 @@
 # Scan chain stitching by placement
 
 # The level's script sets scan_segments, a list of dicts with the keys chain, scan_in, scan_out, target and group, and
-# optionally partition. Target is the block pin or INSTANCE/PIN that the segment ends on, group holds the segment's
-# flop names in any order, and partition names the partition chain that follows the segment. It also sets chain_file.
+# optionally partition and partition_clock. Target is the block pin that the segment ends on, and group holds the
+# segment's flop names in any order. Partition names the partition chain ("INSTANCE CHAIN") that the chain passes
+# first, straight from its scan-in port, and partition_clock the clock of that chain's last flops. The segment then
+# starts at the partition's scan output. The script also sets chain_file.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -140,13 +142,35 @@ foreach segment $scan_segments {
         set order [lreplace $order end-1 end $last [lindex $order end-1]]
     }
 
-    # Disconnect the target from what the RTL tied to it
-    set scan_in_term [scan_pin_net [dict get $segment scan_in]]
-    set scan_in_net [$scan_in_term getNet]
-    if {$scan_in_net eq "NULL"} {
-        set scan_in_net [odb::dbNet_create $block "scan_in_$chain"]
-        $scan_in_term connect $scan_in_net
+    # Start a segment that follows a partition at its flop nearest the partition's scan output. Only a segment on one
+    # clock is turned round, so that ring flops stay first.
+    set partition_name ""
+    if {[dict exists $segment partition]} {
+        lassign [dict get $segment partition] partition_name partition_chain
+        set source_term [scan_pin_net "$partition_name/scan_out\[$partition_chain\]"]
+        set source_box [$source_term getBBox]
+        set source_location [list [expr {([$source_box xMin] + [$source_box xMax]) / 2}] \
+            [expr {([$source_box yMin] + [$source_box yMax]) / 2}]]
+        set segment_clocks {}
+        foreach name $order {
+            lappend segment_clocks $flop_clock($name)
+        }
+        if {[llength [lsort -unique $segment_clocks]] == 1 && [llength $order] > 1} {
+            lassign $source_location pin_x pin_y
+            lassign [scan_location [$block findInst [lindex $order 0]]] first_x first_y
+            lassign [scan_location [$block findInst [lindex $order end]]] last_x last_y
+            if {abs($last_x - $pin_x) + abs($last_y - $pin_y) < abs($first_x - $pin_x) + abs($first_y - $pin_y)} {
+                set order [lreverse $order]
+                set last [lindex $order end]
+                if {[string match *_sync.stage1* $last]} {
+                    set order [lreplace $order end-1 end $last [lindex $order end-1]]
+                }
+            }
+        }
     }
+
+    # Disconnect the target from what the RTL tied to it. At the top that is the partition's scan output, which keeps
+    # its net for the lockup latch.
     set target_term [scan_pin_net $target]
     set tied_net [$target_term getNet]
     $target_term disconnect
@@ -154,13 +178,41 @@ foreach segment $scan_segments {
         scan_remove_tie $tied_net
     }
 
-    # Stitch the flops, with a lockup latch wherever the clock changes
+    # Enter the segment from the scan-in port, or from the partition's scan output through a lockup latch. The
+    # partition's scan input keeps its RTL driver, the scan-in port. The latch stands at the partition's pin and is
+    # clocked like the partition chain's last flops, so it holds their bit for half a cycle against the top's tree.
     set lines {}
-    set data_net $scan_in_net
+    set latches 0
+    if {$partition_name ne ""} {
+        set partition [$block findInst $partition_name]
+        set partition_clock [dict get $segment partition_clock]
+        set clock_term [$partition findITerm $partition_clock]
+        set clock_names {}
+        foreach clock [get_property [sta::find_pin $partition_name/$partition_clock] clocks] {
+            lappend clock_names [get_name $clock]
+        }
+        if {$clock_term eq "NULL" || $clock_names ne [list $partition_clock]} {
+            error "scan stitch: $partition_name/$partition_clock does not carry clock $partition_clock alone"
+        }
+        lappend lines [list partition $partition_name $partition_chain]
+        set latch_name "scan_lockup_${chain}_$latches"
+        lassign [scan_add_latch $latch_name [$clock_term getNet] \
+            [scan_output_net $partition scan_out\[$partition_chain\]] $source_location $source_location] latch data_net
+        lappend lines [list latch $latch_name $partition_clock [scan_location $latch]]
+        incr latches
+    } else {
+        set scan_in_term [scan_pin_net [dict get $segment scan_in]]
+        set data_net [$scan_in_term getNet]
+        if {$data_net eq "NULL"} {
+            set data_net [odb::dbNet_create $block "scan_in_$chain"]
+            $scan_in_term connect $data_net
+        }
+    }
+
+    # Stitch the flops, with a lockup latch wherever the clock changes
     set previous_clock ""
     set previous_inst NULL
-    set latches 0
-    set position 0
+    set flops 0
     foreach name $order {
         set inst [$block findInst $name]
         set clock $flop_clock($name)
@@ -176,39 +228,29 @@ foreach segment $scan_segments {
         $si connect $data_net
         set data_net [scan_output_net $inst QN]
         lappend lines [list flop $name $clock [scan_location $inst]]
+        incr flops
         set previous_clock $clock
         set previous_inst $inst
-    }
-
-    # End on a lockup latch when the segment enters a partition
-    if {[string first / $target] >= 0 && $previous_inst ne "NULL"} {
-        set latch_name "scan_lockup_${chain}_$latches"
-        set pin_box [$target_term getBBox]
-        set target_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
-            [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-        # Place the latch at the partition's pin, since its half-cycle path into the partition is the short one
-        lassign [scan_add_latch $latch_name [[$previous_inst findITerm CLK] getNet] $data_net \
-            $target_location $target_location] latch data_net
-        lappend lines [list latch $latch_name $previous_clock [scan_location $latch]]
-        incr latches
     }
     $target_term connect $data_net
     incr latch_total $latches
 
     # Write the chain
-    set flops [expr {[llength $lines] - $latches}]
     puts $chain_out "chain $chain [dict get $segment scan_in] [dict get $segment scan_out] $flops $latches"
+    set position 0
     foreach line $lines {
-        lassign $line kind name clock location
-        lassign $location x y
-        puts $chain_out [format "element %d %d %s %s %s %.3f %.3f" $chain $position $kind $name $clock \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {[lindex $line 0] eq "partition"} {
+            puts $chain_out "element $chain $position [join $line]"
+        } else {
+            lassign $line kind name clock location
+            lassign $location x y
+            puts $chain_out [format "element %d %d %s %s %s %.3f %.3f" $chain $position $kind $name $clock \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
         incr position
     }
-    if {[dict exists $segment partition]} {
-        puts $chain_out "element $chain $position partition [dict get $segment partition]"
-    }
-    puts [format "scan stitch: chain %d, %d flops, %d latches, ends on %s" $chain $flops $latches $target]
+    puts [format "scan stitch: chain %d, %d flops, %d latches, %s to %s" $chain $flops $latches \
+        [expr {$partition_name ne "" ? "$partition_name chain $partition_chain" : [dict get $segment scan_in]}] $target]
 }
 close $chain_out
 puts "scan stitch: [llength $scan_segments] chains, $latch_total lockup latches, written to $chain_file"
