@@ -169,6 +169,29 @@ foreach segment $scan_segments {
         }
     }
 
+    # Keep a synchronizer's first stage away from a lockup latch as well, since the latch's data input is live in
+    # every mode: move the nearest other flop of its clock in behind it
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+        set name [lindex $order $index]
+        if {![string match *_sync.stage1* $name] || $flop_clock([lindex $order $index+1]) eq $flop_clock($name)} {
+            continue
+        }
+        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+            set candidate [lindex $order $other]
+            if {$flop_clock($candidate) ne $flop_clock($name)} {
+                set other -1
+                break
+            }
+            if {![string match *_sync.stage1* $candidate]} {
+                break
+            }
+        }
+        if {$other < 0} {
+            error "scan stitch: chain $chain has no flop to put between $name and a lockup latch"
+        }
+        set order [linsert [lreplace $order $other $other] $index $candidate]
+    }
+
     # Disconnect the target from what the RTL tied to it. At the top that is the partition's scan output, which keeps
     # its net for the lockup latch.
     set target_term [scan_pin_net $target]
