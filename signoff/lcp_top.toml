@@ -109,6 +109,21 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
 reason = "two-flop release synchronizer of the ring domain, asserted asynchronously"
 
+# The reset scheme takes only flip-flops as first stages, and the partition is a macro here
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_cam*.rst_n", "u_cam*.ring_rst_n"]
+reason = "each partition takes rst_n and ring_rst_n straight to its own two-flop release synchronizers (u_reset_sync, u_ring_reset_sync), asserted asynchronously, which the partition's own sign-off checks under the reset scheme"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist", "capture"]
+from = ["scan_in[1]", "scan_in[5]", "scan_in[9]", "scan_in[13]", "scan_in[17]", "scan_in[21]", "scan_in[25]", "scan_in[29]"]
+to = ["u_cam*.scan_in[1]"]
+reason = "scan path only: scan_in[4K + 1] enters chain 1 of u_camK directly, which starts on ring_clk flops, and scan_en blocks their scan inputs in these modes. The path is live only in shift, where the tester clocks clk and ring_clk in phase and the shift mode times them as related clocks; the scan chain check and the scan shift simulation cover it"
+
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_node.core_ready"]
@@ -128,5 +143,4 @@ reason = "the core's answer is held until the four-phase handshake's synchronize
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_address"]
-to = ["u_ring_node.reg_write_data", "u_ring_node.reg_write", "u_ring_node.reg_address"]
-reason = "the ring's request is held until the four-phase handshake's synchronized request reaches the core domain"
+reason = "the ring's request is held until the four-phase handshake's synchronized request reaches the core domain. Its registers are u_ring_node.reg_write_data, reg_write and reg_address, and the copy of address bits 5 and 3 to 0 that synthesis makes as the read address of the top's coefficient store, which has no RTL name"
