@@ -98,6 +98,16 @@ estimates.
      - 104,193 router violations
      - 664.5 x 405.0 um die, 51,254 cells
      - top_route.rst
+   * - port registers and scan order, top rebuilt to the scan stage
+     - lcp_top
+     - scan stitching
+     - -250.5
+     - -1,570.7
+     - 11.3
+     - not routed
+     - not routed
+     - 664.5 x 405.0 um die, 54,692 instances
+     - top_scan_order.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png`` and
 ``lcp_top_place.png``, copied by ``make runs-pictures``.

@@ -27,7 +27,7 @@ def say(message):
 
 
 def read_chains(path):
-    """Count the flops of each chain and note the partition chain that ends it."""
+    """Count the flops of each chain and note the partition chain that it passes."""
     if not path.is_file():
         raise ShiftError(f"cannot read chain file {path}")
     flops = {}
