@@ -55,7 +55,9 @@ stage).
 
 The top bench passes all its runs on the new RTL, without a change to the bench
 (``signoff run signoff/lcp_top.toml --only bench``, 12 of 12 items, ``ingress_points_per_kcycle`` 1000,
-``mbist_cycles`` 15,110, both as before).
+``mbist_cycles`` 15,110, both as before). ``coverage`` passes 3 of 3 items, and ``gatesim`` 14 of 14 on the
+synthesized netlist and on the scan-stage database. ``mutants`` was not run again, since it took 5,759 s at six
+cores in the last sign-off run, so ``lcp_top:mutants`` still rests on the earlier RTL.
 
 Chain order
 -----------
