@@ -80,11 +80,11 @@ drive a lockup latch.
 The chain file keeps its format, with the partition element first in each top chain. The chain check
 (``checks/scan_chains.tcl``) now wants the partition first, driven by the ``scan_in`` port, and a lockup latch on
 the partition chain's last clock behind every partition scan output. Its self-test at the top level
-(``tests/cases/scan/selftest.sh chains`` on a copy of the previous placement stitched in the new order) refused the
-broken database and the corrupted chain file::
+(``tests/cases/scan/selftest.sh chains`` with ``LEVEL=lcp_top``, on a copy of the previous placement stitched in the
+new order and again on the new scan-stage database) refused the broken database and the corrupted chain file::
 
-   scan chains: FAIL chain 4 position 2 (g_merge\[1\].u_merge.g_buffer\[0\].g_entry\[3\].g_used.word\[59\]$_DFF_P_):
-   SI is driven by u_cam1's scan output without a lockup latch
+   scan chains: FAIL chain 22 position 2 (g_merge\[0\].u_merge.g_buffer\[2\].g_entry\[2\].g_used.word\[23\]$_DFF_P_):
+   SI is driven by u_cam5's scan output without a lockup latch
 
 .. list-table::
    :header-rows: 1
