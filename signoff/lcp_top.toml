@@ -78,51 +78,14 @@ input_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after synthesis"
-
-[[retimed]]
-registers = [
-    "u_ingress.partial2[691]",
-    "u_ingress.partial2[690]",
-    "u_ingress.partial2[645]",
-    "u_ingress.partial2[644]",
-    "u_ingress.partial2[599]",
-    "u_ingress.partial2[598]",
-    "u_ingress.partial2[553]",
-    "u_ingress.partial2[552]",
-    "u_ingress.partial2[507]",
-    "u_ingress.partial2[506]",
-    "u_ingress.partial2[461]",
-    "u_ingress.partial2[460]",
-    "u_ingress.partial2[415]",
-    "u_ingress.partial2[414]",
-    "u_ingress.partial2[369]",
-    "u_ingress.partial2[368]",
-    "u_ingress.partial2[323]",
-    "u_ingress.partial2[322]",
-    "u_ingress.partial2[277]",
-    "u_ingress.partial2[276]",
-    "u_ingress.partial2[231]",
-    "u_ingress.partial2[230]",
-    "u_ingress.partial2[185]",
-    "u_ingress.partial2[184]",
-    "u_ingress.partial2[139]",
-    "u_ingress.partial2[138]",
-    "u_ingress.partial2[93]",
-    "u_ingress.partial2[92]",
-    "u_ingress.partial2[47]",
-    "u_ingress.partial2[46]",
-    "u_ingress.partial2[1]",
-    "u_ingress.partial2[0]"
-]
-reason = "only the sign of each half-plane sum is read, the carry word's two low bits are zero by construction, and no carry can leave the sum word's two low bits, so synthesis removes these stage-2 flops"
+reason = "scan flops are swapped in after synthesis, and stitching drives each scan_out port from its top segment's last flop instead of its partition's scan output"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches (DLLx1) at every crossing into a partition and where a segment changes clock, placed by the flow's stitching script"
+reason = "lockup latches (DLLx1) at every partition's scan output and where a top segment changes clock, placed by the flow's stitching script"
 
 
 # Clock-domain crossings
@@ -146,6 +109,21 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
 reason = "two-flop release synchronizer of the ring domain, asserted asynchronously"
 
+# The reset scheme takes only flip-flops as first stages, and the partition is a macro here
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["rst_n", "ring_rst_n"]
+to = ["u_cam*.rst_n", "u_cam*.ring_rst_n"]
+reason = "each partition takes rst_n and ring_rst_n straight to its own two-flop release synchronizers (u_reset_sync, u_ring_reset_sync), asserted asynchronously, which the partition's own sign-off checks under the reset scheme"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist", "capture"]
+from = ["scan_in[1]", "scan_in[5]", "scan_in[9]", "scan_in[13]", "scan_in[17]", "scan_in[21]", "scan_in[25]", "scan_in[29]"]
+to = ["u_cam*.scan_in[1]"]
+reason = "scan path only: scan_in[4K + 1] enters chain 1 of u_camK directly, which starts on ring_clk flops, and scan_en blocks their scan inputs in these modes. The path is live only in shift, where the tester clocks clk and ring_clk in phase and the shift mode times them as related clocks; the scan chain check and the scan shift simulation cover it"
+
 [[crossing]]
 scheme = "reset"
 from = ["u_ring_node.core_ready"]
@@ -165,5 +143,4 @@ reason = "the core's answer is held until the four-phase handshake's synchronize
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_data", "u_ring_node.request_write", "u_ring_node.request_address"]
-to = ["u_ring_node.reg_write_data", "u_ring_node.reg_write", "u_ring_node.reg_address"]
-reason = "the ring's request is held until the four-phase handshake's synchronized request reaches the core domain"
+reason = "the ring's request is held until the four-phase handshake's synchronized request reaches the core domain. Its registers are u_ring_node.reg_write_data, reg_write and reg_address, and the copy of address bits 5 and 3 to 0 that synthesis makes as the read address of the top's coefficient store, which has no RTL name"
