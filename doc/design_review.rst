@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases through it. Each row
 below is a fault that was shown with a failing case, the fix that the specification now carries, and the test or run
 that covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to S4 from a second one, rows M1 to
-M3 from the Murphi models of the insert, replay and retire rules, and rows T1 and T2 from the top bench.
+M3 from the Murphi models of the insert, replay and retire rules, rows T1 and T2 from the top bench, and rows V1 to V8
+from a review of the top's regions, clock trunks, chain order and point input stage, and of the partition's restated
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +164,65 @@ M3 from the Murphi models of the insert, replay and retire rules, and rows T1 an
        A drain that ends without a test discards the ones still waiting, as a test start does, then clears the
        window. Words that the top lets in after the write wait behind them and are taken after the clear.
      - top bench, ``+test=drain_abort``
+
+   * - V1
+     - The ``clk`` trunk runs east along the center channel with the west strip on its first tap and the egress on its
+       last, three column steps apart. One step of 158 um of BUFx16f trunk takes at least 66 ps at SS and 47 ps at FF,
+       so the ``pt_*`` and ``dep_*`` port registers are clocked at least 200 ps apart, and both can't lie within the
+       50 ps port skew bar of one mean arrival.
+     - major
+     - Open. The taps must start from one arrival: a spine from the channel's middle with matched branches, or
+       padding on the nearer taps. The region plan keeps its regions.
+     - the project's clock report and signoff ``clocks`` on the next routed top (not yet run)
+   * - V2
+     - With the partition segment first, ``scan_in[4K + J]`` reaches ``u_camK`` without a lockup latch. Its input
+       delay counts from the top's mean clock arrival, but the partition's chain flops are clocked a partition
+       insertion delay (up to 265 ps at SS) and up to three trunk steps later, so hold at ``u_cam3`` and ``u_cam7``
+       needs about 100 ps more at SS and 70 ps at FF than a buffer and 195 um of M7 give.
+     - major
+     - Open. The crossing comes from the tester, not from a top segment, so the flow repairs it as port hold, to the
+       same margin as the other ports. A latch in the RTL at each partition scan input is the alternative if the
+       routed top shows the repair too costly.
+     - signoff ``slack`` in ``shift`` on the next routed top (not yet run)
+   * - V3
+     - The run bit is written 0 during a drain held by ``dep_tready``, then 1 again while the partitions clear their
+       windows. At the end of the clear the partition took the run bit as its own test's, raised ``mbist_done`` and
+       reported the fail flags of an earlier test, with no March run.
+     - major
+     - Fixed. The partition records that its March ran to the end in this pass, and otherwise goes back to idle, where
+       a run bit at 1 starts a new drain and test.
+     - not yet covered by a bench run
+   * - V4
+     - Eastward paths between trunk taps (bus stage K-1 to K, merge node K-1 to K, ``mbist_run`` to column 3) see
+       their capture clock one to three steps later, and need about 20 ps to 56 ps of hold buffers at FF.
+     - minor
+     - Open, with V1. Balanced taps remove the step.
+     - as V1
+   * - V5
+     - The top's scan flops are shared among the chains by x in four equal counts, so about 990 flops beside column 0
+       belong to column 1's chains and their segments cross the column cuts, against the plan's statement that no scan
+       wire runs between columns.
+     - minor
+     - Open. Share the flops by region rather than by x, or state the crossing wires in the channel count (8 a cut,
+       far below the free tracks).
+     - the project's chain check on the next top (not yet run)
+   * - V6
+     - The top's die was quoted for a partition of 146.1 x 189.8 um, which is not on the row grid. The restated
+       partition is 146.232 x 190.080 um, and the plan's rules then give 672.894 x 400.14 um (269,252 um2).
+     - minor
+     - Open. Restate the top's figures from the partition's LEF, with the margin to the 270,000 um2 goal.
+     - signoff ``goals`` on the next top (not yet run)
+   * - V7
+     - The restated outline gives 52.87% on the second routed partition's area, 37 um2 below the 53% that the
+       utilization check allows, while the rebuilt partition adds port buffers and hold margin.
+     - minor
+     - Not changed, because the die area goal leaves no larger outline. The utilization check reports the routed
+       figure, and a run above 53% is listed as a miss.
+     - ``make check-utilization`` on the third routed partition
+   * - V8
+     - The documents lagged the plan: the top's port table still put ring, TAP and scan pins on the south edge, the
+       Scan text placed the latches ahead of the partition's scan inputs, and the latency table counted registers
+       while the latency check counts clock edges.
+     - minor
+     - Fixed in part: the Scan sections follow the new order. The port sides follow the pin plan once it is built.
+     - reading of the documents
