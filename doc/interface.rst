@@ -672,46 +672,277 @@ on ``ring_rst_n``.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-scan register. ``trst_n`` resets the
+controller, the instruction register and the run bit of ``MBIST_CTRL`` asynchronously, with ``tck`` stopped or
+running. The same three are reset whenever the controller passes Test-Logic-Reset, so five ``tck`` cycles with TMS
+high have the same effect. The instruction after reset is ``IDCODE``.
+
+Every register shifts from TDI towards TDO, least significant bit first. Bit 0 is the first bit to leave at TDO, and
+the first bit shifted in ends in bit 0. Capture-IR loads ``0001``.
 
 .. list-table::
    :header-rows: 1
 
    * - Instruction
      - Code
-     - Register
+     - Register between TDI and TDO
      - Length
    * - ``IDCODE``
      - ``0001``
-     - device identification, ``0x14C50001``
+     - device identification
      - 32
    * - ``MBIST_CTRL``
      - ``1000``
-     - bit 0 run
+     - memory test control
      - 8
    * - ``MBIST_STATUS``
      - ``1001``
-     - bit 0 draining, bit 1 running, bit 2 done, bit 3 some SRAM failed
+     - memory test status
      - 8
    * - ``MBIST_RESULT``
      - ``1010``
-     - one 72-bit segment for each partition
+     - memory test result, one 72-bit segment in each partition
      - 576
    * - ``BYPASS``
-     - ``1111`` and every other code
-     - bypass
+     - ``1111`` and every other code, ``0000`` included
+     - bypass, captures 0
      - 1
 
-IDCODE's manufacturer field is zero and is set at chip integration. Registers shift least significant bit first.
-``MBIST_CTRL`` updates on Update-DR. ``MBIST_RESULT`` shifts the segment of ``u_cam0`` first: TDI enters ``u_cam7``,
-passes ``u_cam6`` down to ``u_cam0`` and leaves for TDO. Bits ``9b`` to ``9b + 8`` of a segment belong to SRAM bank
-``b``: bit ``9b`` is its fail flag and bits ``9b + 1`` to ``9b + 8`` its first failing address. A segment captures on
-Capture-DR only once its partition's done flag has passed a synchronizer into the ``tck`` domain, and captures zeros
-otherwise.
+Codes are written most significant bit first. A code is shifted in with bit 0 first, so ``MBIST_CTRL`` takes TDI
+``0, 0, 0, 1``.
 
-TDO changes on the falling edge of ``tck``. The 10 ns budget on ``tdo`` is read as half the period on each side: the
-TAP has until the next rising edge, and the tester strobes within the following 10 ns. The constraints give ``tdo``
-its 10 ns against the falling edge one period after launch.
+IDCODE
+~~~~~~
+
+``IDCODE`` captures ``0x14C50001``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - ``[31:28]``
+     - version
+     - ``0x1``
+   * - ``[27:12]``
+     - part number
+     - ``0x4C50``
+   * - ``[11:1]``
+     - manufacturer identity
+     - ``0x000``
+   * - ``[0]``
+     - fixed by IEEE 1149.1
+     - 1
+
+The manufacturer identity is zero. It is a constant of the top's RTL (``IDCODE_VALUE`` in ``lcp_top_tap``), so a
+chip that needs its own identity needs a new netlist of the top.
+
+MBIST_CTRL
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Capture-DR loads
+     - Update-DR
+   * - ``[0]``
+     - run
+     - the run bit as it stands
+     - the run bit takes the shifted bit 0
+   * - ``[7:1]``
+     -
+     - 0
+     - ignored
+
+Shift exactly 8 bits before Update-DR, because the update takes whichever bit then stands in bit 0. The run bit
+changes on the rising edge of ``tck`` that leaves Update-DR, half a period after the falling edge on which IEEE
+1149.1 places the update, and reaches ``clk`` through a two-flop synchronizer. Writing 1 starts a memory test and
+writing 0 returns the design to functional operation (see `MBIST`_).
+
+MBIST_STATUS
+~~~~~~~~~~~~
+
+``MBIST_STATUS`` is read only, and its Update-DR has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Set while
+   * - ``[0]``
+     - draining
+     - the top holds ``pt_tready`` low and drains its point bus
+   * - ``[1]``
+     - running
+     - the partitions have been started and not all of them are done, their own drain included
+   * - ``[2]``
+     - done
+     - every partition has run March C- and cleared its window
+   * - ``[3]``
+     - fail
+     - some SRAM failed. It rises one ``clk`` cycle before done and stays with it.
+   * - ``[7:4]``
+     -
+     - 0
+
+The status is made in the ``clk`` domain, and each bit passes its own two-flop synchronizer into ``tck`` before
+Capture-DR samples it, so a capture shows the state of about two ``tck`` periods earlier. Because fail rises ahead
+of done, a capture that shows done also shows its fail flag. All four bits return to 0 after the run bit is
+written 0.
+
+MBIST_RESULT
+~~~~~~~~~~~~
+
+``MBIST_RESULT`` is a chain of eight 72-bit segments, one in each partition. TDI enters the segment of ``u_cam7``,
+the chain passes down to ``u_cam0``, and bit 0 of ``u_cam0``'s segment is the one next to TDO. At Capture-DR each
+segment loads the result that its partition holds, but only once the partition's done flag has passed a two-flop
+synchronizer into ``tck``. Before that, and once the run bit has been written 0, a segment captures zeros, so read
+the result before you clear the run bit.
+
+Position ``p`` counts the bits in the order in which they leave TDO, from 0. Position ``72K + 9b`` is the fail flag
+of SRAM bank ``b`` in ``u_camK``, and positions ``72K + 9b + 1`` to ``72K + 9b + 8`` are the first failing address of
+that bank, bit 0 first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Positions at TDO
+   * - ``u_cam0``
+     - 0 to 71
+   * - ``u_cam1``
+     - 72 to 143
+   * - ``u_cam2``
+     - 144 to 215
+   * - ``u_cam3``
+     - 216 to 287
+   * - ``u_cam4``
+     - 288 to 359
+   * - ``u_cam5``
+     - 360 to 431
+   * - ``u_cam6``
+     - 432 to 503
+   * - ``u_cam7``
+     - 504 to 575
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Fail flag, offset in the segment
+     - First failing address, offsets
+     - SRAM instance in the partition
+   * - 0
+     - 0
+     - 1 to 8
+     - ``u_banks.g_bank[0].u_sram.u_macro``
+   * - 1
+     - 9
+     - 10 to 17
+     - ``u_banks.g_bank[1].u_sram.u_macro``
+   * - 2
+     - 18
+     - 19 to 26
+     - ``u_banks.g_bank[2].u_sram.u_macro``
+   * - 3
+     - 27
+     - 28 to 35
+     - ``u_banks.g_bank[3].u_sram.u_macro``
+   * - 4
+     - 36
+     - 37 to 44
+     - ``u_banks.g_bank[4].u_sram.u_macro``
+   * - 5
+     - 45
+     - 46 to 53
+     - ``u_banks.g_bank[5].u_sram.u_macro``
+   * - 6
+     - 54
+     - 55 to 62
+     - ``u_banks.g_bank[6].u_sram.u_macro``
+   * - 7
+     - 63
+     - 64 to 71
+     - ``u_banks.g_bank[7].u_sram.u_macro``
+
+For example, position 300 is bit 2 of the first failing address of bank 1 in ``u_cam4``.
+
+The engine of a partition applies the March C- elements to its eight banks at once, one operation a cycle: ascending
+write 0; ascending read 0, write 1; ascending read 1, write 0; descending read 0, write 1; descending read 1, write 0;
+ascending read 0. A 0 is the all-zero word and a 1 the all-one word, and a descending element runs from address 255
+to 0. A bank's fail flag is set when any bit of any read differs from the expected word. Its first failing address is
+the word address (0 to 255) of the first such read in test order, and stays 0 while the flag is 0. The results are
+cleared when the next test starts and by ``rst_n``.
+
+TDO timing
+~~~~~~~~~~
+
+TDO changes on the falling edge of ``tck``. It carries the register's bit in Shift-IR and Shift-DR and is driven low
+in every other state, because the top has no TDO enable. The 10 ns budget on ``tdo`` is read as half the period on
+each side: the TAP has until the next rising edge, and the tester strobes within the following 10 ns. The
+constraints give ``tdo`` its 10 ns against the falling edge one period after launch.
+
+Running the memory test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the ``tck`` cycles that start a memory test, wait for it and read the results. Every step ends in
+Run-Test/Idle, and every step after the first starts there. TMS and TDI are listed one bit a ``tck`` cycle, first bit first, with ``x`` for
+a TDI bit that is not used. Both are sampled on the rising edge, and TDO is valid from the falling edge before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - TMS
+     - TDI
+     - ``tck`` cycles
+   * - 1. Reset the TAP (or hold ``trst_n`` low for 40 ns, then TMS 0 for one cycle)
+     - ``11111 0``
+     - ``xxxxx x``
+     - 6
+   * - 2. Select ``MBIST_CTRL``
+     - ``1100 0001 10``
+     - ``xxxx 0001 xx``
+     - 10
+   * - 3. Write the run bit. It is updated on the last rising edge.
+     - ``100 00000001 10``
+     - ``xxx 10000000 xx``
+     - 13
+   * - 4. Select ``MBIST_STATUS``
+     - ``1100 0001 10``
+     - ``xxxx 1001 xx``
+     - 10
+   * - 5. Read the status, status bits 0 to 7 at TDO in cycles 4 to 11. Repeat until bit 2 (done) is 1.
+     - ``100 00000001 10``
+     - ``xxx 00000000 xx``
+     - 13 a read
+   * - 6. Select ``MBIST_RESULT``
+     - ``1100 0001 10``
+     - ``xxxx 0101 xx``
+     - 10
+   * - 7. Read the result, position ``p`` at TDO in cycle ``p + 4``
+     - ``100``, then 575 zeros and a one, then ``10``
+     - ``xxx``, then 576 bits of any value, then ``xx``
+     - 581
+   * - 8. Select ``MBIST_CTRL``
+     - ``1100 0001 10``
+     - ``xxxx 0001 xx``
+     - 10
+   * - 9. Write 0 to the run bit
+     - ``100 00000001 10``
+     - ``xxx 00000000 xx``
+     - 13
+
+From the falling edge of ``tck`` in Update-DR of step 3 to the rising edge that samples position 575 in step 7, the
+top testbench counts 15,110 ``clk`` cycles (``FIGURE mbist_cycles`` of its ``mbist`` run, with ``dep_tready`` high
+and points flowing, in the bench check of the top's sign-off run, run record *Top sign-off run and flat timing*).
+That is 10 cycles to the update, 200 for step 4, 3,120 for twelve status reads, 200 for step 6 and 11,580 for the
+first 579 cycles of step 7. The test itself is done after about 3,000 cycles, and the rest is the TAP at 20 ``clk``
+cycles a ``tck`` cycle.
 
 MBIST
 -----
