@@ -337,13 +337,68 @@ partitions and M8 and M9 meshes fed by bumps at a 50 um pitch, VDD and VSS alter
 rail are 71 um apart on the diagonal. M8 and M9 straps are 1.6 um wide at a 10 um pitch, VDD and VSS alternating
 5 um apart. M9 is thin, so its straps are offset to put two straps of each rail under every 16 um bump pad, and
 sign-off feeds each bump at every strap of its rail under the pad (``signoff/lcp_top.bumps.toml``, written from the
-top's grid by ``flow/lcp_top/bumps.tcl``).
+top's grid by ``flow/lcp_top/bumps.tcl``). Each SRAM counts 1.2 mW on top of its Liberty power. Idle banks have
+their clocks gated.
 
-The specification's limit on static IR drop is 3% per rail at 1.25 times the power of the sustained run. Sign-off
-judges the drop at 1.0 times the workload's power, so the limit becomes 3% / 1.25 = 2.4%, shared out as 0.4% inside
-the partition and 2.0% at the top. At the top every partition copy counts with the power of its own burst run, which
-is more than the two or three that insert together in the sustained run draw, so the top's figure errs high. Each
-SRAM counts 1.2 mW on top of its Liberty power. Idle banks have their clocks gated.
+IR drop
+~~~~~~~
+
+The specification limits static IR drop to 3% per rail at 1.25 times the power of the sustained run, with
+overlapping cameras inserting together. Sign-off judges the drop at 1.0 times the power of its workload, so the
+limit there is 3% / 1.25 = 2.4%. The drops of the two levels add, because the top's analysis ends at the partitions'
+M6 pins and the partition's analysis starts from ideal supplies at those pins. The 2.4% is shared out as below, in
+each level's ``ir_drop_pct``. The top takes the larger share, because the bumps of one rail are 71 um apart and feed
+the partitions' current down through M9 to M7, while each partition is fed over 36 pin shapes a rail on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at 1.0 times the power
+     - Share at 1.25 times the power
+   * - partition
+     - 0.4% (2.8 mV)
+     - 0.5%
+   * - top
+     - 2.0% (14.0 mV)
+     - 2.5%
+   * - both
+     - 2.4% (16.8 mV)
+     - 3.0%
+
+Sign-off takes the power at the typical corner (0.7 V) in ``func``, with the activity of one bench run. In the
+partition that run is the workload run, a one-camera burst of 32 columns at 128 points per column, which draws
+50.49 mW. At the top it is the ingress run, the sustained stream of one word per cycle, in which points that fall in
+two cameras' views go to both and the two partitions insert together. Sign-off takes it because it is the first run
+of the top's bench and the top's sign-off configuration names no workload. The top's own cells draw 8.2 mW in that run,
+but sign-off charges every partition copy with the 50.49 mW of its own burst run, so the top is judged at 412.2 mW.
+In the sustained run only the two or three partitions that share a point insert at once, so the top's drop errs
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - partition
+     - 0.4%
+     - 0.22% (1.55 mV), estimate
+     - 0.22% (1.57 mV), estimate
+     - sign-off of the second routed partition (run record *Second routed partition*)
+   * - top
+     - 2.0%
+     - 2.62% (18.4 mV), not valid
+     - 11.33% (79.3 mV), not valid
+     - sign-off of the top after one round of detailed routing (run record *Top sign-off run and flat timing*)
+
+The partition's figures rest on the SRAM's typical-only view and its stated 1.2 mW, so they are estimates. The
+top's figures are not a valid measure of its grid. The route they were taken on left 104,193 router violations and
+605 shorts, VDD to VSS among them, so the two rails are joined in places, and the worst VSS drop (at ``place4507`` in
+the center channel) was not analysed. The top's drop, and with it the sum of both levels, stays unmeasured until a
+clean route of the top is judged.
 
 Verification
 ------------
