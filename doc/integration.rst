@@ -3,45 +3,223 @@ Integration notes
 
 ``lcp_top`` is delivered as a hardened block with eight copies of the hardened partition ``lcp_cam`` inside it. You
 connect it to the point source on its west edge, to the depth consumer on its east edge, and to the ring host, the
-test controller and the scan tester on the west part of its south edge. Its ports, registers and formats are given in
-the interface document.
+test controller and the scan tester on the west part of its south edge. Power comes from bumps over the whole block.
+Ports, registers and formats are given in the interface document, and the design in the specification.
 
-Views
------
+**The block is not signed off.** The figures below name the run that gave them, and the last section lists what is
+still open.
 
-``make handoff`` builds the hand-off views of both levels from a clean checkout and collects them under
-``build/handoff/LEVEL``.
+Placement and supplies
+----------------------
+
+The top is 664.524 x 405.000 um. It routes its signals up to M7 and holds its power mesh on M8 and M9 over its whole
+area, so nothing of the chip may be routed across it.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``LEVEL.gds``
-   * - abstract
-     - ``LEVEL.lef``
-   * - timing, slow and fast corners
-     - ``LEVEL_ss.lib``, ``LEVEL_ff.lib``
-   * - netlist
-     - ``LEVEL.v``
-   * - parasitics, from the kit's one set of extraction rules
-     - ``LEVEL.spef``
-   * - constraints, one flattened file for each mode
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_mbist.sdc``
-   * - scan chain definitions
-     - ``LEVEL_chains.txt``
+   * - Edge
+     - Layer
+     - Span
+     - Pins
+   * - west
+     - M4
+     - within 30 um of the edge's middle (y = 172.5 to 232.5 um)
+     - ``clk``, ``rst_n``, ``pt_tdata``, ``pt_tvalid``, ``pt_tready``
+   * - east
+     - M4
+     - within 30 um of the edge's middle
+     - ``dep_tdata``, ``dep_tvalid``, ``dep_tlast``, ``dep_tready``
+   * - south
+     - M5
+     - x = 2 to 168.4 um
+     - every other signal: ring, TAP, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-The timing views are written from the routed database with extracted parasitics, one corner in each session, with
-the ports driven by a sharp edge. The SRAM has a typical view only, so the partition's views rest on it and their
-timing is an estimate.
+The supply pins are the M9 straps themselves, 1.6 um wide at a 10 um pitch, VDD and VSS alternating 5 um apart. The
+block expects flip-chip bumps on a grid of 13 columns by 8 rows at a 50 um pitch, the first at (32.26, 27.50) um
+from its lower left corner, with 16 um pads. The bump in column ``c`` and row ``r`` (both from 0) is VDD when
+``c + r`` is even and VSS otherwise, and each pad lands on two straps of its own rail. The block's IR analysis feeds
+the grid at exactly these sites (``signoff/lcp_top.bumps.toml``), so place the block where the chip's bump array
+puts a bump of the right rail on every site. Orientation R0 or MY keeps the rails on their sites. MX and R180 swap
+VDD and VSS on every site, because the grid has an even number of rows, and any mirror moves the pin edges.
 
-Scan chains
+The partition alone is 148.392 x 192.510 um and routes its signals up to M6. Its supply pins are 36 M6 straps a rail
+across its full width at a 5.4 um pitch, which the top joins from its M7 straps.
+
+Clocks
+------
+
+Drive ``clk``, ``ring_clk`` and ``tck`` from independent sources. No phase relation between them is assumed in
+functional operation or during the memory test. During scan shift and capture, drive ``clk`` and ``ring_clk`` in
+phase from the tester at 100 MHz. No clock is divided or generated inside the block.
+
+Every port budget counts from the mean arrival of its clock at the block's port registers, not from the clock pin.
+The table gives that mean arrival, the insertion delay at the ports, at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Period
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Spread at SS over the port registers
+   * - top
+     - ``clk``
+     - 1.0 ns, 10 ns in ``shift`` and ``capture``
+     - 760
+     - 603
+     - 519
+     - 118 ps over 457 registers
+   * - top
+     - ``ring_clk``
+     - 10 ns
+     - 458
+     - 348
+     - 289
+     - 4 ps over 43 registers
+   * - top
+     - ``tck``
+     - 20 ns
+     - 403
+     - 299
+     - 246
+     - 50 ps over 28 registers
+   * - partition
+     - ``clk``
+     - as at the top
+     - 266
+     - 199
+     - 164
+     - 17 ps over 143 registers
+   * - partition
+     - ``ring_clk``
+     - 10 ns
+     - 66
+     - 49
+     - 40
+     - 3 ps over 43 registers
+   * - partition
+     - ``tck``
+     - 20 ns
+     - 66
+     - 48
+     - 39
+     - 1 ps over 74 registers
+
+The top's figures come from the sign-off of the top after one round of detailed routing (run record *Top sign-off run
+and flat timing*), whose route is not clean, and its ``clk`` spread misses the sign-off limit of 50 ps. They will
+change with the next route. The partition's figures come from the sign-off of the second routed partition (run
+record *Second routed partition*), rest on the SRAM's typical-only view and are estimates. The partition's Liberty
+views also carry the spread of its whole tree as clock tree path attributes. For ``clk`` at SS these are 155 ps at
+the earliest sink and 279 ps at the latest.
+
+Resets
+------
+
+Each clock domain has its own reset. Hold each reset low for at least its minimum length. The resets may be asserted
+and released in any order, and each may be used alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_n``
+     - 50 ns
+     - through a two-flop synchronizer on ``clk`` in each level
+   * - ``ring_rst_n``
+     - 50 ns
+     - through a two-flop synchronizer on ``ring_clk`` in each level
+   * - ``trst_n``
+     - 40 ns
+     - directly, timed for recovery and removal against ``tck``
+
+After ``rst_n`` rises, the partitions clear their windows for 256 cycles, so ``pt_tready`` can rise before the first
+point is taken into a partition. What each reset does alone is given in the interface document, section Clocks and
+resets. In ``shift`` and ``capture`` the synchronizers pass ``rst_n`` and ``ring_rst_n`` straight through, and the
+tester drives them within the scan budget below. Hold ``test_mode`` and ``scan_en`` low in functional operation and
+during the memory test.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, at most the figure given and at least 0, counted from the mean clock arrival
+above. The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 2 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func`` and ``mbist``
+     - ``shift`` and ``capture``
+   * - ``pt_tdata``, ``pt_tvalid`` in, ``pt_tready`` out
+     - ``clk``
+     - 450 ps
+     - 450 ps
+   * - ``dep_tready`` in, ``dep_tdata``, ``dep_tvalid``, ``dep_tlast`` out
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``scan_in`` in, ``scan_out`` out
+     - ``clk``
+     - 50 ps, because the chains' last flops also drive ``scan_out`` at 1 GHz
+     - 4 ns
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ring_clk``
+     - 5 ns
+     - 5 ns
+   * - ``tms``, ``tdi``, ``trst_n`` in
+     - ``tck``
+     - 10 ns
+     - 10 ns
+   * - ``tdo`` out
+     - ``tck``, falling edge
+     - 10 ns
+     - 10 ns
+   * - ``rst_n``, ``ring_rst_n`` in
+     - asynchronous
+     - 1 ns to the synchronizers, no hold
+     - 4 ns against ``clk``
+   * - ``test_mode``, ``scan_en`` in
+     - static
+     - held at 0
+     - held at 1 and 1 in ``shift``, 1 and 0 in ``capture``
+
+``tdo`` changes on the falling edge of ``tck``. Its budget is counted against the falling edge one period after
+launch, so the block has until the next rising edge and the tester strobes within the following 10 ns.
+
+Point and depth streams
+-----------------------
+
+Send a camera's four matrix words before its first point, and a retire marker after each column. The top takes one
+word per cycle while every destination partition has room. A packet leaves in 129 words with ``dep_tlast`` on the
+last one. Keep ``dep_tready`` high for full throughput, because a partition that cannot send its columns stops taking
+points once its window is full.
+
+Register ring
+-------------
+
+Send one request at a time and wait for its response on ``ring_out_*`` before the next. The top is hop 0 and the
+partitions follow in the order ``u_cam0`` to ``u_cam3``, then ``u_cam7`` to ``u_cam4``. A response with status 1 means
+that the addressed core was in reset. The registers of every hop are listed in the interface document, section
+Register ring.
+
+Test access
 -----------
 
-Drive ``test_mode`` and ``scan_en`` high and clock ``clk`` and ``ring_clk`` in phase at 100 MHz to shift. There are
-32 chains, from ``scan_in[N]`` to ``scan_out[N]``. Every scan flop inverts the shifted bit, and the lockup latches do
-not, so a chain of ``L`` flops delivers a bit on ``scan_out`` after ``L`` shift clocks, inverted when ``L`` is odd.
+Scan
+~~~~
+
+Drive ``test_mode`` and ``scan_en`` high and clock ``clk`` and ``ring_clk`` in phase at 100 MHz to shift, then
+lower ``scan_en`` for capture. There are 32 chains, from ``scan_in[N]`` to ``scan_out[N]``, of 2,595 or 2,596 flops
+each with 36 lockup latches in all (run record *Top sign-off run and flat timing*). Every scan flop inverts the
+shifted bit, and the lockup latches do not, so a chain of ``L`` flops delivers a bit on ``scan_out`` after ``L``
+shift clocks, inverted when ``L`` is odd. The TAP and its test data registers are not on the chains.
 
 The chain definition file lists each chain and its elements in shift order, one line each, with ``#`` comments.
 
@@ -60,42 +238,100 @@ The chain definition file lists each chain and its elements in shift order, one 
 At the top, the last element of chain ``4K + J`` is partition chain ``J`` of ``u_camK``, which the partition's own
 file defines.
 
-Clocks and resets
------------------
+TAP and memory test
+~~~~~~~~~~~~~~~~~~~
 
-Drive ``clk``, ``ring_clk`` and ``tck`` from independent sources. No phase relation is assumed between them in
-functional operation. During scan shift and capture, drive ``clk`` and ``ring_clk`` in phase from the tester at
-100 MHz.
+The TAP is an IEEE 1149.1 port with ``IDCODE`` ``0x14C50001``, ``BYPASS`` and the three memory test registers. It has
+no boundary-scan register, and ``tdo`` is driven low outside the shift states, because the block has no TDO enable.
+If the chip joins this TAP to others, put ``tdo`` behind the chip's own TDO mux. Reset the TAP with ``trst_n`` at
+power-up or with five ``tck`` cycles of TMS high.
 
-Hold each reset low for at least its minimum length (``rst_n`` 50 ns, ``ring_rst_n`` 50 ns, ``trst_n`` 40 ns). The
-resets may be asserted and released in any order. After ``rst_n`` rises, the partitions clear their windows for 256
-cycles, so ``pt_tready`` can rise before the first point is taken into a partition. Hold ``test_mode`` and ``scan_en``
-low in functional operation and during the memory test.
+To test all 64 SRAMs, follow the sequence of the interface document, section TAP, Running the memory test: write 1
+to the run bit of ``MBIST_CTRL``, read ``MBIST_STATUS`` until done, read the 576 bits of ``MBIST_RESULT``, then write
+0 to the run bit. Input is held off during the test, and columns that were not yet retired are lost.
 
-Point and depth streams
------------------------
+Hand-off views
+--------------
 
-Send a camera's four matrix words before its first point, and a retire marker after each column. The top takes one
-word per cycle while every destination partition has room. A packet leaves in 129 words with ``dep_tlast`` on the
-last one. Keep ``dep_tready`` high for full throughput, because a partition that cannot send its columns stops taking
-points once its window is full.
+``make handoff`` collects the views of both levels under ``build/handoff/LEVEL``. It has not yet been run, because
+the top's abstract and timing views have never been written. The partition's views exist from its second routed
+pass.
 
-Register ring
--------------
+.. list-table::
+   :header-rows: 1
 
-Send one request at a time and wait for its response on ``ring_out_*`` before the next. The top is hop 0 and the
-partitions follow in the order ``u_cam0`` to ``u_cam3``, then ``u_cam7`` to ``u_cam4``. A response with status 1 means
-that the addressed core was in reset.
+   * - View
+     - File
+     - Corner
+     - Mode
+     - Use
+   * - layout
+     - ``LEVEL.gds``
+     -
+     -
+     - merging into the chip. The SRAM cells are empty, since the platform's SRAM has no layout, so merge the
+       memory's own layout over them.
+   * - abstract
+     - ``LEVEL.lef``
+     -
+     -
+     - chip placement and routing: outline, pins, and every used layer blocked
+   * - timing, slow
+     - ``LEVEL_ss.lib``
+     - SS, 0.63 V, 100 C
+     - the top's ``func``, the partition's flow constraints (``clk`` at 1 GHz with ``scan_en`` free and no port
+       drivers)
+     - chip setup timing, with the clock tree path attributes of the block's tree
+   * - timing, fast
+     - ``LEVEL_ff.lib``
+     - FF
+     - as the slow view
+     - chip hold timing
+   * - timing, typical
+     - ``lcp_cam_tt.lib``
+     - TT, 0.7 V
+     - as the slow view
+     - power, and the top's own sign-off. Only the partition has it, and ``make handoff`` does not collect it.
+   * - netlist
+     - ``LEVEL.v``
+     -
+     -
+     - chip simulation and timing. Filler and tap cells are left out. No netlist with the physical-only cells is
+       written, and the routed DEF (``final.def``) is the only view that holds them.
+   * - parasitics
+     - ``LEVEL.spef``
+     - every corner
+     -
+     - chip timing. The kit has one set of extraction rules, so one file serves SS, TT and FF alike.
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_mbist.sdc``
+     - SS
+     - one file a mode
+     - chip timing of each mode, flattened from the routed database with the clock tree built
+   * - scan chains
+     - ``LEVEL_chains.txt``
+     -
+     - ``shift``
+     - pattern generation and chain tests, in the format above
 
-Memory test
------------
+The timing views are written from the routed database with its extracted parasitics, one corner in each session,
+with the ports driven by a sharp edge. The partition's views rest on the SRAM's typical-only view, so their timing is
+an estimate.
 
-Load ``MBIST_CTRL`` with 1 through the TAP, poll ``MBIST_STATUS`` until the done bit is set, then scan out
-``MBIST_RESULT`` (576 bits, ``u_cam0`` first). Load ``MBIST_CTRL`` with 0 to return to functional operation. Input is
-held off during the test, and columns that were not yet retired are lost.
+Not signed off
+--------------
 
-Power
------
+Neither level has passed sign-off. The open items stand in ``signoff/pending`` with their figures, and that list is
+the one to read. In short:
 
-The top is fed from bumps at a 50 um pitch over its whole area, VDD and VSS alternating, on M9. The partition's supply
-pins are M6 shapes, and the top's grid joins them from M7.
+* The partition misses setup by 8.0 ps and hold by 4.9 ps, and two scan inputs are not buffered. A change order
+  stage for these has not finished a run.
+* The top's route still has 104,193 router violations and 605 shorts, VDD to VSS among them. Its timing, clock,
+  electrical, DRC, LVS and IR figures rest on that route.
+* Flat timing across both levels fails in every mode on the same layout.
+* The top has 29 crossings that are not yet listed, and its equivalence checks can't judge the scan inputs that
+  stitching rewires.
+* One hop in the partition's scan chain 1 is 28.0 um against 25 um.
+* An abort of the memory test while the partitions drain can let a waiting marker retire empty columns (design review
+  row T2).
+* The top's bench kills 25 of 30 mutants against 26.
