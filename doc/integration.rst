@@ -40,8 +40,9 @@ block expects flip-chip bumps on a grid of 13 columns by 8 rows at a 50 um pitch
 from its lower left corner, with 16 um pads. The bump in column ``c`` and row ``r`` (both from 0) is VDD when
 ``c + r`` is even and VSS otherwise, and each pad lands on two straps of its own rail. The block's IR analysis feeds
 the grid at exactly these sites (``signoff/lcp_top.bumps.toml``), so place the block where the chip's bump array
-puts a bump of the right rail on every site. Orientation R0 or MY keeps the rails on their sites. MX and R180 swap
-VDD and VSS on every site, because the grid has an even number of rows, and any mirror moves the pin edges.
+puts a bump of the right rail on every site. The sites and rails are given for orientation R0. If you mirror the
+block, the sites move with it, and with eight rows a mirror about the x axis puts every VDD bump where a VSS bump
+stood in R0.
 
 The partition alone is 148.392 x 192.510 um and routes its signals up to M6. Its supply pins are 36 M6 straps a rail
 across its full width at a 5.4 um pitch, which the top joins from its M7 straps.
