@@ -72,7 +72,8 @@ OWN_CHECKS := check-scan-chains check-scan-shift check-reset-x check-mbist-sim c
 signoff:
 	OWN_CHECKS="$(OWN_CHECKS)" THREADS=$(THREADS) BUILD_DIR=$(BUILD_DIR) bash checks/signoff.sh
 
-# Run the CI checks
+# Run the CI checks, with THREADS as the cores of the whole machine, which checks/ci.sh shares out
+ci: THREADS = 15
 ci:
 	THREADS=$(THREADS) bash checks/ci.sh
 
