@@ -182,6 +182,7 @@ module mbist_tb;
 
   bit expect_fail [CAMERAS][BANKS];
   int expect_address [CAMERAS][BANKS];
+  int expect_cycles = -1;
   int planted_faults = 0;
 
   // March C- reads 0 upward before it reads 1 upward, so a stuck-at-1 bit is seen first, at the lowest such
@@ -209,6 +210,10 @@ module mbist_tb;
       return;
     end
     while ($fgets(line, file) > 0) begin
+      if ($sscanf(line, "cycles %d", value) == 1) begin
+        expect_cycles = value;
+        continue;
+      end
       if ($sscanf(line, "%d %d %h %d %d", camera, bank, address, bit_index, value) != 5) continue;
       if (camera < 0 || camera >= CAMERAS || bank < 0 || bank >= BANKS || address < 0 || address > 255) begin
         error($sformatf("bad line in %s: %s", file_name, line));
@@ -219,6 +224,7 @@ module mbist_tb;
       if (value == 0 && address < best_zero[camera][bank]) best_zero[camera][bank] = address;
     end
     $fclose(file);
+    if (expect_cycles < 0) error($sformatf("no cycle count claimed in %s", file_name));
     for (int c = 0; c < CAMERAS; c++) begin
       for (int b = 0; b < BANKS; b++) begin
         expect_fail[c][b] = best_one[c][b] < 256 || best_zero[c][b] < 256;
@@ -298,6 +304,8 @@ module mbist_tb;
     $display("[%0t] mbist: %0d of 64 SRAMs as expected, %0d failed", $time, matched, failures);
 
     $display("FIGURE mbist_cycles %0d", mark_cycle - start);
+    if (mark_cycle - start != expect_cycles) error($sformatf("%0d cycles, expected %0d", mark_cycle - start,
+                                                             expect_cycles));
     if (mark_cycle - start > CYCLE_LIMIT) error($sformatf("%0d cycles, over the limit of %0d", mark_cycle - start,
                                                           CYCLE_LIMIT));
 
@@ -315,7 +323,7 @@ module mbist_tb;
 
     if (!$value$plusargs("expect=%s", expect_file)) error("no +expect=FILE");
     read_expectation(expect_file);
-    $display("mbist: %0d faults claimed in %s", planted_faults, expect_file);
+    $display("mbist: %0d faults and %0d cycles claimed in %s", planted_faults, expect_cycles, expect_file);
 
     // Power up with all three resets, then let the partitions clear their windows
     #100.0;

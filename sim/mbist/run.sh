@@ -16,6 +16,7 @@ CLEAN_RUN=${CLEAN_RUN:-1}
 SIM_TIMEOUT=${SIM_TIMEOUT:-1800}
 BUILD_TIMEOUT=${BUILD_TIMEOUT:-3600}
 WRONG_CLAIM=$root/tests/cases/sim/mbist_wrong_claim.txt
+WRONG_CYCLES=$root/tests/cases/sim/mbist_wrong_cycles.txt
 
 fail() {
     echo "mbist: $*"
@@ -54,7 +55,7 @@ run_bench() {
 for tool in verilator python3 timeout make; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$CAM_NETLIST" "$TOP_NETLIST" "$FAULTS" "$WRONG_CLAIM"; do
+for file in "$CAM_NETLIST" "$TOP_NETLIST" "$FAULTS" "$WRONG_CLAIM" "$WRONG_CYCLES"; do
     [ -s "$file" ] || fail "missing $file"
 done
 CAM_NETLIST=$(realpath "$CAM_NETLIST")
@@ -91,15 +92,25 @@ else
     echo "mbist: built in $(( $(date +%s) - start )) s"
 fi
 
-# Self-test: the planted faults with a wrong claim must fail
+# Self-test: the planted faults with a wrong claim of a fail flag, and with a wrong cycle count, must each fail
 if [ "${1:-}" = selftest ]; then
-    run_bench selftest "$faults" "$WRONG_CLAIM"
-    status=$?
-    if [ $status -eq 1 ]; then
-        echo "mbist selftest: PASS, the wrong claim was refused"
+    refused=0
+    for claim in "$WRONG_CLAIM" "$WRONG_CYCLES"; do
+        name=selftest_$(basename "$claim" .txt)
+        run_bench "$name" "$faults" "$claim"
+        status=$?
+        if [ $status -eq 1 ]; then
+            echo "mbist selftest: $(basename "$claim") was refused"
+            refused=$((refused + 1))
+        else
+            echo "mbist selftest: $(basename "$claim") gave status $status instead of a failed check"
+        fi
+    done
+    if [ $refused -eq 2 ]; then
+        echo "mbist selftest: PASS, both wrong claims were refused"
         exit 0
     fi
-    echo "mbist selftest: FAIL, the wrong claim gave status $status instead of a failed check"
+    echo "mbist selftest: FAIL"
     exit 1
 fi
 
@@ -110,7 +121,7 @@ echo "mbist: faults run took $(( $(date +%s) - start )) s"
 
 # Repeat without faults, which must pass in every SRAM
 if [ "$CLEAN_RUN" = 1 ]; then
-    : > "$SIM_DIR/no_faults.txt"
+    grep "^cycles" "$faults" > "$SIM_DIR/no_faults.txt"
     run_bench clean "" "$SIM_DIR/no_faults.txt" || result=1
 fi
 
