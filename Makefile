@@ -37,6 +37,7 @@ check-floorplan-selftest: $(CAM)/place.odb
 	fi
 
 # Follow every scan chain through each level's final database, and shift patterns through the final netlists
+# against the chain definitions
 check-scan-chains:
 	LEVEL=lcp_cam DATABASE=$(CAM)/final.odb $(OPENROAD) -threads 1 -no_init -exit checks/scan_chains.tcl
 	LEVEL=lcp_top DATABASE=$(TOP)/final.odb $(OPENROAD) -threads 1 -no_init -exit checks/scan_chains.tcl
@@ -44,12 +45,15 @@ check-scan-chains:
 check-scan-chains-selftest:
 	LEVEL=lcp_cam DATABASE=$(CAM)/final.odb tests/cases/scan/selftest.sh chains
 
-check-scan-shift:
-	$(PYTHON) checks/scan_shift/run.py --level lcp_cam
-	$(PYTHON) checks/scan_shift/run.py --level lcp_top
+check-scan-shift: scan-definitions
+	$(PYTHON) checks/scan_shift/run.py --level lcp_cam --threads $(THREADS) --netlist $(CAM)/final.v \
+	    --definitions $(CAM)/scan_definitions.txt --work $(BUILD_DIR)/check_scan/shift_lcp_cam
+	$(PYTHON) checks/scan_shift/run.py --level lcp_top --threads $(THREADS) --netlist $(TOP)/final.v \
+	    --partition-netlist $(CAM)/final.v --definitions $(TOP)/scan_definitions.txt \
+	    --work $(BUILD_DIR)/check_scan/shift_lcp_top
 
-check-scan-shift-selftest:
-	LEVEL=lcp_cam NETLIST=$(CAM)/final.v tests/cases/scan/selftest.sh shift
+check-scan-shift-selftest: scan-definitions
+	LEVEL=lcp_cam NETLIST=$(CAM)/final.v DEFINITIONS=$(CAM)/scan_definitions.txt tests/cases/scan/selftest.sh shift
 
 # Check that no control output is unknown after reset, and run the memory test on the final netlists
 check-reset-x:
@@ -58,11 +62,13 @@ check-reset-x:
 check-reset-x-selftest:
 	sim/reset_x/run.sh selftest
 
+MBIST_INPUTS = THREADS=$(THREADS) CAM_NETLIST=$(CAM)/final.v TOP_NETLIST=$(TOP)/final.v SIM_DIR=$(BUILD_DIR)/sim/mbist
+
 check-mbist-sim:
-	sim/mbist/run.sh
+	$(MBIST_INPUTS) sim/mbist/run.sh
 
 check-mbist-sim-selftest:
-	sim/mbist/run.sh selftest
+	$(MBIST_INPUTS) sim/mbist/run.sh selftest
 
 # Rebuild both levels to GDS, run the sign-off command on each, then the project's own checks and their self-tests.
 # This runs outside CI, and each failing step is reported and counted.
