@@ -6,9 +6,32 @@
 
 `timescale 1ns/10ps
 
+// A scan flop also keeps the value that it takes at the probe edges, which the run script passes as plusargs, and
+// prints them after the last one. The edges are counted in the model because Verilator allows no delays inside the
+// partition's separately built block.
 `define SCAN_FLOP(name, edge) \
 module name (output reg QN, input D, input SE, input SI, input CLK); \
-  always @(edge CLK) QN <= ~(SE ? SI : D); \
+  bit [31:0] until_probe = '0; \
+  bit [31:0] probe_period = '0; \
+  bit [31:0] probe_count = '0; \
+  bit [31:0] probe_index = '0; \
+  bit [31:0] probe = '0; \
+  initial begin \
+    if (!$value$plusargs("probe_start=%d", until_probe)) until_probe = '0; \
+    if (!$value$plusargs("probe_period=%d", probe_period)) probe_period = '0; \
+    if (!$value$plusargs("probe_count=%d", probe_count)) probe_count = '0; \
+  end \
+  always @(edge CLK) begin \
+    QN <= ~(SE ? SI : D); \
+    if (until_probe == 32'd1) begin \
+      probe[probe_index[4:0]] = ~(SE ? SI : D); \
+      probe_index = probe_index + 32'd1; \
+      until_probe = probe_index == probe_count ? '0 : probe_period; \
+      if (probe_index == probe_count) $display("probe %m %0d", probe); \
+    end else if (until_probe != '0) begin \
+      until_probe = until_probe - 32'd1; \
+    end \
+  end \
 endmodule
 
 `define FLOP_QN(name, edge) \

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Scan check self-tests
 
-# Usage: tests/cases/scan/selftest.sh chains|shift. LEVEL (lcp_cam by default), DATABASE, CHAINS, NETLIST and
-# PARTITION_NETLIST override the level's build files.
+# Usage: tests/cases/scan/selftest.sh chains|shift. LEVEL (lcp_cam by default), DATABASE, CHAINS, NETLIST,
+# DEFINITIONS and PARTITION_NETLIST override the level's build files.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 part=${1:-}
@@ -58,15 +58,33 @@ chains)
     ;;
 shift)
     netlist=${NETLIST:-build/$level/final.v}
-
-    # Tie one SI low in a copy of the netlist
-    python3 tests/cases/scan/cut_scan_path.py "$netlist" "$out/cut.v" || { echo "scan selftest: FAIL"; exit 1; }
-    arguments=(--level "$level" --netlist "$out/cut.v" --chains "$chains" --work "$out/shift")
+    definitions=${DEFINITIONS:-build/$level/scan_definitions.txt}
+    arguments=(--level "$level")
     if [ "$level" = lcp_top ]; then
         arguments+=(--partition-netlist "${PARTITION_NETLIST:-build/lcp_cam/final.v}")
     fi
-    python3 checks/scan_shift/run.py "${arguments[@]}" > "$out/shift.log" 2>&1
-    expect_failure "the cut netlist" $? "$out/shift.log" "SCAN SHIFT FAIL" "scan shift: 1 of"
+
+    # Swap two flops in a copy of the definitions
+    python3 tests/cases/scan/corrupt_definitions.py swap "$definitions" "$out/swapped.txt" \
+        | tee "$out/swapped_definitions.log" || { echo "scan selftest: FAIL"; exit 1; }
+    python3 checks/scan_shift/run.py "${arguments[@]}" --netlist "$netlist" --definitions "$out/swapped.txt" \
+        --work "$out/shift" > "$out/shift_swapped.log" 2>&1
+    expect_failure "the swapped definitions" $? "$out/shift_swapped.log" "SCAN SHIFT FAIL" "2 misplaced" \
+        "is flop 101 of chain 0 with"
+
+    # Count one inversion too many on a chain in a copy of the definitions
+    python3 tests/cases/scan/corrupt_definitions.py invert "$definitions" "$out/inverted.txt" \
+        | tee "$out/inverted_definitions.log" || { echo "scan selftest: FAIL"; exit 1; }
+    python3 checks/scan_shift/run.py "${arguments[@]}" --netlist "$netlist" --definitions "$out/inverted.txt" \
+        --work "$out/shift" > "$out/shift_inverted.log" 2>&1
+    expect_failure "the wrong inversion count" $? "$out/shift_inverted.log" "SCAN SHIFT FAIL" "scan shift: 1 of" \
+        "0 misplaced"
+
+    # Tie one SI low in a copy of the netlist
+    python3 tests/cases/scan/cut_scan_path.py "$netlist" "$out/cut.v" || { echo "scan selftest: FAIL"; exit 1; }
+    python3 checks/scan_shift/run.py "${arguments[@]}" --netlist "$out/cut.v" --definitions "$definitions" \
+        --work "$out/shift_cut" > "$out/shift_cut.log" 2>&1
+    expect_failure "the cut netlist" $? "$out/shift_cut.log" "SCAN SHIFT FAIL" "scan shift: 1 of"
     ;;
 *)
     echo "usage: $0 chains|shift"
