@@ -57,7 +57,7 @@ endef
 
 .PHONY: synth-cam floorplan-cam pdn-cam place-cam scan-cam cts-cam groute-cam route-cam eco-cam final-cam gds-cam abstract-cam ci-place-cam
 
-.PHONY: handoff
+.PHONY: handoff scan-definitions
 .PHONY: synth-top floorplan-top pdn-top place-top scan-top cts-top groute-top route-top final-top gds-top FORCE
 
 synth-cam: $(CAM)/synth.v
@@ -243,21 +243,16 @@ $(TOP)/lcp_top.lef: $(TOP)/abstract.hash
 
 $(TOP)/lcp_top_ss.lib $(TOP)/lcp_top_ff.lib: $(TOP)/lcp_top.lef
 
-# Collect the hand-off views of both levels
-HANDOFF := $(BUILD_DIR)/handoff
-handoff: $(CAM)/final.gds $(CAM)/lcp_cam.lef $(TOP)/final.gds $(TOP)/lcp_top.lef
-	@for level in lcp_cam lcp_top; do \
-	    out=$(HANDOFF)/$$level; src=$(BUILD_DIR)/$$level; mkdir -p $$out; \
-	    cp $$src/final.gds $$out/$$level.gds; cp $$src/$$level.lef $$out/; cp $$src/$${level}_ss.lib $$src/$${level}_ff.lib $$out/; \
-	    cp $$src/final.v $$out/$$level.v; cp $$src/final.spef $$out/$$level.spef; cp $$src/scan_chains.txt $$out/$${level}_chains.txt; \
-	    for mode in func shift capture mbist; do \
-	        FLOW_LEVEL=$$level FLOW_OUT=$$src FLOW_SDC=constraints/$$level/$$mode.sdc FLOW_THREADS=$(THREADS) \
-	        FLOW_DIR=$(FLOW_DIR) SDC_OUT=$$out/$${level}_$$mode.sdc FLOW_CORNERS=ss \
-	        $(OPENROAD) -no_init -exit $(FLOW_DIR)/common/write_sdc.tcl > $$src/logs/handoff_$$mode.log 2>&1 \
-	        || { echo "handoff: $$level $$mode constraints failed, see $$src/logs/handoff_$$mode.log"; exit 1; }; \
-	    done; \
-	    echo "handoff: wrote $$out"; \
-	done
+# Write the scan chain definitions and collect the hand-off views of both levels from their final files. The
+# sub-make holds no stage rules, so it never starts a stage and stops on a missing final file.
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(FLOW_DIR)/handoff.mk BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) \
+	OPENROAD=$(OPENROAD) FLOW_DIR=$(FLOW_DIR)
+
+scan-definitions:
+	$(HANDOFF_MAKE) scan-definitions
+
+handoff:
+	$(HANDOFF_MAKE) handoff
 
 # Stream the top out, with the partition's layout merged in
 $(TOP)/final.gds: $(TOP)/final.def $(CAM)/final.gds $(FLOW_DIR)/common/stream.sh
