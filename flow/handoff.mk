@@ -20,6 +20,9 @@ FINAL_FILES := final.odb final.v final.spef final.gds
 
 .PHONY: handoff scan-definitions inputs-scan inputs-handoff
 
+# Keep the views that pattern rules write in the level's folder, which make would otherwise remove as intermediate
+.SECONDARY:
+
 # Stop on missing inputs, naming every one
 define require
 	@missing=""; \
@@ -45,7 +48,7 @@ endef
 scan-definitions: inputs-scan $(CAM)/scan_definitions.txt $(TOP)/scan_definitions.txt
 
 inputs-scan:
-	$(call require,$(CAM)/final.odb $(TOP)/final.odb $(CAM)/lcp_cam_ss.lib)
+	$(call require,$(CAM)/final.odb $(CAM)/final.spef $(TOP)/final.odb)
 
 $(CAM)/scan_definitions.txt: $(CAM)/final.odb $(FLOW_DIR)/common/scan_def.tcl
 	$(call session,lcp_cam,constraints/lcp_cam/shift.sdc,$(FLOW_DIR)/common/scan_def.tcl,scan_def,\
@@ -65,9 +68,6 @@ $(CAM)/lcp_cam_%.lib: $(CAM)/final.odb $(CAM)/final.spef $(FLOW_DIR)/common/abst
 $(TOP)/lcp_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(CAM)/lcp_cam_%.lib $(FLOW_DIR)/common/abstract.tcl
 	$(call session,lcp_top,constraints/lcp_top/func.sdc,$(FLOW_DIR)/common/abstract.tcl,abstract_$*,FLOW_CORNERS=$*)
 
-$(BUILD_DIR)/%.lef: $(BUILD_DIR)/%_ss.lib
-	@test -s $@ || { echo "handoff: the ss view session wrote no $@"; exit 1; }
-
 # Copies of the final files, and views written from them. ASAP7 has one extraction rule set, so every corner takes
 # the same parasitics.
 define level_rules
@@ -84,9 +84,10 @@ $$(HANDOFF)/$(1)/$(1)_physical.v: $$(BUILD_DIR)/$(1)/final.odb $$(FLOW_DIR)/comm
 	$$(call session,$(1),constraints/$(1)/func.sdc,$$(FLOW_DIR)/common/write_netlist.tcl,handoff_netlist,\
 	FLOW_CORNERS=ss NETLIST_OUT=$$@)
 
-$$(HANDOFF)/$(1)/$(1).lef: $$(BUILD_DIR)/$(1)/$(1).lef
+$$(HANDOFF)/$(1)/$(1).lef: $$(BUILD_DIR)/$(1)/$(1)_ss.lib
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@test -s $$(BUILD_DIR)/$(1)/$(1).lef || { echo "handoff: the ss view session wrote no $(1).lef"; exit 1; }
+	cp $$(BUILD_DIR)/$(1)/$(1).lef $$@
 
 $$(HANDOFF)/$(1)/$(1)_%.lib: $$(BUILD_DIR)/$(1)/$(1)_%.lib
 	@mkdir -p $$(@D)
@@ -96,7 +97,8 @@ $$(HANDOFF)/$(1)/$(1)_%.spef: $$(BUILD_DIR)/$(1)/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$(HANDOFF)/$(1)/$(1)_%.sdc: $$(BUILD_DIR)/$(1)/final.odb constraints/$(1)/%.sdc $$(FLOW_DIR)/common/write_sdc.tcl
+$$(HANDOFF)/$(1)/$(1)_%.sdc: $$(BUILD_DIR)/$(1)/final.odb $$(wildcard constraints/$(1)/*.sdc) \
+	$$(FLOW_DIR)/common/write_sdc.tcl
 	@mkdir -p $$(@D)
 	$$(call session,$(1),constraints/$(1)/$$*.sdc,$$(FLOW_DIR)/common/write_sdc.tcl,handoff_$$*,\
 	FLOW_CORNERS=ss SDC_OUT=$$@)
