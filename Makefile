@@ -53,7 +53,8 @@ check-scan-shift: scan-definitions
 	    --work $(BUILD_DIR)/check_scan/shift_lcp_top
 
 check-scan-shift-selftest: scan-definitions
-	LEVEL=lcp_cam NETLIST=$(CAM)/final.v DEFINITIONS=$(CAM)/scan_definitions.txt tests/cases/scan/selftest.sh shift
+	LEVEL=lcp_cam NETLIST=$(CAM)/final.v DEFINITIONS=$(CAM)/scan_definitions.txt \
+	    SHIFT_WORK=$(BUILD_DIR)/check_scan/shift_lcp_cam tests/cases/scan/selftest.sh shift
 
 # Check that no control output is unknown after reset, and run the memory test on the final netlists
 check-reset-x:

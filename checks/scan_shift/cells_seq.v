@@ -11,18 +11,22 @@
 // partition's separately built block.
 `define SCAN_FLOP(name, edge) \
 module name (output reg QN, input D, input SE, input SI, input CLK); \
-  bit [31:0] until_probe = '0; \
-  bit [31:0] probe_period = '0; \
-  bit [31:0] probe_count = '0; \
-  bit [31:0] probe_index = '0; \
-  bit [31:0] probe = '0; \
-  initial begin \
-    if (!$value$plusargs("probe_start=%d", until_probe)) until_probe = '0; \
-    if (!$value$plusargs("probe_period=%d", probe_period)) probe_period = '0; \
-    if (!$value$plusargs("probe_count=%d", probe_count)) probe_count = '0; \
-  end \
+  bit started = 1'b0; \
+  bit [31:0] until_probe; \
+  bit [31:0] probe_period; \
+  bit [31:0] probe_count; \
+  bit [31:0] probe_index; \
+  bit [31:0] probe; \
   always @(edge CLK) begin \
     QN <= ~(SE ? SI : D); \
+    if (!started) begin \
+      started = 1'b1; \
+      probe_index = '0; \
+      probe = '0; \
+      if (!$value$plusargs("probe_start=%d", until_probe)) until_probe = '0; \
+      if (!$value$plusargs("probe_period=%d", probe_period)) probe_period = '0; \
+      if (!$value$plusargs("probe_count=%d", probe_count)) probe_count = '0; \
+    end \
     if (until_probe == 32'd1) begin \
       probe[probe_index[4:0]] = ~(SE ? SI : D); \
       probe_index = probe_index + 32'd1; \

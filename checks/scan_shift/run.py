@@ -8,6 +8,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -17,6 +18,10 @@ KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 FLAVOURS = ("L", "R", "SL")
+
+# As in the testbench
+RANDOM_BITS = 256
+CHAIN_KEY = 521
 
 
 class ShiftError(Exception):
@@ -156,9 +161,12 @@ def write_models(cells, defined, work):
 def build(args, sources, netlists):
     """Build the bench, or reuse the last build when its command and inputs are unchanged."""
     binary = args.work / "obj" / "Vscan_shift_tb"
+
+    # Compile the model's evaluation at -O1. At -O0 the partition's run took half a minute to two minutes instead of
+    # about a second, for a build a third as long.
     command = ["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb", "-Mdir", str(args.work / "obj"),
                "-j", str(args.threads), "--build-jobs", str(args.threads),
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", "--x-assign", "unique",
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1", "--x-assign", "unique",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-PINMISSING",
                "-Wno-TIMESCALEMOD", "-Wno-MULTIDRIVEN", "-Wno-SPECIFYIGN",
                str(HERE / "scan_shift_tb.sv"), *map(str, sources), *map(str, netlists)]
@@ -193,35 +201,38 @@ def build(args, sources, netlists):
     return binary
 
 
-def judge_probes(args, definitions, probes, chains, position_bits):
-    """Decode every probed flop's chain, position and inversion parity, and compare them with the definitions."""
-    count = 1 + position_bits + (chains - 1).bit_length()
-    position_mask = (1 << position_bits) - 1
-    partition_path = re.compile(r"^(u_cam[0-7])\.(?:lcp_cam\.)?(.+)$")
+def judge_probes(args, definitions, probes, position_bits):
+    """Compare every probed flop's code and inversion parity with its place in the definitions."""
+    mask = (1 << position_bits) - 1
+
+    def key(chain):
+        return (CHAIN_KEY * chain) & mask
+
     # The database escapes brackets in instance names, and the netlist writes them as escaped identifiers instead
     by_netlist_name = {name.replace("\\", ""): name for name in definitions.flops}
+    partition_path = re.compile(r"^(u_cam[0-7])\.(?:lcp_cam\.)?(.+)$")
     seen = set()
     wrong = []
     outside = 0
     for path, code in probes:
         name = by_netlist_name.get(path)
         match = partition_path.match(path)
-        if args.level == "lcp_top" and match:
+        if match:
             name = by_netlist_name.get(f"{match.group(1)}/{match.group(2)}", name)
         if name is None:
             outside += 1
             continue
         seen.add(name)
         parity = code & 1
-        filled = (1 << (count - 1)) - 1 if parity else 0
-        value = (code >> 1) ^ filled
-        position = value & position_mask
-        chain = value >> position_bits
-        wanted_chain, wanted_position, inversions = definitions.flops[name]
-        if (chain, position, parity) != (wanted_chain, wanted_position, inversions % 2):
-            wrong.append(f"{name} is flop {position} of chain {chain} with {'odd' if parity else 'even'} "
-                         f"inversions, the definitions say flop {wanted_position} of chain {wanted_chain} with "
-                         f"{inversions}")
+        value = ((code >> 1) ^ (mask if parity else 0)) & mask
+        chain, position, inversions = definitions.flops[name]
+        if value == position ^ key(chain) and parity == inversions % 2:
+            continue
+        places = [f"flop {value ^ key(other)} of chain {other}" for other in sorted(definitions.lengths)
+                  if 1 <= value ^ key(other) <= definitions.lengths[other]]
+        wrong.append(f"{name} shows {'odd' if parity else 'even'} inversions and the code of "
+                     f"{' or '.join(places[:2]) or 'no flop'}, the definitions say flop {position} of chain {chain} "
+                     f"with {inversions} inversions")
     missing = sorted(set(definitions.flops) - seen)
     for line in wrong[:10]:
         say(f"probe: {line}")
@@ -264,8 +275,7 @@ def main():
                             for chain in range(chains)))
     longest = max(lengths)
     position_bits = longest.bit_length()
-    cycles = 3 * longest + 256
-    probe = (cycles + longest, longest, 1 + position_bits + (chains - 1).bit_length())
+    probe = (3 * longest + RANDOM_BITS, longest, 1 + position_bits)
 
     # Gather the netlists and their cell models
     netlists = [args.netlist]
@@ -283,29 +293,32 @@ def main():
     command = [str(binary), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}", f"+plan={plan}",
                f"+probe_start={probe[0]}", f"+probe_period={probe[1]}", f"+probe_count={probe[2]}"]
     say(f"running, probes at edges {probe[0]} + k * {probe[1]} for k < {probe[2]}")
-    with open(args.work / "run.log", "w") as log:
-        try:
-            run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                 timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            raise ShiftError(f"the run went past {args.timeout} s")
-        log.write(run.stdout)
     verdict = None
     probes = []
-    for line in run.stdout.splitlines():
-        if line.startswith("probe "):
-            fields = line.split()
-            if len(fields) != 3 or not fields[1].startswith("scan_shift_tb.dut.") or not fields[2].isdigit():
-                raise ShiftError(f"cannot read probe line '{line}'")
-            probes.append((fields[1][len("scan_shift_tb.dut."):], int(fields[2])))
-        elif line.strip() in ("STREAM PASS", "STREAM FAIL"):
-            verdict = line.strip()
-        else:
-            print(line, flush=True)
+    with open(args.work / "run.log", "w") as log:
+        run = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        timer = threading.Timer(args.timeout, run.kill)
+        timer.start()
+        for line in run.stdout:
+            log.write(line)
+            if line.startswith("probe "):
+                fields = line.split()
+                if len(fields) != 3 or not fields[1].startswith("scan_shift_tb.dut.") or not fields[2].isdigit():
+                    raise ShiftError(f"cannot read probe line '{line.strip()}'")
+                probes.append((fields[1][len("scan_shift_tb.dut."):], int(fields[2])))
+            elif line.strip() in ("STREAM PASS", "STREAM FAIL"):
+                verdict = line.strip()
+            else:
+                print(line, end="", flush=True)
+        run.wait()
+        timed_out = not timer.is_alive()
+        timer.cancel()
+    if timed_out:
+        raise ShiftError(f"the run went past {args.timeout} s")
     say(f"ran in {time.time() - started:.0f} s, {len(probes)} probed flops")
     if run.returncode != 0 or verdict is None:
         raise ShiftError(f"the simulation ended without a verdict (exit {run.returncode}), see {args.work}/run.log")
-    placed = judge_probes(args, definitions, probes, chains, position_bits)
+    placed = judge_probes(args, definitions, probes, position_bits)
     if verdict != "STREAM PASS" or not placed:
         raise ShiftError(f"stream {'passed' if verdict == 'STREAM PASS' else 'failed'}, every flop "
                          f"{'in' if placed else 'not in'} its defined place")

@@ -11,16 +11,18 @@ module scan_shift_tb;
 `endif
   localparam int RANDOM_BITS = 256;
 
+  // Each chain's probe codes are its flops' positions XOR its own key, so that a flop shows the wrong code in any
+  // other chain. The key is odd times the chain, so no two chains share one.
+  localparam int CHAIN_KEY = 521;
+
   // Chain lengths and inversions come from the chain definitions, through the plan that the run script writes
   int lengths [CHAINS];
   bit inverts [CHAINS];
   int shortest;
   int longest;
-  int cycles;
-  int probe_start;
-  int probe_period;
-  int probe_count;
   int position_bits;
+  int probe_start;
+  int probe_count;
 
   // Hold the mode and reset ports as shift mode has them, with the TAP in reset
   wire tck = 1'b0;
@@ -100,17 +102,20 @@ module scan_shift_tb;
 `endif
 
   logic [CHAINS-1:0] stream [];
+  int zeros;
+  int ones;
+  int patterns;
+  int cycles;
   int zero_errors [CHAINS];
   int one_errors [CHAINS];
   int random_errors [CHAINS];
+  int probe_errors [CHAINS];
   int arrival [CHAINS];
   logic [CHAINS-1:0] held;
   int reported = 0;
   int failed = 0;
-  int zeros;
-  int ones;
 
-  // Read the plan: one line for each chain, then the probe schedule
+  // Read the plan: one line for each chain
   task automatic read_plan();
     string file_name;
     int file;
@@ -118,9 +123,6 @@ module scan_shift_tb;
     int length;
     int invert;
     int found = 0;
-    int start;
-    int period;
-    int count;
 
     if (!$value$plusargs("plan=%s", file_name)) $fatal(1, "scan shift: no +plan=FILE");
     file = $fopen(file_name, "r");
@@ -139,49 +141,52 @@ module scan_shift_tb;
       if (lengths[index] < shortest) shortest = lengths[index];
       if (lengths[index] > longest) longest = lengths[index];
     end
-    zeros = longest;
-    ones = longest;
-    cycles = zeros + ones + RANDOM_BITS + longest;
+  endtask
 
-    // The flop models sample at these rising edges, so the bench must agree with them
-    probe_period = longest;
-    probe_start = cycles + longest;
-    position_bits = $clog2(longest + 1);
-    probe_count = 1 + position_bits + $clog2(CHAINS);
+  // Check the probe schedule that the run script gave the flop models
+  task automatic check_probes();
+    int start;
+    int period;
+    int count;
+
     if (!$value$plusargs("probe_start=%d", start) || !$value$plusargs("probe_period=%d", period)
-        || !$value$plusargs("probe_count=%d", count) || start != probe_start || period != probe_period
+        || !$value$plusargs("probe_count=%d", count) || start != probe_start || period != longest
         || count != probe_count) begin
-      $fatal(1, "scan shift: the probe plusargs differ from edges %0d + k * %0d, k < %0d", probe_start, probe_period,
+      $fatal(1, "scan shift: the probe plusargs differ from edges %0d + k * %0d, k < %0d", probe_start, longest,
              probe_count);
     end
   endtask
 
-  // Give one shift cycle: drive scan_in while the clocks are low, then a rising and a falling edge
-  task automatic shift_cycle(logic [CHAINS-1:0] value);
-    scan_in = value;
-    #5;
-    clk = 1'b1;
-    ring_clk = 1'b1;
-    #5;
-    clk = 1'b0;
-    ring_clk = 1'b0;
-  endtask
-
   initial begin
+    // Plan the stream: 0s to flush every chain, 1s to time the first 1, random bits, then the probe loads. Probe
+    // load 0 shifts in 0s, so each flop shows the parity of the inversions before its output. Load k shifts in bit
+    // k - 1 of each flop's code, so each flop shows its position.
     read_plan();
+    position_bits = $clog2(longest + 1);
+    probe_count = 1 + position_bits;
+    zeros = longest;
+    ones = longest;
+    patterns = zeros + ones + RANDOM_BITS;
+    probe_start = patterns + longest;
+    cycles = patterns + probe_count * longest;
+    check_probes();
     stream = new[cycles];
-
-    // Build each chain's stream: a flush of 0s, a flush of 1s, random bits, then 0s to shift them out
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
+        int load;
+        int position;
+        int code;
+        load = (cycle - patterns) / longest;
+        position = longest - (cycle - patterns) % longest;
+        code = position ^ ((CHAIN_KEY * chain) & ((1 << position_bits) - 1));
         if (cycle < zeros) begin
           stream[cycle][chain] = 1'b0;
         end else if (cycle < zeros + ones) begin
           stream[cycle][chain] = 1'b1;
-        end else if (cycle < zeros + ones + RANDOM_BITS) begin
+        end else if (cycle < patterns) begin
           stream[cycle][chain] = 1'($urandom);
         end else begin
-          stream[cycle][chain] = 1'b0;
+          stream[cycle][chain] = load > 0 && position <= lengths[chain] && code[load - 1];
         end
       end
     end
@@ -189,13 +194,14 @@ module scan_shift_tb;
       zero_errors[chain] = 0;
       one_errors[chain] = 0;
       random_errors[chain] = 0;
+      probe_errors[chain] = 0;
       arrival[chain] = -1;
     end
-    $display("scan shift: %0d chains of %0d to %0d flops, %0d stream cycles and %0d probe loads at 100 MHz", CHAINS,
+    $display("scan shift: %0d chains of %0d to %0d flops, %0d shift cycles at 100 MHz with %0d probe loads", CHAINS,
              shortest, longest, cycles, probe_count);
 
-    // Stream: a bit leaves a chain after its length in cycles, inverted when the chain's inversion count is odd.
-    // scan_out is sampled 1 ns before the rising edge.
+    // Shift: drive scan_in while the clocks are low, and sample scan_out 1 ns before the rising edge. A bit leaves
+    // a chain after its length in cycles, inverted when the chain's inversion count is odd.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_in = stream[cycle];
       #4;
@@ -214,12 +220,14 @@ module scan_shift_tb;
         end
         expected = stream[source][chain] ^ inverts[chain];
         if (scan_out[chain] !== expected) begin
-          if (source < zeros || source >= zeros + ones + RANDOM_BITS) begin
+          if (source < zeros) begin
             zero_errors[chain]++;
           end else if (source < zeros + ones) begin
             one_errors[chain]++;
-          end else begin
+          end else if (source < patterns) begin
             random_errors[chain]++;
+          end else begin
+            probe_errors[chain]++;
           end
           if (reported < 10) begin
             $display("scan shift: chain %0d cycle %0d: scan_out %b, wanted %b (bit %0d shifted in)", chain, cycle,
@@ -234,37 +242,20 @@ module scan_shift_tb;
       #5;
       clk = 1'b0;
       ring_clk = 1'b0;
-      if (cycle % 2000 == 1999) begin
-        $display("scan shift: %0d of %0d stream cycles", cycle + 1, cycles);
+      if (cycle % 5000 == 4999) begin
+        $display("scan shift: %0d of %0d cycles", cycle + 1, cycles);
+        $fflush;
       end
     end
 
-    // Probe loads: load 0 shifts in zeros, so each flop shows the parity of the inversions before its output. The
-    // next loads shift in the bits of each flop's position, counted from scan_in, and then those of its chain, so
-    // that every flop shows where it stands.
-    for (int load = 0; load < probe_count; load++) begin
-      for (int cycle = 0; cycle < longest; cycle++) begin
-        logic [CHAINS-1:0] value;
-        int position;
-        position = longest - cycle;
-        for (int chain = 0; chain < CHAINS; chain++) begin
-          if (load == 0 || position > lengths[chain]) value[chain] = 1'b0;
-          else if (load <= position_bits) value[chain] = position[load - 1];
-          else value[chain] = chain[load - 1 - position_bits];
-        end
-        shift_cycle(value);
-      end
-      $display("scan shift: probe load %0d of %0d done", load + 1, probe_count);
-    end
-
-    // Report each chain: the flush of 0s must leave it at its parity, and the first 1 must arrive after its length
+    // Report each chain: the flush of 0s must leave it at its inversion, and the first 1 must arrive after its length
     $display("");
-    $display("chain  length  inverts  arrived  zeros  ones  random");
+    $display("chain  length  inverts  arrived  zeros  ones  random  probe");
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("%5d  %6d  %7d  %7d  %5d  %4d  %6d", chain, lengths[chain], inverts[chain], arrival[chain],
-               zero_errors[chain], one_errors[chain], random_errors[chain]);
-      if (zero_errors[chain] || one_errors[chain] || random_errors[chain] || arrival[chain] != lengths[chain]
-          || held[chain] !== inverts[chain]) begin
+      $display("%5d  %6d  %7d  %7d  %5d  %4d  %6d  %5d", chain, lengths[chain], inverts[chain], arrival[chain],
+               zero_errors[chain], one_errors[chain], random_errors[chain], probe_errors[chain]);
+      if (zero_errors[chain] || one_errors[chain] || random_errors[chain] || probe_errors[chain]
+          || arrival[chain] != lengths[chain] || held[chain] !== inverts[chain]) begin
         failed++;
       end
     end

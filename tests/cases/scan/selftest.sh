@@ -2,7 +2,8 @@
 # Scan check self-tests
 
 # Usage: tests/cases/scan/selftest.sh chains|shift. LEVEL (lcp_cam by default), DATABASE, CHAINS, NETLIST,
-# DEFINITIONS and PARTITION_NETLIST override the level's build files.
+# DEFINITIONS and PARTITION_NETLIST override the level's build files. The runs on corrupted definitions reuse the
+# shift check's build in SHIFT_WORK.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 part=${1:-}
@@ -59,6 +60,7 @@ chains)
 shift)
     netlist=${NETLIST:-build/$level/final.v}
     definitions=${DEFINITIONS:-build/$level/scan_definitions.txt}
+    work=${SHIFT_WORK:-build/check_scan/shift_$level}
     arguments=(--level "$level")
     if [ "$level" = lcp_top ]; then
         arguments+=(--partition-netlist "${PARTITION_NETLIST:-build/lcp_cam/final.v}")
@@ -68,15 +70,15 @@ shift)
     python3 tests/cases/scan/corrupt_definitions.py swap "$definitions" "$out/swapped.txt" \
         | tee "$out/swapped_definitions.log" || { echo "scan selftest: FAIL"; exit 1; }
     python3 checks/scan_shift/run.py "${arguments[@]}" --netlist "$netlist" --definitions "$out/swapped.txt" \
-        --work "$out/shift" > "$out/shift_swapped.log" 2>&1
+        --work "$work" > "$out/shift_swapped.log" 2>&1
     expect_failure "the swapped definitions" $? "$out/shift_swapped.log" "SCAN SHIFT FAIL" "2 misplaced" \
-        "is flop 101 of chain 0 with"
+        "the code of flop 101 of chain 0"
 
     # Count one inversion too many on a chain in a copy of the definitions
     python3 tests/cases/scan/corrupt_definitions.py invert "$definitions" "$out/inverted.txt" \
         | tee "$out/inverted_definitions.log" || { echo "scan selftest: FAIL"; exit 1; }
     python3 checks/scan_shift/run.py "${arguments[@]}" --netlist "$netlist" --definitions "$out/inverted.txt" \
-        --work "$out/shift" > "$out/shift_inverted.log" 2>&1
+        --work "$work" > "$out/shift_inverted.log" 2>&1
     expect_failure "the wrong inversion count" $? "$out/shift_inverted.log" "SCAN SHIFT FAIL" "scan shift: 1 of" \
         "0 misplaced"
 
