@@ -54,7 +54,7 @@ check-scan-shift: scan-definitions
 
 check-scan-shift-selftest: scan-definitions
 	LEVEL=lcp_cam NETLIST=$(CAM)/final.v DEFINITIONS=$(CAM)/scan_definitions.txt \
-	    SHIFT_WORK=$(BUILD_DIR)/check_scan/shift_lcp_cam tests/cases/scan/selftest.sh shift
+	    SHIFT_WORK=$(BUILD_DIR)/check_scan/shift_lcp_cam THREADS=$(THREADS) tests/cases/scan/selftest.sh shift
 
 # Check that no control output is unknown after reset, and run the memory test on the final netlists
 check-reset-x:

@@ -177,7 +177,10 @@ def build(args, sources, netlists):
         config.write_text("`verilator_config\nhier_block -module \"lcp_cam\"\n")
         command[1:1] = ["-DTOP_LEVEL", "--hierarchical", str(config)]
 
-    digest = hashlib.sha256(" ".join(command).encode())
+    # Leave the job count out of the build's stamp, so that a run with other settings reuses the build
+    jobs = {"-j", "--build-jobs"}
+    digest = hashlib.sha256(" ".join(word for index, word in enumerate(command)
+                                     if word not in jobs and command[index - 1] not in jobs).encode())
     for source in [HERE / "scan_shift_tb.sv", *sources, *netlists]:
         digest.update(Path(source).read_bytes())
     stamp = args.work / "build.stamp"

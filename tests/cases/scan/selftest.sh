@@ -2,8 +2,8 @@
 # Scan check self-tests
 
 # Usage: tests/cases/scan/selftest.sh chains|shift. LEVEL (lcp_cam by default), DATABASE, CHAINS, NETLIST,
-# DEFINITIONS and PARTITION_NETLIST override the level's build files. The runs on corrupted definitions reuse the
-# shift check's build in SHIFT_WORK.
+# DEFINITIONS and PARTITION_NETLIST override the level's build files, and THREADS sets the build jobs. The runs on
+# corrupted definitions reuse the shift check's build in SHIFT_WORK.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 part=${1:-}
@@ -61,7 +61,7 @@ shift)
     netlist=${NETLIST:-build/$level/final.v}
     definitions=${DEFINITIONS:-build/$level/scan_definitions.txt}
     work=${SHIFT_WORK:-build/check_scan/shift_$level}
-    arguments=(--level "$level")
+    arguments=(--level "$level" --threads "${THREADS:-2}")
     if [ "$level" = lcp_top ]; then
         arguments+=(--partition-netlist "${PARTITION_NETLIST:-build/lcp_cam/final.v}")
     fi
