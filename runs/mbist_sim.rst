@@ -1,11 +1,12 @@
 Memory test on the final netlists
 =================================
 
-``make check-mbist-sim THREADS=2`` ran the memory test through the TAP on the top's final netlist from its first
-detailed routing round (``runs/top_route.rst``, the netlist that ``runs/top_signoff.rst`` judged) with eight copies
-of the partition's final netlist of its second routed pass (``runs/second_partition.rst``). Both are gate level, with
-the kit's cell models and the SRAM model with planted stuck bits. The earlier run of this test had used the top's
-synthesized netlist, and left ``u_cam5`` without a fault.
+``sim/mbist/run.sh`` with two threads (what ``make check-mbist-sim THREADS=2`` runs) ran the memory test through the
+TAP on the top's final netlist from its first detailed routing round (``runs/top_route.rst``, the netlist that
+``runs/top_signoff.rst`` judged) with eight copies of the partition's final netlist of its second routed pass
+(``runs/second_partition.rst``). Both are gate level, with the kit's cell models and the SRAM model with planted
+stuck bits. The earlier run of this test had used the top's synthesized netlist, and left ``u_cam5`` without a
+fault.
 
 Changes
 -------
@@ -38,7 +39,8 @@ The Verilator build took 738 s with two jobs, and each run 17 s::
    FIGURE mbist_cycles 15010
    MBIST SIM PASS
 
-The self-test (``make check-mbist-sim-selftest``) refused both wrong claims::
+The self-test (``sim/mbist/run.sh selftest``, which ``make check-mbist-sim-selftest`` runs) refused both wrong
+claims::
 
    [17277000] ERROR: u_cam2 bank 4: fail 0 at 00, expected a fail at 00
    [17277000] ERROR: u_cam2 bank 5: fail 1 at 00, expected a pass
