@@ -4,13 +4,25 @@
 
 module scan_shift_tb;
 
-  // CHAINS, LENGTHS, SHORTEST and LONGEST come from the chain files
-  `include "chains.svh"
-
+`ifdef TOP_LEVEL
+  localparam int CHAINS = 32;
+`else
+  localparam int CHAINS = 4;
+`endif
   localparam int RANDOM_BITS = 256;
-  localparam int ZEROS = LONGEST;
-  localparam int ONES = LONGEST;
-  localparam int CYCLES = ZEROS + ONES + RANDOM_BITS + LONGEST;
+
+  // Each chain's probe codes are its flops' positions XOR its own key, so that a flop shows the wrong code in any
+  // other chain. The key is odd times the chain, so no two chains share one.
+  localparam int CHAIN_KEY = 521;
+
+  // Chain lengths and inversions come from the chain definitions, through the plan that the run script writes
+  int lengths [CHAINS];
+  bit inverts [CHAINS];
+  int shortest;
+  int longest;
+  int position_bits;
+  int probe_start;
+  int probe_count;
 
   // Hold the mode and reset ports as shift mode has them, with the TAP in reset
   wire tck = 1'b0;
@@ -89,27 +101,92 @@ module scan_shift_tb;
   );
 `endif
 
-  logic [CHAINS-1:0] stream [CYCLES];
+  logic [CHAINS-1:0] stream [];
+  int zeros;
+  int ones;
+  int patterns;
+  int cycles;
   int zero_errors [CHAINS];
   int one_errors [CHAINS];
   int random_errors [CHAINS];
+  int probe_errors [CHAINS];
   int arrival [CHAINS];
   logic [CHAINS-1:0] held;
   int reported = 0;
   int failed = 0;
 
+  // Read the plan: one line for each chain
+  task automatic read_plan();
+    string file_name;
+    int file;
+    int chain;
+    int length;
+    int invert;
+    int found = 0;
+
+    if (!$value$plusargs("plan=%s", file_name)) $fatal(1, "scan shift: no +plan=FILE");
+    file = $fopen(file_name, "r");
+    if (file == 0) $fatal(1, "scan shift: cannot open %s", file_name);
+    while ($fscanf(file, "%d %d %d", chain, length, invert) == 3) begin
+      if (chain < 0 || chain >= CHAINS || length < 1) $fatal(1, "scan shift: bad plan line for chain %0d", chain);
+      lengths[chain] = length;
+      inverts[chain] = invert[0];
+      found++;
+    end
+    $fclose(file);
+    if (found != CHAINS) $fatal(1, "scan shift: %0d chains in %s, wanted %0d", found, file_name, CHAINS);
+    shortest = lengths[0];
+    longest = lengths[0];
+    foreach (lengths[index]) begin
+      if (lengths[index] < shortest) shortest = lengths[index];
+      if (lengths[index] > longest) longest = lengths[index];
+    end
+  endtask
+
+  // Check the probe schedule that the run script gave the flop models
+  task automatic check_probes();
+    int start;
+    int period;
+    int count;
+
+    if (!$value$plusargs("probe_start=%d", start) || !$value$plusargs("probe_period=%d", period)
+        || !$value$plusargs("probe_count=%d", count) || start != probe_start || period != longest
+        || count != probe_count) begin
+      $fatal(1, "scan shift: the probe plusargs differ from edges %0d + k * %0d, k < %0d", probe_start, longest,
+             probe_count);
+    end
+  endtask
+
   initial begin
-    // Build each chain's stream: a flush of 0s, a flush of 1s, random bits, then 0s to shift them out
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    // Plan the stream: 0s to flush every chain, 1s to time the first 1, random bits, then the probe loads. Probe
+    // load 0 shifts in 0s, so each flop shows the parity of the inversions before its output. Load k shifts in bit
+    // k - 1 of each flop's code, so each flop shows its position.
+    read_plan();
+    position_bits = $clog2(longest + 1);
+    probe_count = 1 + position_bits;
+    zeros = longest;
+    ones = longest;
+    patterns = zeros + ones + RANDOM_BITS;
+    probe_start = patterns + longest;
+    cycles = patterns + probe_count * longest;
+    check_probes();
+    stream = new[cycles];
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle < ZEROS) begin
+        int load;
+        int position;
+        int code;
+        load = (cycle - patterns) / longest;
+        position = longest - (cycle - patterns) % longest;
+        code = position ^ ((CHAIN_KEY * chain) & ((1 << position_bits) - 1));
+        if (cycle < zeros) begin
           stream[cycle][chain] = 1'b0;
-        end else if (cycle < ZEROS + ONES) begin
+        end else if (cycle < zeros + ones) begin
           stream[cycle][chain] = 1'b1;
-        end else if (cycle < ZEROS + ONES + RANDOM_BITS) begin
+        end else if (cycle < patterns) begin
           stream[cycle][chain] = 1'($urandom);
         end else begin
-          stream[cycle][chain] = 1'b0;
+          stream[cycle][chain] = load > 0 && position <= lengths[chain] && code[load - 1];
         end
       end
     end
@@ -117,37 +194,40 @@ module scan_shift_tb;
       zero_errors[chain] = 0;
       one_errors[chain] = 0;
       random_errors[chain] = 0;
+      probe_errors[chain] = 0;
       arrival[chain] = -1;
     end
-    $display("scan shift: %0d chains of %0d to %0d flops, %0d shift cycles at 100 MHz", CHAINS,
-             SHORTEST, LONGEST, CYCLES);
+    $display("scan shift: %0d chains of %0d to %0d flops, %0d shift cycles at 100 MHz with %0d probe loads", CHAINS,
+             shortest, longest, cycles, probe_count);
 
-    // Shift: drive scan_in while the clocks are low, sample scan_out 1 ns before the rising edge.
-    // Each flop inverts, so a bit leaves a chain of L flops inverted when L is odd.
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    // Shift: drive scan_in while the clocks are low, and sample scan_out 1 ns before the rising edge. A bit leaves
+    // a chain after its length in cycles, inverted when the chain's inversion count is odd.
+    for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_in = stream[cycle];
       #4;
-      if (cycle == ZEROS) begin
+      if (cycle == zeros) begin
         held = scan_out;
       end
       for (int chain = 0; chain < CHAINS; chain++) begin
         int source;
         logic expected;
-        source = cycle - LENGTHS[chain];
-        if (cycle > ZEROS && arrival[chain] < 0 && scan_out[chain] !== held[chain]) begin
-          arrival[chain] = cycle - ZEROS;
+        source = cycle - lengths[chain];
+        if (cycle > zeros && arrival[chain] < 0 && scan_out[chain] !== held[chain]) begin
+          arrival[chain] = cycle - zeros;
         end
         if (source < 0) begin
           continue;
         end
-        expected = stream[source][chain] ^ 1'(LENGTHS[chain] % 2);
+        expected = stream[source][chain] ^ inverts[chain];
         if (scan_out[chain] !== expected) begin
-          if (source < ZEROS || source >= ZEROS + ONES + RANDOM_BITS) begin
+          if (source < zeros) begin
             zero_errors[chain]++;
-          end else if (source < ZEROS + ONES) begin
+          end else if (source < zeros + ones) begin
             one_errors[chain]++;
-          end else begin
+          end else if (source < patterns) begin
             random_errors[chain]++;
+          end else begin
+            probe_errors[chain]++;
           end
           if (reported < 10) begin
             $display("scan shift: chain %0d cycle %0d: scan_out %b, wanted %b (bit %0d shifted in)", chain, cycle,
@@ -162,31 +242,30 @@ module scan_shift_tb;
       #5;
       clk = 1'b0;
       ring_clk = 1'b0;
-      if (cycle % 2000 == 1999) begin
-        $display("scan shift: %0d of %0d cycles", cycle + 1, CYCLES);
+      if (cycle % 5000 == 4999) begin
+        $display("scan shift: %0d of %0d cycles", cycle + 1, cycles);
+        $fflush;
       end
     end
 
-    // Report each chain: the flush of 0s must leave it at its parity, and the first 1 must arrive after its length
+    // Report each chain: the flush of 0s must leave it at its inversion, and the first 1 must arrive after its length
     $display("");
-    $display("chain  length  parity  arrived  zeros  ones  random");
+    $display("chain  length  inverts  arrived  zeros  ones  random  probe");
     for (int chain = 0; chain < CHAINS; chain++) begin
-      int parity;
-      parity = LENGTHS[chain] % 2;
-      $display("%5d  %6d  %6d  %7d  %5d  %4d  %6d", chain, LENGTHS[chain], parity, arrival[chain],
-               zero_errors[chain], one_errors[chain], random_errors[chain]);
-      if (zero_errors[chain] || one_errors[chain] || random_errors[chain] || arrival[chain] != LENGTHS[chain]
-          || held[chain] !== 1'(parity)) begin
+      $display("%5d  %6d  %7d  %7d  %5d  %4d  %6d  %5d", chain, lengths[chain], inverts[chain], arrival[chain],
+               zero_errors[chain], one_errors[chain], random_errors[chain], probe_errors[chain]);
+      if (zero_errors[chain] || one_errors[chain] || random_errors[chain] || probe_errors[chain]
+          || arrival[chain] != lengths[chain] || held[chain] !== inverts[chain]) begin
         failed++;
       end
     end
     $display("");
     if (failed) begin
       $display("scan shift: %0d of %0d chains failed", failed, CHAINS);
-      $display("SCAN SHIFT FAIL");
+      $display("STREAM FAIL");
     end else begin
-      $display("scan shift: every chain shifted at its length and parity");
-      $display("SCAN SHIFT PASS");
+      $display("scan shift: every chain streamed at its length and inversion");
+      $display("STREAM PASS");
     end
     $finish;
   end
