@@ -56,6 +56,7 @@
       "+test=mbist",
       "+test=tap",
       "+test=drain",
+      "+test=drain_abort",
       "+test=resets",
       "+test=ring",
       "+test=mbist_fault +sram_stuck=5a"

@@ -86,10 +86,12 @@ class TopCase:
         self.send(lcp.point_word(*coordinates, self.generator.randrange(256), tag))
         return True
 
-    def single_point(self, camera, column, row, depth):
+    def single_point(self, camera, column, row, depth, geometry=None):
         """A point on (column, row) that the top sends to this camera alone."""
+        if geometry is None:
+            geometry = camera_geometry(camera)
         for fraction in ((0.5, 0.5), (0.25, 0.5), (0.75, 0.5), (0.5, 0.25), (0.5, 0.75)):
-            coordinates = camera_geometry(camera).point_at(column, row, depth, self.generator, fraction)
+            coordinates = geometry.point_at(column, row, depth, self.generator, fraction)
             if coordinates is None:
                 continue
             word = lcp.point_word(*coordinates, self.generator.randrange(256), 0)
@@ -340,7 +342,7 @@ def drain_abort_traffic(case, camera):
         case.marker(camera, column)
 
 
-def held_columns(case, camera):
+def held_columns(case, camera, geometry=None):
     """Two columns at the next retire position and a marker that retires both.
 
     The bench holds the first column's packet on dep_tready, so the second column is ready but cannot start
@@ -351,7 +353,7 @@ def held_columns(case, camera):
     street = Street(generator, base + 20)
     for column in (base, base + 1):
         for row in beam_rows(16):
-            case.single_point(camera, column, row, street.depth(column, row))
+            case.single_point(camera, column, row, street.depth(column, row), geometry)
     case.marker(camera, base + 3)
     return base + 1
 
@@ -380,6 +382,38 @@ def blocked_markers(case, camera):
     for row in generator.sample(range(lcp.ROWS), 11):
         case.single_point(camera, held + 16, row, generator.randrange(300, 3000))
     for column in range(held + 3, held + 23):
+        case.marker(camera, column)
+
+
+def column_behind(case, camera):
+    """A column whose marker arrives while the bench holds another camera's packet, so its own packet waits.
+
+    Returns the column. The partition has started the column when a memory test is requested, so it drains
+    until its packet can leave.
+    """
+    generator = case.generator
+    base = case.top.partitions[camera].next_retire
+    street = Street(generator, base + 20)
+    for column in (base, base + 1):
+        for row in beam_rows(16):
+            case.single_point(camera, column, row, street.depth(column, row))
+    case.marker(camera, base + 2)
+    return base
+
+
+def waiting_markers(case, camera, held, geometry):
+    """Points that fill the replay queue for the held slot, then markers with the camera's own matrix among them.
+
+    Everything before runs on the matrix of another geometry, so the traffic after the segment shows whether
+    the matrix words that waited in the FIFO were loaded.
+    """
+    generator = case.generator
+    for row in generator.sample(range(lcp.ROWS), 11):
+        case.single_point(camera, held + 16, row, generator.randrange(300, 3000), geometry)
+    for column in range(held + 3, held + 13):
+        case.marker(camera, column)
+    case.load_matrix(camera)
+    for column in range(held + 13, held + 19):
         case.marker(camera, column)
 
 
@@ -540,6 +574,66 @@ def drain_case():
     return case
 
 
+def drain_abort_case():
+    """Memory tests stopped by writing 0 while cameras 0 and 4 drain, each followed by a new frame."""
+    case = TopCase("drain_abort", seed=27)
+    generator = case.generator
+    case.ring_write(0, 0x01, 0x11)
+    for camera in (0, 4):
+        for edge, (a, b) in enumerate(edge_coefficients(camera, 40, 40)):
+            case.ring_write(0, 0x10 + 4 * camera + 2 * edge, a & 0xFF)
+            case.ring_write(0, 0x11 + 4 * camera + 2 * edge, b & 0xFF)
+        case.load_matrix(camera)
+    for row in generator.sample(range(lcp.ROWS), DRAIN_DROPS):
+        case.single_point(0, 20, row, generator.randrange(300, 3000))
+    case.end_segment()
+
+    # Points wait in camera 0's FIFO behind a full replay queue, as in the drain case
+    held = held_columns(case, 0)
+    column_behind(case, 4)
+    for row in generator.sample(range(lcp.ROWS), 27):
+        case.single_point(0, held + 16, row, generator.randrange(300, 3000))
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    # Camera 4 first, whose words enter its FIFO right after the write while it still drains
+    new_frame(case)
+
+    # Markers and a matrix wait in camera 0's FIFO behind a full marker queue
+    geometry = Camera(azimuth_degrees=8.0, pitch_degrees=4.0)
+    for word in lcp.matrix_words(0, geometry.matrix):
+        case.send(word)
+    held = held_columns(case, 0, geometry)
+    column_behind(case, 4)
+    waiting_markers(case, 0, held, geometry)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    new_frame(case)
+
+    # Fill the replay queue and the FIFO once more, which needs every credit back, then retire the waiting column
+    blocked_points(case, 0)
+    case.end_segment()
+    case.marker(0, case.top.partitions[0].m_last + 16)
+    case.command(COMMAND_DRAIN)
+    read_drop_count(case, 0)
+    case.end_segment()
+
+    # The design discards the waiting words uncounted, so the model may drop no point after the first two
+    assert case.top.partitions[0].drop_count == DRAIN_DROPS
+    assert case.top.partitions[4].drop_count == 0
+    return case
+
+
+def new_frame(case):
+    """Three columns of camera 4, then three of camera 0, from column 0."""
+    for camera in (4, 0):
+        assert case.top.partitions[camera].m_last == 0
+        short_traffic(case, (camera,))
+    case.command(COMMAND_DRAIN)
+    read_drop_count(case, 0)
+    read_drop_count(case, 4)
+    case.end_segment()
+
+
 def resets_case():
     """Traffic around each reset, every camera enabled, two with a matrix."""
     case = TopCase("resets", seed=24)
@@ -666,7 +760,7 @@ def ring_case():
     return case
 
 
-CASES = (ingress_case, mbist_case, tap_case, drain_case, resets_case, ring_case)
+CASES = (ingress_case, mbist_case, tap_case, drain_case, drain_abort_case, resets_case, ring_case)
 
 
 def main():

@@ -1073,6 +1073,104 @@ module lcp_top_tb;
     $display("[%0t] drain: new columns after the second test, DROP_COUNT as before it", $time);
   endtask
 
+  // A memory test stopped by writing 0 while camera 0 drains behind a held packet, with its input FIFO full of
+  // words that wait for a replay or marker entry, and camera 4 drains behind it with a packet that it has started.
+  // The new frame is presented at once and starts with camera 4, which has credits, so its words arrive while it
+  // still drains.
+  task automatic drain_abort_test(int segment);
+    logic [7:0] status;
+    int held_column;
+    int behind_column;
+    int headers_before;
+    int lost;
+    int quiet;
+    longint start;
+
+    // Hold the first packet of the segment with the rest of the stream queued behind it
+    start_segment(segment);
+    wait (packet_open && packet_camera == 0 && packet_words >= 20);
+    core_edge();
+    dep_tready = 1'b0;
+    wait_feeder(5000);
+    held_column = int'(case_out[packet_offset + 1][58:51]);
+    behind_column = int'(case_out[expected_packets[4][0] + 1][58:51]);
+    headers_before = header_columns.size();
+    $display("[%0t] drain_abort: dep_tready low at word %0d of column %0d, camera 4 column %0d behind it", $time,
+             packet_words, held_column, behind_column);
+
+    // Request the test and stop it while the partitions still drain
+    mbist_write(1'b1);
+    repeat (500) @(posedge clk);
+    mbist_status(status);
+    if (status[3:0] != 4'b0010) begin
+      error($sformatf("MBIST_STATUS %b with dep_tready low, expected the partitions draining", status));
+    end
+    mbist_write(1'b0);
+    start = tap_update_cycle;
+    start_segment(segment + 1, 1'b1);
+    $display("[%0t] drain_abort: run bit cleared during the drain, new frame presented", $time);
+
+    // Release the held packet and let every started packet leave. The new frame can't reach the output before the
+    // window clear, which takes 256 cycles.
+    repeat (100) @(posedge clk);
+    core_edge();
+    dep_tready = 1'b1;
+    quiet = 0;
+    while (quiet < 64 && cycle - start < 5000) begin
+      @(posedge clk);
+      quiet = packet_open ? 0 : quiet + 1;
+    end
+    if (packet_open) error("a packet still open 5000 cycles after the run bit was cleared");
+
+    // Only the column behind the held one and camera 4's started column may have left, once each
+    for (int index = headers_before; index < header_columns.size(); index++) begin
+      bit allowed;
+      allowed = (header_cameras[index] == 0 && header_columns[index] == held_column + 1)
+             || (header_cameras[index] == 4 && header_columns[index] == behind_column);
+      for (int earlier = headers_before; earlier < index; earlier++) begin
+        if (header_cameras[earlier] == header_cameras[index] && header_columns[earlier] == header_columns[index]) begin
+          allowed = 1'b0;
+        end
+      end
+      if (!allowed) begin
+        error($sformatf("camera %0d column %0d left after the run bit was cleared", header_cameras[index],
+                        header_columns[index]));
+      end
+    end
+    lost = abandon_segment(segment);
+    $display("[%0t] drain_abort: held packet whole, %0d packets after it, %0d columns discarded", $time,
+             header_columns.size() - headers_before, lost);
+
+    // The new frame must match the model on the cleared windows, DROP_COUNT included. Its drain command waits up to
+    // 100,000 cycles for missing packets.
+    wait_feeder(120000);
+    mbist_status(status);
+    if (status[1:0] != 2'b00) error($sformatf("MBIST_STATUS %b after the new frame, expected the engines stopped", status));
+    $display("[%0t] drain_abort: new frame done, %0d packets received, MBIST_STATUS %b", $time, packets_received,
+             status);
+  endtask
+
+  task automatic test_drain_abort();
+    power_up();
+    load_case("drain_abort");
+    run_segment(0);
+
+    // Points wait in the FIFO, then markers and a matrix
+    drain_abort_test(1);
+    drain_abort_test(3);
+
+    // Fill the replay queue and the FIFO again, which takes every credit of camera 0
+    start_segment(5);
+    wait (packet_open && packet_camera == 0 && packet_words >= 20);
+    core_edge();
+    dep_tready = 1'b0;
+    wait_feeder(5000);
+    core_edge();
+    dep_tready = 1'b1;
+    run_segment(6);
+    $display("[%0t] drain_abort: every credit back, DROP_COUNT as before the aborts", $time);
+  endtask
+
   task automatic test_tap();
     logic [3:0] captured;
 
@@ -1493,6 +1591,7 @@ module lcp_top_tb;
       "mbist_fault": test_mbist_fault();
       "tap": test_tap();
       "drain": test_drain();
+      "drain_abort": test_drain_abort();
       "resets": test_resets();
       "ring": test_ring();
       default: error($sformatf("unknown test %s", test_name));
