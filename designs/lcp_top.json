@@ -57,6 +57,7 @@
       "+test=tap",
       "+test=drain",
       "+test=drain_abort",
+      "+test=precision",
       "+test=resets",
       "+test=ring",
       "+test=mbist_fault +sram_stuck=5a"

@@ -306,6 +306,75 @@ def saturated_pair(case, camera):
     raise AssertionError(f"no saturating point found for camera {camera} column {column}")
 
 
+def reciprocal_parts(matrix, x, y, z):
+    """Scaled image axes, reciprocal and depth of a point, in the partition's arithmetic, or None when culled."""
+    accumulators = [sum(matrix[i][k] * (x, y, z)[k] for k in range(3)) + (matrix[i][3] << lcp.ROW_SHIFTS[i])
+                    for i in range(3)]
+    depth = accumulators[2] >> 16
+    if depth < lcp.DEPTH_MIN or depth > lcp.DEPTH_MAX:
+        return None
+    shift = 16 - depth.bit_length()
+    mantissa = depth << shift
+    seed = lcp.RECIPROCAL[(mantissa >> 8) & 0x7F]
+    reciprocal = seed + ((-(seed * (mantissa * seed - (1 << 31)))) >> 31)
+    limit = 1 << 19
+    scaled = [min(max(accumulators[a] >> (16 - shift), -limit), limit - 1) for a in (0, 1)]
+    return scaled, reciprocal, depth
+
+
+def edge_coordinate(coefficient, target, reciprocal, step):
+    """A coordinate whose axis lands on pixel target, and on target + step if the reciprocal were off by step.
+
+    The axis is (coefficient * k) >> 16 scaled by the reciprocal, as for a point at a depth of 0x8000 or more.
+    Returns None when no such coordinate exists.
+    """
+    scale = 1 << 23
+    if step < 0:
+        low = -(-target * scale // reciprocal)
+        high = (target * scale - 1) // (reciprocal - 1)
+    else:
+        low = -(-(target + 1) * scale // (reciprocal + 1))
+        high = ((target + 1) * scale - 1) // reciprocal
+    for axis in range(low, high + 1):
+        k = -(-axis * 65536 // coefficient)
+        if 1 <= k <= 8191 and coefficient * k >> 16 == axis:
+            return k
+    return None
+
+
+def precision_sweep(case, depth_base, count, columns):
+    """Points on pixel edges at depths from depth_base, each of which moves by a pixel if its reciprocal is one off.
+
+    Column and row move in opposite directions, so every point shows an error of either sign. The matrix sets the
+    depth to z + depth_base and the image axes to x and 2y, with no normalizing shift.
+    """
+    generator = case.generator
+    matrix = [[65536, 0, 0, 0], [0, 131071, 0, 0], [0, 0, 65536, depth_base]]
+    for camera in range(lcp.CAMERAS):
+        for word in lcp.matrix_words(camera, matrix):
+            case.send(word)
+    placed = []
+    while len(placed) < count:
+        depth = generator.randrange(max(depth_base - 8192, 0x8000), min(depth_base + 8192, lcp.DEPTH_MAX + 1))
+        mantissa = depth
+        seed = lcp.RECIPROCAL[(mantissa >> 8) & 0x7F]
+        reciprocal = seed + ((-(seed * (mantissa * seed - (1 << 31)))) >> 31)
+        column = generator.choice(columns)
+        row = generator.randrange(1, lcp.ROWS - 1)
+        step = generator.choice((-1, 1))
+        x = edge_coordinate(65536, column, reciprocal, step)
+        y = edge_coordinate(131071, row, reciprocal, -step)
+        if x is None or y is None:
+            continue
+        word = lcp.point_word(x, y, depth - depth_base, generator.randrange(256), 0)
+        scaled, check, _ = reciprocal_parts(matrix, x, y, depth - depth_base)
+        assert check == reciprocal and scaled == [x, 131071 * y >> 16]
+        assert case.top.partitions[0].locate(word) == (column, row, depth)
+        placed.append((column, word))
+    for _, word in sorted(placed, key=lambda item: item[0]):
+        case.send(word)
+
+
 def image_axes(matrix, x, y, z):
     """Column of a point and whether its scaled image row saturates low, in the partition's arithmetic."""
     accumulators = [sum(matrix[i][k] * (x, y, z)[k] for k in range(3)) + (matrix[i][3] << lcp.ROW_SHIFTS[i])
@@ -634,6 +703,25 @@ def new_frame(case):
     case.end_segment()
 
 
+def precision_case():
+    """Reciprocal and perspective over the whole depth range with no normalizing shift, in every camera."""
+    case = TopCase("precision", seed=28)
+
+    # Keep every layer and fill no hole, so that each depth shows where it landed
+    for hop in range(1, lcp.PARTITION_HOPS + 1):
+        case.ring_write(hop, 0x01, 0xFF)
+        case.ring_write(hop, 0x02, 0xFF)
+        case.ring_write(hop, 0x03, 0x09)
+    columns = list(range(1, 15))
+    precision_sweep(case, 40960, 512, columns)
+    precision_sweep(case, 57343, 512, columns)
+    for camera in range(lcp.CAMERAS):
+        case.marker(camera, 16)
+    case.command(COMMAND_DRAIN)
+    case.end_segment()
+    return case
+
+
 def resets_case():
     """Traffic around each reset, every camera enabled, two with a matrix."""
     case = TopCase("resets", seed=24)
@@ -760,7 +848,7 @@ def ring_case():
     return case
 
 
-CASES = (ingress_case, mbist_case, tap_case, drain_case, drain_abort_case, resets_case, ring_case)
+CASES = (ingress_case, mbist_case, tap_case, drain_case, drain_abort_case, precision_case, resets_case, ring_case)
 
 
 def main():

@@ -8,7 +8,7 @@ module lcp_top_tb;
   localparam int BANKS = 8;
   localparam int ROWS = 128;
   localparam int PACKET_WORDS = ROWS + 1;
-  localparam int CASE_WORDS = 8192;
+  localparam int CASE_WORDS = 16384;
   localparam int MAX_ERRORS = 20;
   localparam logic [63:0] EMPTY_WORD = '1;
   localparam real RING_PERIOD = 10.0;
@@ -1171,6 +1171,13 @@ module lcp_top_tb;
     $display("[%0t] drain_abort: every credit back, DROP_COUNT as before the aborts", $time);
   endtask
 
+  task automatic test_precision();
+    power_up();
+    load_case("precision");
+    run_segment(0);
+    $display("[%0t] precision: %0d packets, every point on a pixel edge in every camera", $time, packets_received);
+  endtask
+
   task automatic test_tap();
     logic [3:0] captured;
 
@@ -1592,6 +1599,7 @@ module lcp_top_tb;
       "tap": test_tap();
       "drain": test_drain();
       "drain_abort": test_drain_abort();
+      "precision": test_precision();
       "resets": test_resets();
       "ring": test_ring();
       default: error($sformatf("unknown test %s", test_name));
