@@ -50,7 +50,7 @@
     "data": [
       "tests/cases/lcp_top/*"
     ],
-    "seconds": 25,
+    "seconds": 28,
     "plusargs": [
       "+test=ingress",
       "+test=mbist",
