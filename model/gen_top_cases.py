@@ -346,7 +346,7 @@ def precision_sweep(case, depth_base, count, columns):
     """Points on pixel edges at depths from depth_base, each of which moves by a pixel if its reciprocal is one off.
 
     Column and row move in opposite directions, so every point shows an error of either sign. The matrix sets the
-    depth to z + depth_base and the image axes to x and 2y, with no normalizing shift.
+    depth to z + depth_base and the scaled image axes to x and 2y - 1, with no normalizing shift.
     """
     generator = case.generator
     matrix = [[65536, 0, 0, 0], [0, 131071, 0, 0], [0, 0, 65536, depth_base]]
