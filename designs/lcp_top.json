@@ -50,12 +50,14 @@
     "data": [
       "tests/cases/lcp_top/*"
     ],
-    "seconds": 25,
+    "seconds": 28,
     "plusargs": [
       "+test=ingress",
       "+test=mbist",
       "+test=tap",
       "+test=drain",
+      "+test=drain_abort",
+      "+test=precision",
       "+test=resets",
       "+test=ring",
       "+test=mbist_fault +sram_stuck=5a"

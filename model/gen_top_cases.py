@@ -86,10 +86,12 @@ class TopCase:
         self.send(lcp.point_word(*coordinates, self.generator.randrange(256), tag))
         return True
 
-    def single_point(self, camera, column, row, depth):
+    def single_point(self, camera, column, row, depth, geometry=None):
         """A point on (column, row) that the top sends to this camera alone."""
+        if geometry is None:
+            geometry = camera_geometry(camera)
         for fraction in ((0.5, 0.5), (0.25, 0.5), (0.75, 0.5), (0.5, 0.25), (0.5, 0.75)):
-            coordinates = camera_geometry(camera).point_at(column, row, depth, self.generator, fraction)
+            coordinates = geometry.point_at(column, row, depth, self.generator, fraction)
             if coordinates is None:
                 continue
             word = lcp.point_word(*coordinates, self.generator.randrange(256), 0)
@@ -304,6 +306,75 @@ def saturated_pair(case, camera):
     raise AssertionError(f"no saturating point found for camera {camera} column {column}")
 
 
+def reciprocal_parts(matrix, x, y, z):
+    """Scaled image axes, reciprocal and depth of a point, in the partition's arithmetic, or None when culled."""
+    accumulators = [sum(matrix[i][k] * (x, y, z)[k] for k in range(3)) + (matrix[i][3] << lcp.ROW_SHIFTS[i])
+                    for i in range(3)]
+    depth = accumulators[2] >> 16
+    if depth < lcp.DEPTH_MIN or depth > lcp.DEPTH_MAX:
+        return None
+    shift = 16 - depth.bit_length()
+    mantissa = depth << shift
+    seed = lcp.RECIPROCAL[(mantissa >> 8) & 0x7F]
+    reciprocal = seed + ((-(seed * (mantissa * seed - (1 << 31)))) >> 31)
+    limit = 1 << 19
+    scaled = [min(max(accumulators[a] >> (16 - shift), -limit), limit - 1) for a in (0, 1)]
+    return scaled, reciprocal, depth
+
+
+def edge_coordinate(coefficient, target, reciprocal, step):
+    """A coordinate whose axis lands on pixel target, and on target + step if the reciprocal were off by step.
+
+    The axis is (coefficient * k) >> 16 scaled by the reciprocal, as for a point at a depth of 0x8000 or more.
+    Returns None when no such coordinate exists.
+    """
+    scale = 1 << 23
+    if step < 0:
+        low = -(-target * scale // reciprocal)
+        high = (target * scale - 1) // (reciprocal - 1)
+    else:
+        low = -(-(target + 1) * scale // (reciprocal + 1))
+        high = ((target + 1) * scale - 1) // reciprocal
+    for axis in range(low, high + 1):
+        k = -(-axis * 65536 // coefficient)
+        if 1 <= k <= 8191 and coefficient * k >> 16 == axis:
+            return k
+    return None
+
+
+def precision_sweep(case, depth_base, count, columns):
+    """Points on pixel edges at depths from depth_base, each of which moves by a pixel if its reciprocal is one off.
+
+    Column and row move in opposite directions, so every point shows an error of either sign. The matrix sets the
+    depth to z + depth_base and the scaled image axes to x and 2y - 1, with no normalizing shift.
+    """
+    generator = case.generator
+    matrix = [[65536, 0, 0, 0], [0, 131071, 0, 0], [0, 0, 65536, depth_base]]
+    for camera in range(lcp.CAMERAS):
+        for word in lcp.matrix_words(camera, matrix):
+            case.send(word)
+    placed = []
+    while len(placed) < count:
+        depth = generator.randrange(max(depth_base - 8192, 0x8000), min(depth_base + 8192, lcp.DEPTH_MAX + 1))
+        mantissa = depth
+        seed = lcp.RECIPROCAL[(mantissa >> 8) & 0x7F]
+        reciprocal = seed + ((-(seed * (mantissa * seed - (1 << 31)))) >> 31)
+        column = generator.choice(columns)
+        row = generator.randrange(1, lcp.ROWS - 1)
+        step = generator.choice((-1, 1))
+        x = edge_coordinate(65536, column, reciprocal, step)
+        y = edge_coordinate(131071, row, reciprocal, -step)
+        if x is None or y is None:
+            continue
+        word = lcp.point_word(x, y, depth - depth_base, generator.randrange(256), 0)
+        scaled, check, _ = reciprocal_parts(matrix, x, y, depth - depth_base)
+        assert check == reciprocal and scaled == [x, 131071 * y >> 16]
+        assert case.top.partitions[0].locate(word) == (column, row, depth)
+        placed.append((column, word))
+    for _, word in sorted(placed, key=lambda item: item[0]):
+        case.send(word)
+
+
 def image_axes(matrix, x, y, z):
     """Column of a point and whether its scaled image row saturates low, in the partition's arithmetic."""
     accumulators = [sum(matrix[i][k] * (x, y, z)[k] for k in range(3)) + (matrix[i][3] << lcp.ROW_SHIFTS[i])
@@ -340,7 +411,7 @@ def drain_abort_traffic(case, camera):
         case.marker(camera, column)
 
 
-def held_columns(case, camera):
+def held_columns(case, camera, geometry=None):
     """Two columns at the next retire position and a marker that retires both.
 
     The bench holds the first column's packet on dep_tready, so the second column is ready but cannot start
@@ -351,7 +422,7 @@ def held_columns(case, camera):
     street = Street(generator, base + 20)
     for column in (base, base + 1):
         for row in beam_rows(16):
-            case.single_point(camera, column, row, street.depth(column, row))
+            case.single_point(camera, column, row, street.depth(column, row), geometry)
     case.marker(camera, base + 3)
     return base + 1
 
@@ -380,6 +451,38 @@ def blocked_markers(case, camera):
     for row in generator.sample(range(lcp.ROWS), 11):
         case.single_point(camera, held + 16, row, generator.randrange(300, 3000))
     for column in range(held + 3, held + 23):
+        case.marker(camera, column)
+
+
+def column_behind(case, camera):
+    """A column whose marker arrives while the bench holds another camera's packet, so its own packet waits.
+
+    Returns the column. The partition has started the column when a memory test is requested, so it drains
+    until its packet can leave.
+    """
+    generator = case.generator
+    base = case.top.partitions[camera].next_retire
+    street = Street(generator, base + 20)
+    for column in (base, base + 1):
+        for row in beam_rows(16):
+            case.single_point(camera, column, row, street.depth(column, row))
+    case.marker(camera, base + 2)
+    return base
+
+
+def waiting_markers(case, camera, held, geometry):
+    """Points that fill the replay queue for the held slot, then markers with the camera's own matrix among them.
+
+    Everything before runs on the matrix of another geometry, so the traffic after the segment shows whether
+    the matrix words that waited in the FIFO were loaded.
+    """
+    generator = case.generator
+    for row in generator.sample(range(lcp.ROWS), 11):
+        case.single_point(camera, held + 16, row, generator.randrange(300, 3000), geometry)
+    for column in range(held + 3, held + 13):
+        case.marker(camera, column)
+    case.load_matrix(camera)
+    for column in range(held + 13, held + 19):
         case.marker(camera, column)
 
 
@@ -540,6 +643,85 @@ def drain_case():
     return case
 
 
+def drain_abort_case():
+    """Memory tests stopped by writing 0 while cameras 0 and 4 drain, each followed by a new frame."""
+    case = TopCase("drain_abort", seed=27)
+    generator = case.generator
+    case.ring_write(0, 0x01, 0x11)
+    for camera in (0, 4):
+        for edge, (a, b) in enumerate(edge_coefficients(camera, 40, 40)):
+            case.ring_write(0, 0x10 + 4 * camera + 2 * edge, a & 0xFF)
+            case.ring_write(0, 0x11 + 4 * camera + 2 * edge, b & 0xFF)
+        case.load_matrix(camera)
+    for row in generator.sample(range(lcp.ROWS), DRAIN_DROPS):
+        case.single_point(0, 20, row, generator.randrange(300, 3000))
+    case.end_segment()
+
+    # Points wait in camera 0's FIFO behind a full replay queue, as in the drain case
+    held = held_columns(case, 0)
+    column_behind(case, 4)
+    for row in generator.sample(range(lcp.ROWS), 27):
+        case.single_point(0, held + 16, row, generator.randrange(300, 3000))
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    # Camera 4 first, whose words enter its FIFO right after the write while it still drains
+    new_frame(case)
+
+    # Markers and a matrix wait in camera 0's FIFO behind a full marker queue
+    geometry = Camera(azimuth_degrees=8.0, pitch_degrees=4.0)
+    for word in lcp.matrix_words(0, geometry.matrix):
+        case.send(word)
+    held = held_columns(case, 0, geometry)
+    column_behind(case, 4)
+    waiting_markers(case, 0, held, geometry)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    new_frame(case)
+
+    # Fill the replay queue and the FIFO once more, which needs every credit back, then retire the waiting column
+    blocked_points(case, 0)
+    case.end_segment()
+    case.marker(0, case.top.partitions[0].m_last + 16)
+    case.command(COMMAND_DRAIN)
+    read_drop_count(case, 0)
+    case.end_segment()
+
+    # The design discards the waiting words uncounted, so the model may drop no point after the first two
+    assert case.top.partitions[0].drop_count == DRAIN_DROPS
+    assert case.top.partitions[4].drop_count == 0
+    return case
+
+
+def new_frame(case):
+    """Three columns of camera 4, then three of camera 0, from column 0."""
+    for camera in (4, 0):
+        assert case.top.partitions[camera].m_last == 0
+        short_traffic(case, (camera,))
+    case.command(COMMAND_DRAIN)
+    read_drop_count(case, 0)
+    read_drop_count(case, 4)
+    case.end_segment()
+
+
+def precision_case():
+    """Reciprocal and perspective over the whole depth range with no normalizing shift, in every camera."""
+    case = TopCase("precision", seed=28)
+
+    # Keep every layer and fill no hole, so that each depth shows where it landed
+    for hop in range(1, lcp.PARTITION_HOPS + 1):
+        case.ring_write(hop, 0x01, 0xFF)
+        case.ring_write(hop, 0x02, 0xFF)
+        case.ring_write(hop, 0x03, 0x09)
+    columns = list(range(1, 15))
+    precision_sweep(case, 40960, 512, columns)
+    precision_sweep(case, 57343, 512, columns)
+    for camera in range(lcp.CAMERAS):
+        case.marker(camera, 16)
+    case.command(COMMAND_DRAIN)
+    case.end_segment()
+    return case
+
+
 def resets_case():
     """Traffic around each reset, every camera enabled, two with a matrix."""
     case = TopCase("resets", seed=24)
@@ -666,7 +848,7 @@ def ring_case():
     return case
 
 
-CASES = (ingress_case, mbist_case, tap_case, drain_case, resets_case, ring_case)
+CASES = (ingress_case, mbist_case, tap_case, drain_case, drain_abort_case, precision_case, resets_case, ring_case)
 
 
 def main():
