@@ -289,28 +289,28 @@ pass.
      - as the slow view
      - chip hold timing
    * - timing, typical
-     - ``lcp_cam_tt.lib``
+     - ``LEVEL_tt.lib``
      - TT, 0.7 V
      - as the slow view
-     - power, and the top's own sign-off. Only the partition has it, and ``make handoff`` does not collect it.
+     - power
    * - netlist
      - ``LEVEL.v``
      -
      -
-     - chip simulation and timing. Filler and tap cells are left out. No netlist with the physical-only cells is
-       written, and the routed DEF (``final.def``) is the only view that holds them.
+     - chip simulation and timing, with filler and tap cells left out. ``LEVEL_physical.v`` holds them too, for
+       LVS and power connection.
    * - parasitics
-     - ``LEVEL.spef``
-     - every corner
+     - ``LEVEL_ss.spef``, ``LEVEL_ff.spef``, ``LEVEL_tt.spef``
+     - one a corner
      -
-     - chip timing. The kit has one set of extraction rules, so one file serves SS, TT and FF alike.
+     - chip timing. The kit has one set of extraction rules, so the three files hold the same extraction.
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_mbist.sdc``
      - SS
      - one file a mode
      - chip timing of each mode, flattened from the routed database with the clock tree built
    * - scan chains
-     - ``LEVEL_chains.txt``
+     - ``LEVEL_scan_definitions.txt``
      -
      - ``shift``
      - pattern generation and chain tests, in the format above

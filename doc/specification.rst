@@ -287,8 +287,8 @@ every partition chain ends on ``clk`` flops. The top segment then runs from that
 starts at its flop nearest the pin, unless it holds ``ring_clk`` flops, which come first. Only the ``scan_out`` ports
 are rewired by stitching. Every scan flop has only an inverted output, so each flop inverts the shifted bit.
 
-The flow writes the chains to a chain definition file for each level (``scan_chains.txt``), whose format is given
-in the integration notes.
+Stitching writes the chains it built to ``scan_chains.txt``. The hand-off file ``scan_definitions.txt`` is traced
+from each level's final database, and its format is given in the integration notes.
 
 Floorplan
 ---------
