@@ -320,14 +320,245 @@ put the pins of two macros on either side of a shared pin channel about 10 um wi
 corner of the west edge and depth leaves near the south corner of the east edge. Ring and test pins are on the south
 edge. The partition routes signals up to M6.
 
-The top holds the two rows of partitions with channels of 12 um at most between columns and between rows. A west strip
-about 20 um wide holds the ingress, the TAP and the ring node, and an east strip about 15 um wide holds the egress.
-The center channel holds the point bus registers, the merge nodes and the top scan segments. With the restated
-partition the top is 664.6 um wide and 405.3 um tall, against the plan's first estimate of 555 x 336 um. The top's own
-logic synthesizes to about 39,000 cells, against the plan's 15,000, mostly in the 32 half-plane products and the eight
-8-entry merge buffers. The partitions route to M6, so the top crosses them only on M7. Every east-west wire of the top
-therefore runs in the center channel, where about 260 wires cross the worst cut (point bus 72, credits 8, output
-chain 67, scan 64, ring and test 45).
+The top holds the two rows of partitions with channels of 12 um at most between columns and between rows, a west
+strip for the ingress and the test and ring control, and an east strip for the egress. Its plan is given in `Top
+floorplan and clocking`_.
+
+Top floorplan and clocking
+--------------------------
+
+The top's own logic synthesizes to about 39,800 cells, against the plan's 15,000, mostly in the ingress's 32
+half-plane products and the merge nodes' entry registers. The partitions route signals up to M6, so over a partition
+the top has only M7, which runs north-south. Every east-west wire of the top therefore runs in a strip or in a
+channel, and a cell placed in the wrong channel pulls its nets across a partition. Each function of the top is
+therefore placed in a region of the strip or channel that its data passes through.
+
+Outline
+~~~~~~~
+
+Every top coordinate is derived from the partition's LEF and from the placed partitions, so a restated partition
+drops in without edits. The sizes below are for the restated partition of 146.1 x 189.8 um, whose pins keep their
+offsets from its south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - west strip
+     - 36 um, for the ingress and the ring and test control
+   * - east strip
+     - 16 um, for the egress
+   * - column channels and center channel
+     - 12 um at most, rounded down to the 0.054 um site and 0.27 um row grid
+   * - north and south edge bands
+     - 4 um
+   * - die
+     - 672.2 x 399.6 um, 268,600 um2, against the goal of 270,000 um2
+
+With the partition views of the second routed pass (148.4 x 192.5 um) the same rules give 681.5 x 405.0 um, which
+is over the goal until the restated partition's views are used.
+
+Regions
+~~~~~~~
+
+The top's netlist is flat. The floorplan script finds each function's registers by their hierarchical names and
+gives every other cell to the function whose registers it feeds, or else to the one that feeds it. Each function is
+then fenced into its region. Cells that later stages add (port, repair and hold buffers, lockup latches and the clock
+tree) belong to no region and are placed beside their loads, in the rest of the channels, strips and edge bands.
+
+In the table, the cell counts are those of the synthesized netlist, and each area is that count's synthesis area
+scaled by 1.42, the growth from synthesis to placement of the last top run. ``K`` is a partition column, 0 to 3,
+with ``u_camK`` above the center channel and ``u_camK+4`` below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Instances
+     - Cells
+     - Placed area, estimate
+     - Region
+   * - ingress, with the bus stage of column 0
+     - ``u_ingress``
+     - 23,027
+     - 3,970 um2
+     - west strip, 200 um tall, centered on the center channel
+   * - register ring and ring node
+     - ``u_regs``, ``u_ring_node``
+     - 2,387
+     - 420 um2
+     - west strip, 60 um below the ingress, beside the ring pins
+   * - TAP, MBIST control, reset synchronizers
+     - ``u_tap``, ``u_mbist``, ``u_*_reset_sync``
+     - 452
+     - 90 um2
+     - west strip, 30 um above the ingress, beside the TAP pins
+   * - point bus stage of column ``K`` (1 to 3)
+     - ``u_bus`` registers of column ``K``, with its credit capture and credit hop
+     - about 180
+     - 75 um2
+     - mouth of the channel west of column ``K``: its east half, within 40 um of the center channel, beside the
+       ``pt_*`` pins of ``u_camK`` and ``u_camK+4`` (26 to 32 um from their south edges)
+   * - merge node ``K``
+     - ``g_merge[K]``
+     - 2,448 to 3,369
+     - 710 to 890 um2
+     - center channel along column ``K``, and the west half of the channel east of column ``K`` within 60 um of
+       the center channel, beside the ``dep_*`` pins (21 to 28 um from the south edges)
+   * - egress
+     - ``u_egress``
+     - 1,109
+     - 230 um2
+     - east strip, east half, within 60 um of the center channel
+
+Each partition's ring, TDR and scan connections are on its south edge, in the center channel 72 to 76 um from the
+column's west edge (scan inputs at 20 um). The lockup latches that end the top's scan segments are placed at those
+pins.
+
+Wires across the channels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table counts, for the regions above, the wires that cross the center channel just east of each column's mouth,
+where the partitions' ring and test pins are still to the east. Point bus wires are data, valid bits for the
+partitions further east, and their credits. Broadcast nets are ``clk``, ``ring_clk``, ``tck``, ``rst_n``,
+``ring_rst_n``, ``trst_n``, ``test_mode`` and ``scan_en``, each a single buffered trunk. The free tracks are those
+of the 11.88 um center channel after rails and straps, less the global router's reserve (half of M2, a fifth of M4
+and M6). M2 is also the first layer for the channel cells' own nets, so you should plan on M4 and M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Point bus
+     - Merge chain
+     - Ring
+     - TAP and TDR
+     - MBIST
+     - Broadcast
+     - Scan
+     - Total
+   * - column 0
+     - 76
+     - 0
+     - 20
+     - 5
+     - 24
+     - 8
+     - 8
+     - 141
+   * - column 1
+     - 72
+     - 67
+     - 20
+     - 7
+     - 18
+     - 8
+     - 8
+     - 200
+   * - column 2
+     - 68
+     - 67
+     - 20
+     - 7
+     - 12
+     - 8
+     - 8
+     - 190
+   * - column 3
+     - 0
+     - 67
+     - 20
+     - 7
+     - 6
+     - 8
+     - 8
+     - 116
+
+.. list-table::
+   :header-rows: 1
+
+   * - Free tracks
+     - M2
+     - M4
+     - M6
+     - M7
+   * - center channel, east-west
+     - 132
+     - 198
+     - 129
+     -
+   * - over a partition, north-south
+     -
+     -
+     -
+     - 1,620
+
+The worst cut, 200 wires at column 1, takes 61% of M4 and M6. A column channel carries north-south on M3, M5 and M7
+(233, 187 and 133 free tracks) the point bus branch (66 wires) and the depth inputs of the merge node (67) near the
+center channel, and little else. Over a partition, M7 carries only the scan wires of that partition's chains (8).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``pt_*``, ``clk``, ``rst_n``
+     - west
+     - within 30 um of the center channel
+   * - ``test_mode``, ``scan_en``
+     - west
+     - just above the point stream
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - west
+     - beside the TAP, above the ingress
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - west
+     - beside the ring node, below the ingress
+   * - ``dep_*``
+     - east
+     - within 30 um of the center channel
+   * - ``scan_in`` and ``scan_out`` of chains ``4K`` to ``4K + 3`` of ``u_camK`` (``K`` = 0 to 3)
+     - north
+     - above column ``K``
+   * - ``scan_in`` and ``scan_out`` of chains ``4K`` to ``4K + 3`` of ``u_camK`` (``K`` = 4 to 7)
+     - south
+     - below column ``K - 4``
+
+A chain's wires then cross only its own partition, north-south on M7, and the center channel carries no scan wire
+between columns.
+
+Clock trunks
+~~~~~~~~~~~~
+
+The tree of ``clk`` is built in two parts. A trunk of ``BUFx16f`` runs from the ``clk`` pin east along the middle of
+the center channel, with a tap at each column at the partitions' clock pins, which face each other across the
+channel 76.1 um from the column's west edge. A tap drives both partitions' clock pins directly and feeds the leaf
+trees of the column's own registers (merge node and bus stage). The west strip's registers hang on the trunk's
+first tap, and the egress on the last. Only the leaf trees are left to the tree builder.
+
+The partitions' views give an insertion delay of 155 to 265 ps at SS from their clock pin. A partition's port
+registers are therefore clocked about that much after the tap, and the top's registers at the same tap must be
+clocked as late, so that hold across the boundary needs no buffers. The leaf trees are delayed to match, and the
+flow's own report gives the clock arrival at the top's and the partitions' port registers for every column.
+
+``ring_clk`` and ``tck`` get the same trunk along the center channel, with a tap at each column for the partitions'
+pins and one in the west strip for the ring node and the TAP.
+
+The targets are the sign-off limits: clock slew at most 60 ps, and the port registers within 50 ps of their mean
+arrival at every corner. Hold repair should need far fewer than the 11,094 buffers of the last run.
+
+Routing
+~~~~~~~
+
+No top net crosses a partition except north-south on M7. The top is repaired on the global route's parasitics, so
+that buffers follow the routed channels instead of a straight line, and ``scan_en``, ``test_mode``, the resets and
+the MBIST control nets are built as buffer trees along the channels. Detailed routing starts only from a global route
+without overflow.
 
 Power
 -----
