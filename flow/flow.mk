@@ -206,6 +206,12 @@ $(TOP)/place.odb: $(TOP)/place.hash
 $(TOP)/reports/place.png: $(TOP)/place.odb $(FLOW_DIR)/common/picture.tcl
 	$(call save_picture,lcp_top,place)
 
+# Colour the placed top's cells by region
+$(TOP)/reports/place_regions.png: $(TOP)/place.odb $(FLOW_DIR)/lcp_top/regions_picture.tcl
+	set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_STAGE=place FLOW_OUT=$(TOP) \
+	$(OPENROAD) -threads $(THREADS) -gui -no_init -exit $(FLOW_DIR)/lcp_top/regions_picture.tcl 2>&1 \
+	| tee $(TOP)/logs/place_regions_picture.log
+
 # Write the bump feed points for the top's IR analysis from its grid
 signoff/lcp_top.bumps.toml: $(TOP)/pdn.odb $(FLOW_DIR)/lcp_top/bumps.tcl
 	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/lcp_top/bumps.tcl,bumps,BUMP_FILE=$@)
@@ -226,6 +232,13 @@ $(eval $(call top_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl))
 $(eval $(call top_stage,groute,cts,$(FLOW_DIR)/common/groute_steps.tcl))
 $(eval $(call top_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
 $(eval $(call top_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
+
+# Map the top's global-route congestion
+$(TOP)/reports/groute_congestion.png: $(TOP)/groute.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/congestion_picture.tcl
+	set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_LEVEL=lcp_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_FLOW_SDC) \
+	FLOW_THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) FLOW_PARTITION_VIEWS=$(CAM_VIEW_DIR) \
+	$(OPENROAD) -threads $(THREADS) -gui -no_init -exit $(FLOW_DIR)/lcp_top/congestion_picture.tcl 2>&1 \
+	| tee $(TOP)/logs/groute_congestion_picture.log
 
 $(TOP)/scan_chains.txt: $(TOP)/scan.odb
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb

@@ -7,4 +7,80 @@ load_stage pdn
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 
-source $flow_dir/common/place_steps.tcl
+# Place globally inside the regions, driven by timing. The timing passes keep none of their buffers, which would
+# belong to no region.
+global_placement -density 0.60 -overflow 0.05 -timing_driven -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
+save_stage global_place
+
+# Write each cell's region, then lift the fences. Global placement has put every cell in its region, and the
+# legalizer's own handling of regions packs a region's cells into its corners as soon as one cell fails to fit
+# (DPL-0017), while legalizing without them moves cells by a few sites.
+set block [ord::get_db_block]
+set region_file [open $build_dir/regions.txt w]
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            puts $region_file "[$inst getName] [$region getName]"
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+close $region_file
+
+# Give every net whose loads spread over more than two columns a trunk along the center channel, so that repair
+# builds only local trees below its taps. Clock nets get theirs with the tree.
+set column_step [expr {[[[$block findInst u_cam1] getBBox] xMin] - [[[$block findInst u_cam0] getBBox] xMin]}]
+set broad_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 8} {
+        continue
+    }
+    set x_min 1e18
+    set x_max -1e18
+    set skip 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK clk ring_clk tck}} {
+            set skip 1
+            break
+        }
+        set box [[$iterm getInst] getBBox]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            set skip 1
+        }
+    }
+    if {!$skip && $x_max - $x_min > 1.5 * $column_step} {
+        lappend broad_nets $net
+    }
+}
+foreach net $broad_nets {
+    build_trunk $net
+}
+
+# Buffer the ports, so that no port meets logic directly, then repair slew, load and fanout and legalize
+estimate_parasitics -placement
+buffer_ports
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Repair setup on the placed netlist, then legalize again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Connect the supplies of the cells that repair added
+global_connect
+
+# Report
+estimate_parasitics -placement
+report_stage place
+report_vt_mix $build_dir/reports/place_vt.rpt
+
+save_stage place
