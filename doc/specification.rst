@@ -362,14 +362,17 @@ is over the goal until the restated partition's views are used.
 Regions
 ~~~~~~~
 
-The top's netlist is flat. The floorplan script finds each function's registers by their hierarchical names and
-gives every other cell to the function whose registers it feeds, or else to the one that feeds it. Each function is
-then fenced into its region. Cells that later stages add (port, repair and hold buffers, lockup latches and the clock
-tree) belong to no region and are placed beside their loads, in the rest of the channels, strips and edge bands.
+The top's netlist is flat. The floorplan script removes the synthesized buffer trees, whose buffers would each serve
+loads in several regions, finds each function's registers by their hierarchical names, and gives every other cell
+to the function of the nearest registers that it feeds, or else of the cells that feed it. Global placement keeps
+each function inside its region. Legalization runs without the fences, since the legalizer's own region handling
+fails on the first cell that finds no site near its place (DPL-0017), and the cells then move by about 3 um on
+average into the channel beside them. Cells that later stages add (port, repair and hold buffers, lockup latches and
+the clock tree) are placed beside their loads.
 
-In the table, the cell counts are those of the synthesized netlist, and each area is that count's synthesis area
-scaled by 1.42, the growth from synthesis to placement of the last top run. ``K`` is a partition column, 0 to 3,
-with ``u_camK`` above the center channel and ``u_camK+4`` below it.
+In the table, ``K`` is a partition column, 0 to 3, with ``u_camK`` above the center channel and ``u_camK+4`` below
+it. The cells and their area are those of the floorplan after the scan swap and the buffer removal, in run 3 of the
+top's region record, on the partition views of the second routed pass.
 
 .. list-table::
    :header-rows: 1
@@ -377,40 +380,48 @@ with ``u_camK`` above the center channel and ``u_camK+4`` below it.
    * - Function
      - Instances
      - Cells
-     - Placed area, estimate
+     - Cell area
      - Region
-   * - ingress, with the bus stage of column 0
-     - ``u_ingress``
-     - 23,027
-     - 3,970 um2
-     - west strip, 200 um tall, centered on the center channel
-   * - register ring and ring node
-     - ``u_regs``, ``u_ring_node``
-     - 2,387
-     - 420 um2
-     - west strip, 60 um below the ingress, beside the ring pins
+     - Region area
+   * - ingress, with the bus stage of column 0 and the register ring, whose coefficients feed the half-plane
+       products
+     - ``u_ingress``, ``u_regs``, ``u_bus`` registers of column 0
+     - 22,282
+     - 2,917 um2
+     - west strip, 230 um tall, centered on the center channel
+     - 7,925 um2
+   * - ring node
+     - ``u_ring_node``
+     - 769
+     - 96 um2
+     - west strip, 45 um below the ingress, beside the ring pins
+     - 1,553 um2
    * - TAP, MBIST control, reset synchronizers
      - ``u_tap``, ``u_mbist``, ``u_*_reset_sync``
-     - 452
-     - 90 um2
+     - 395
+     - 62 um2
      - west strip, 30 um above the ingress, beside the TAP pins
+     - 1,033 um2
    * - point bus stage of column ``K`` (1 to 3)
      - ``u_bus`` registers of column ``K``, with its credit capture and credit hop
-     - about 180
-     - 75 um2
+     - 146 to 202
+     - 30 to 32 um2
      - mouth of the channel west of column ``K``: its east half, within 40 um of the center channel, beside the
-       ``pt_*`` pins of ``u_camK`` and ``u_camK+4`` (26 to 32 um from their south edges)
+       ``pt_*`` pins of ``u_camK`` and ``u_camK+4`` (up to 31.9 um from their south edges)
+     - 456 um2
    * - merge node ``K``
      - ``g_merge[K]``
-     - 2,448 to 3,369
-     - 710 to 890 um2
+     - 2,324 to 3,207
+     - 586 to 729 um2
      - center channel along column ``K``, and the west half of the channel east of column ``K`` within 60 um of
-       the center channel, beside the ``dep_*`` pins (21 to 28 um from the south edges)
+       the center channel, beside the ``dep_*`` pins (up to 27.6 um from the south edges)
+     - 2,114 to 2,412 um2
    * - egress
      - ``u_egress``
-     - 1,109
-     - 230 um2
+     - 1,049
+     - 181 um2
      - east strip, east half, within 60 um of the center channel
+     - 950 um2
 
 Each partition's ring, TDR and scan connections are on its south edge, in the center channel 72 to 76 um from the
 column's west edge (scan inputs at 20 um). The lockup latches that end the top's scan segments are placed at those
@@ -555,10 +566,13 @@ arrival at every corner. Hold repair should need far fewer than the 11,094 buffe
 Routing
 ~~~~~~~
 
-No top net crosses a partition except north-south on M7. The top is repaired on the global route's parasitics, so
-that buffers follow the routed channels instead of a straight line, and ``scan_en``, ``test_mode``, the resets and
-the MBIST control nets are built as buffer trees along the channels. Detailed routing starts only from a global route
-without overflow.
+No top net crosses a partition except north-south on M7. Every net whose loads spread over more than two columns
+gets a trunk along the middle of the center channel after global placement: it runs straight from its driver and
+branches to a tap in each strip and column that it passes, with a ``BUFx16f`` repeater every 80 um, and the
+placement's repair builds only local trees below the taps. These nets are ``scan_en``, ``test_mode``, the resets,
+the core reset's distribution and the MBIST and TDR controls. The top is repaired again on the global route's
+parasitics, so that buffers follow the routed channels. Detailed routing starts only from a global route without
+overflow.
 
 Power
 -----

@@ -53,9 +53,10 @@ proc run_trunk {name net from_x to_x y} {
 # Build a net's trunk along the middle of the center channel, with a tap at each column between the two partitions'
 # pins of the net, or at the column's middle, and one in each strip where the net has sinks there. A balanced trunk
 # (for clocks) runs from a root buffer at the driver to the middle of the die, then west and east to a branch point
-# between each pair of columns, then to the column taps, which then lie at one depth, and takes the strips' sinks on
-# the outer columns. Any other trunk runs straight from its driver and branches to each tap as it passes, which gives
-# every tap its shortest delay. Returns the tap nets.
+# between each pair of columns, then to the column taps, which then lie at one depth. Its west strip tap is fed at the
+# same depth, and the east strip's sinks go to the last column's tap, which stands close to them. Any other trunk
+# runs straight from its driver and branches to each tap as it passes, which gives every tap its shortest delay.
+# Returns the tap nets.
 proc build_trunk {net {balanced 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::trunk_cell]
@@ -101,7 +102,7 @@ proc build_trunk {net {balanced 0}} {
     foreach sink $sinks {
         set box [[$sink getInst] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        if {$x < $column_west(0) && !$balanced} {
+        if {$x < $column_west(0)} {
             set tap west
         } elseif {$x > $column_east(3) && !$balanced} {
             set tap east
@@ -125,6 +126,17 @@ proc build_trunk {net {balanced 0}} {
             set branch_x [expr {($tap_x($first) + $tap_x($second)) / 2}]
             set branch [run_trunk ${name}_trunk_$side $middle $middle_x $branch_x $center]
             lappend feeds $first $branch $second $branch
+        }
+
+        # Feed the west strip's tap through a loop east along the channel and back, of the column taps' length and
+        # depth, since the port beside the strip would clock it hundreds of picoseconds early
+        if {[llength $tap_sinks(west)]} {
+            set branch_x [expr {($tap_x(0) + $tap_x(1)) / 2}]
+            set length [expr {abs($middle_x - $driver_x) + abs($middle_x - $branch_x) + abs($branch_x - $tap_x(0))}]
+            set turn_x [expr {($length + $driver_x + $tap_x(west)) / 2}]
+            set loop [run_trunk ${name}_trunk_loop_out $root $driver_x $turn_x $center]
+            set loop [run_trunk ${name}_trunk_loop_back $loop $turn_x $tap_x(west) $center]
+            lappend feeds west $loop
         }
     } else {
         set west_taps {}
