@@ -124,62 +124,65 @@ Top-level ports
      - in
      - 1
      -
-     - south
+     - west
      - ring clock
    * - ``ring_rst_n``
      - in
      - 1
      - async
-     - south
+     - west
      - ring reset, active low
    * - ``ring_in_data``, ``ring_in_valid``, ``ring_in_sop``
      - in
      - 8, 1, 1
      - ``ring_clk``
-     - south
+     - west
      - ring symbols in
    * - ``ring_out_data``, ``ring_out_valid``, ``ring_out_sop``
      - out
      - 8, 1, 1
      - ``ring_clk``
-     - south
+     - west
      - ring symbols out
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``
      - in
      - 1 each
      - ``tck``
-     - south
+     - west
      - IEEE 1149.1 TAP
    * - ``tdo``
      - out
      - 1
      - ``tck`` falling
-     - south
+     - west
      - IEEE 1149.1 TAP
    * - ``test_mode``
      - in
      - 1
      - static
-     - south
+     - west
      - 1 in scan shift and capture
    * - ``scan_en``
      - in
      - 1
      - static
-     - south
+     - west
      - 1 in scan shift
    * - ``scan_in``
      - in
      - 32
      - ``clk``
-     - south
+     - north, south
      - scan chain inputs
    * - ``scan_out``
      - out
      - 32
      - ``clk``
-     - south
+     - north, south
      - scan chain outputs
+
+The scan ports of chains 0 to 15 (``u_cam0`` to ``u_cam3``) are on the north edge above their partition, and those
+of chains 16 to 31 (``u_cam4`` to ``u_cam7``) on the south edge below it.
 
 The AXI4-Stream ports follow the usual rules: a word moves on a rising edge of ``clk`` where valid and ready are both
 high, and valid, once high, stays high with its data unchanged until the word moves. ``pt_tready`` does not depend

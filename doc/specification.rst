@@ -546,11 +546,14 @@ between columns.
 Clock trunks
 ~~~~~~~~~~~~
 
-The tree of ``clk`` is built in two parts. A trunk of ``BUFx16f`` runs from the ``clk`` pin east along the middle of
-the center channel, with a tap at each column at the partitions' clock pins, which face each other across the
-channel 76.1 um from the column's west edge. A tap drives both partitions' clock pins directly and feeds the leaf
-trees of the column's own registers (merge node and bus stage). The west strip's registers hang on the trunk's
-first tap, and the egress on the last. Only the leaf trees are left to the tree builder.
+The tree of ``clk`` is built in two parts. A trunk of ``BUFx16f``, with a repeater every 80 um, runs from the
+``clk`` pin east along the middle of the center channel to the middle of the die, then west and east to a branch
+point between each pair of columns, and on to a tap at each column at the partitions' clock pins, which face each
+other across the channel 76.1 um from the column's west edge. The four taps therefore lie at one depth. A tap drives
+both partitions' clock pins and feeds the leaf trees of the column's own registers (merge node and bus stage). The
+west strip has a tap of its own at its middle, fed through a loop east along the channel and back of the same
+length and depth, because the port beside the strip would otherwise clock it hundreds of picoseconds early. The
+egress hangs on the last column's tap. Only the leaf trees are left to the tree builder.
 
 The partitions' views give an insertion delay of 155 to 265 ps at SS from their clock pin. A partition's port
 registers are therefore clocked about that much after the tap, and the top's registers at the same tap must be

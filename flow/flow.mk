@@ -233,6 +233,10 @@ $(eval $(call top_stage,groute,cts,$(FLOW_DIR)/common/groute_steps.tcl))
 $(eval $(call top_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
 $(eval $(call top_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
 
+# Report the clock arrival at the top's registers beside the partitions' ports and its own ports
+$(TOP)/reports/cts_port_clocks.rpt: $(TOP)/cts.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/clock_report.tcl
+	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/clock_report.tcl,clock_report)
+
 # Map the top's global-route congestion
 $(TOP)/reports/groute_congestion.png: $(TOP)/groute.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/congestion_picture.tcl
 	set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_LEVEL=lcp_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_FLOW_SDC) \

@@ -99,5 +99,16 @@ estimates.
      - 664.5 x 405.0 um die, 51,254 cells
      - top_route.rst
 
+   * - regions, trunks and clock trunk
+     - lcp_top
+     - clock tree, global route of two rounds
+     - -260.5 (after the tree)
+     - -20,209.2
+     - -158.7, 3,695 hold buffers
+     - 468,792 after two rounds
+     - not routed
+     - 681.5 x 405.0 um die
+     - top_regions.rst
+
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png`` and
 ``lcp_top_place.png``, copied by ``make runs-pictures``.

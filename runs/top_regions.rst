@@ -92,7 +92,7 @@ missed by 411.0 ps, and repair met setup:
      - fences lifted after global placement
      - -369.4 / -3,689.8
      - 3.2 / 75.3
-     - 
+     - about 12 min after global placement
    * - 2
      - buffers removed, balanced trunks on broad nets
      - -1,279.3 before repair, stopped
@@ -108,3 +108,82 @@ missed by 411.0 ps, and repair met setup:
 control yellow, bus stages cyan, merge nodes 0 to 3 magenta, red, dark green and purple, egress blue). It was written
 by ``flow/lcp_top/regions_picture.tcl`` (``make build/lcp_top/reports/place_regions.png``) and reduced with
 ``convert -resize 640x -colors 64``.
+
+Clock trees
+-----------
+
+Each clock gets a balanced trunk of ``BUFx16f`` along the center channel: a root buffer at the port, a repeater every
+80 um to the middle of the die, a branch point between each pair of columns, and a tap at each column between its
+two partitions' clock pins. Only the leaves below the taps are left to the tree builder (``-clk_nets``), which
+balanced each tap's registers against the partitions' insertion delay and found nothing to add
+(``CTS-0036 inserted 0 delay buffers``).
+
+Clock run 1 put the west strip's registers on the tap of column 0. A session that stopped after the tree (before
+repair, gated registers left out) read these arrivals at SS::
+
+   partition clock pins          506 to 525 ps
+   registers in columns 1 to 3   605 to 642 ps
+   registers in the west strip   668 to 909 ps (median 695, 90% below 806)
+
+The partitions add 155 to 265 ps at SS from their pins (their SS view), so their registers are clocked at about 660
+to 790 ps, close to the top's registers in the columns. The west strip's 1,038 registers hung on a tree that reached
+from column 0's tap across 100 um and up to 115 um north and south. Hold repair found 9,922 endpoints, the worst
+-222.3 ps on scan shift paths, and the run was stopped.
+
+Clock run 2 gives the west strip a tap of its own at the strip's middle, fed through a loop east along the channel
+and back of the column taps' length and depth, since the port beside the strip would clock it hundreds of
+picoseconds early. ``ring_clk`` and ``tck`` clock almost only the west strip (53 and 77 sinks there, two partition
+pins at each column tap).
+
+.. code-block:: text
+
+   flow: clk trunk, balanced, sinks by tap: 0 234, 1 334, 2 335, 3 442, west 910
+   [INFO RSZ-0046] Found 9574 endpoints with hold violations.
+       final |       0 |    3695 |            0 |    +0.6% | -171.490 | -60230.727 | g_merge[3]...word[15]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 3695 hold buffers.
+   flow: cts worst setup slack at ss -260.5 ps, tns -20209.2 ps, worst hold slack at ff -158.7 ps
+
+Hold repair added 3,695 buffers, against 11,094 in the last top run, but stopped with -171.5 ps left on scan shift
+paths into the merge nodes' gated entry registers, so the tree is still not balanced where gated and free registers
+meet in a chain. Setup before repair missed by 243.6 ps at ``u_cam3/ring_rst_n`` (the ring reset into the partition,
+timed against the partition's ring clock) and after repair by 146.0 ps at ``u_mbist.fail_captured[3]``, which
+captures a partition's fail flag from column 3 in the west strip in one core cycle.
+
+The clock arrivals at the top's registers beside the partition ports and at the top's own ports are written by
+``flow/lcp_top/clock_report.tcl`` to ``reports/cts_port_clocks.rpt``. Its first runs stopped on a script error and a
+time-out (its walk through the reset nets); the figures of its last run are given below where it finished.
+
+Global routing
+--------------
+
+The global routing stage (30 congestion rounds, repair on the global route's parasitics) was stopped after 14 of its
+30 extra rounds, at 40 minutes, since it would not have ended within the pass, and it prints no overflow until it
+ends. A session with two rounds on the clock-tree database gave the overflow and the congestion map
+(``FLOW_STAGE=cts CONGESTION_ROUNDS=2`` with ``flow/lcp_top/congestion_picture.tcl``; 5.9 min, 3.3 GB):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              858473        328463           38.26%            17 /  3 / 126876
+   M3             1523849        488590           32.06%             2 / 24 / 141335
+   M4             1276978        299559           23.46%            12 /  2 / 80039
+   M5             1222998        245512           20.07%             2 / 15 / 51694
+   M6              905960        170395           18.81%             8 /  2 / 52070
+   M7              882238         87528            9.92%             1 /  9 / 16778
+   Total          6670496       1620047           24.29%            42 / 55 / 468792
+
+The overflow is worse than the last top run's 38,229, and it no longer lies over the partitions.
+``runs/top_regions_congestion.png`` shows it in the channel mouths, where legalization packed each merge node
+into the crossing and the channel beside it, and along the east end of each column's center channel. The west strip
+is busy but below its capacity, and the column channels away from the center are nearly empty. The merge nodes
+take 2,100 to 2,400 um2 of region each, but global placement left them over the partition corners at the mouth and
+legalization put them into the nearest rows, at several times the planned density. The next step is to hold the
+merge nodes to their whole region: spread their entry registers along the center channel of their column and up
+the column channels, for example with a region per merge input buffer, and lower the target density there.
+
+Not done
+--------
+
+- A global route without overflow, and so no detailed routing (none was to be run in this pass).
+- The restated partition's views, which had not appeared; the die stays at 681.5 x 405.0 um until they are used.
+- Clock slew and the sign-off clocks check were not run on this tree.
