@@ -149,9 +149,11 @@ meet in a chain. Setup before repair missed by 243.6 ps at ``u_cam3/ring_rst_n``
 timed against the partition's ring clock) and after repair by 146.0 ps at ``u_mbist.fail_captured[3]``, which
 captures a partition's fail flag from column 3 in the west strip in one core cycle.
 
-The clock arrivals at the top's registers beside the partition ports and at the top's own ports are written by
-``flow/lcp_top/clock_report.tcl`` to ``reports/cts_port_clocks.rpt``. Its first runs stopped on a script error and a
-time-out (its walk through the reset nets); the figures of its last run are given below where it finished.
+The clock arrivals at the top's registers beside the partition ports and at the top's own ports are to be written
+by ``flow/lcp_top/clock_report.tcl`` to ``reports/cts_port_clocks.rpt``. It has not produced a report: its first run
+stopped on a script error, and two runs on the clock-tree database were ended by their time-outs of 25 and 20
+minutes, the second after its walk had been kept off the broad nets. The port skew and the clock slew of this tree
+are therefore not measured, and the arrivals above are the only ones read.
 
 Global routing
 --------------
@@ -186,4 +188,5 @@ Not done
 
 - A global route without overflow, and so no detailed routing (none was to be run in this pass).
 - The restated partition's views, which had not appeared; the die stays at 681.5 x 405.0 um until they are used.
-- Clock slew and the sign-off clocks check were not run on this tree.
+- Clock slew, port-register skew and the sign-off clocks check were not measured on this tree; the clock report
+  script did not finish.
