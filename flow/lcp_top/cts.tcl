@@ -6,6 +6,13 @@ load_stage scan
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 
+# Build a trunk for each clock from its port along the center channel, with a tap at each column's partition clock
+# pins, and leave only the leaves below the taps to the tree builder
+set cts_clock_nets {}
+foreach clock {clk ring_clk tck} {
+    lappend cts_clock_nets {*}[build_trunk [[[ord::get_db_block] findBTerm $clock] getNet] 1]
+}
+
 # Split every gate to 32 registers and hang them all near the leaves, because the top's gated registers lie far apart
 # along the channels, and the builder's own trees below them reached 1,057 ps against 439 ps at the nearest register
 set gate_limit 32
@@ -15,8 +22,9 @@ set hold_register_gates 1
 # and its clock net crossed the partitions
 set gate_strip 20.0
 
-# Buffer long clock wires every 50 um and balance the levels, since the top's registers lie sparse along the channels
-# and unbuffered branches of 150 fF spread the registers' clock arrival from 700 to 1,030 ps. With these settings it
-# was 740 to 980 ps.
-set cts_arguments {-sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 50 -balance_levels}
+# Build only the leaves below the taps, clustering up to 20 registers within 40 um and buffering every 50 um. The builder
+# balances each tap's registers against the partitions' insertion delay, which their views carry.
+set cts_arguments [list -sink_clustering_size 20 -sink_clustering_max_diameter 40 -distance_between_buffers 50 \
+    -clk_nets $cts_clock_nets]
 source $flow_dir/common/cts_steps.tcl
+
