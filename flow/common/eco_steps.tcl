@@ -20,12 +20,29 @@ global_route -start_incremental
 # Put a buffer between each signal port and the logic that it meets directly
 buffer_bare_ports eco_port
 
+# Leave the sequential cells' masters as they are. A scan flop swapped to another threshold flavour lost the access
+# point of its scan enable pin, and detailed routing stopped on it (DRT-1231).
+set held_masters {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_masters $inst
+    }
+}
+
 # Repair slew and capacitance at every corner, then setup at SS and hold at FF, with margins for sign-off's
 # extraction and for flat timing
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp
+# Repair setup by sizing and threshold swaps alone. Rebuffering stopped on a net whose global route no longer reached
+# its pins (RSZ-0074, found route to 1 pins, expected 11), also after a fresh global route.
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5} message]} {
     puts "flow: hold repair stopped, $message"
+}
+
+foreach inst $held_masters {
+    $inst setDoNotTouch 0
 }
 
 # Find new, resized and moved cells; legalize with every other cell locked
@@ -44,6 +61,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# Keep the placement's padding of one site, since a new cell that abuts a flop left its scan enable pin without an
+# access point (DRT-1231)
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -67,6 +87,40 @@ foreach inst $changed {
         }
     }
 }
+
+# Route again the nets of the cells beside each changed cell as well, since the new neighbour moves their pins'
+# access points. Detailed routing stopped on such a pin (DRT-1231, a scan enable pin without access point).
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round(2.0 * $dbu)}]
+set reach_y [expr {round(0.3 * $dbu)}]
+set boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach reach $boxes {
+        lassign $reach x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            incr neighbours
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set dirty [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+}
+puts "flow: $neighbours cells beside the changed ones"
+
 foreach net [dict values $dirty] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -76,7 +130,32 @@ foreach net [dict values $dirty] {
 puts "flow: [dict size $dirty] nets to route again"
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 global_connect
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -or_seed 1 -verbose 1 -drc_report_iter_step 5
+
+# Route, and where the router finds a pin without an access point (DRT-1231, on nets that the change did not touch),
+# take up that pin's net too and route again
+for {set attempt 1} {1} {incr attempt} {
+    set route_command [list detailed_route -output_drc $build_dir/reports/eco_drc.rpt -or_seed 1 -verbose 1 \
+        -drc_report_iter_step 5]
+    set failed [catch {tee -variable route_output $route_command} message]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_output -> pin_name]} {
+        error "detailed routing stopped: $message"
+    }
+    set term [$block findITerm $pin_name]
+    if {$term eq "NULL"} {
+        set term [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$term eq "NULL"} {
+        error "detailed routing stopped at pin $pin_name, which is not in the block"
+    }
+    set net [$term getNet]
+    puts "flow: routing again with the wires of [$net getName] taken up, for pin $pin_name"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 check_antennas -report_file $build_dir/reports/eco_antennas.rpt
 
 save_stage eco
