@@ -108,7 +108,6 @@ estimates.
      - not routed
      - 664.5 x 405.0 um die, 54,692 instances
      - top_scan_order.rst
-
    * - regions, trunks and clock trunk
      - lcp_top
      - clock tree, global route of two rounds
@@ -119,6 +118,16 @@ estimates.
      - not routed
      - 681.5 x 405.0 um die
      - top_regions.rst
+   * - third partition, die area goal, sign-off before the change order
+     - lcp_cam
+     - detailed routing, full sign-off
+     - -13.5
+     - -78.9
+     - met
+     - 0
+     - 0 router violations, signoff ``drc`` and ``lvs`` pass
+     - 146.232 x 190.080 um die, 52.7%
+     - third_partition.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png`` and
 ``lcp_top_place.png``, copied by ``make runs-pictures``.
