@@ -80,9 +80,51 @@ Sign-off of the routed database
      - 9.5%
      - 8.9%
 
-RESULTS_PLACEHOLDER
+The run (``signoff run`` with 4 jobs, 59 minutes) ended::
+
+    FAIL  slack        89 of 90 items passed, 1814 s
+            fail setup/func/SS: -0.013461 ns (at least 0), u_insert.insert_slot[0]$_DFF_P_/QN to
+            u_banks.g_bank[5].u_sram.macro_write_data[10]$_DFF_P_/D; 15 of 19485 endpoints miss, by 0.0789 ns in all
+    SIGNOFF FAIL lcp_cam_noeco (not signed off): 27 passed; failed: slack, record; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+Every other check passed, ``drc``, ``lvs``, ``ir``, ``clocks``, ``electrical``, ``equiv``, ``rtl``, ``gatesim`` and
+``mutants`` among them. ``record`` failed because the copied configuration has no row in ``runs/signoff.csv``, which
+only ``--record`` on ``signoff/lcp_cam.toml`` writes. The project's chain check, utilization and SLVT share were run
+on the same database (figures above).
 
 Change order
 ------------
 
-ECO_PLACEHOLDER
+The stage extracts the routed database in a session of its own, repairs on that extraction and routes again only the
+nets whose cells changed. Three faults of the stage showed on this database, and each has its fix in
+``flow/common/eco_steps.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tool's lines
+     - Fix
+   * - 1
+     - ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'place4350/Y' and net 'net4350' ...:
+       found route to 1 pins, expected 11``, in the first setup repair move; a fresh global route before the
+       incremental session gave the same
+     - setup repair by sizing and threshold swaps only (``-skip_buffering -skip_buffer_removal
+       -skip_gate_cloning``), sequential masters held
+   * - 2 to 4
+     - ``[ERROR DRT-1231] Pin u_front.marker_fields\[0\]\[60\]$_DFF_P_/SE does not have access point``, ten
+       percent into the first routing pass, on a net that the change did not touch; rerouting the neighbours' nets
+       and the placement padding did not change it
+     - the routing step takes up the named pin's net and routes again, up to four times
+   * - 5
+     - first attempt as above; the second routed to 1,723 and then 409 violations and stopped with DRT-1231 on
+       ``u_retire.u_line_buffer.stage\[165\]$_DFF_P_/SI``; the third attempt started from the first pass again
+     - stopped at the end of the session; not finished
+
+The repairs themselves are the same in every run: 7 cells resized (1 up, 6 threshold swaps) and a pin swap give
++12.2 ps of setup in the flow's extraction, which read -13.5 ps exactly as sign-off did, and 2 hold buffers meet the
+6 ps hold margin and the ports' extra 10 ps. Each routing attempt walks the whole block, 15 to 19 minutes a pass at
+22 to 24 GB. The stage has not produced a database, so the partition is not yet signed off. The next step is to keep
+the router from losing pin access on untouched flops, for example by routing only the changed nets' region, rather
+than retrying one pin at a time.
