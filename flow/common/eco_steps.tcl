@@ -1,5 +1,4 @@
-# Engineering change on a routed database: buffer bare ports, repair slew, setup and hold on extracted parasitics,
-# move only new and resized cells, and route again only the nets whose pins changed
+# Change order on a routed database
 
 foreach corner $corners {
     read_spef -corner $corner $eco_spef
@@ -30,13 +29,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair slew and capacitance at every corner, then setup at SS and hold at FF, with margins for sign-off's
-# extraction and for flat timing
+# Repair slew and capacitance at every corner, then setup at SS, with margins for sign-off's extraction
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-# Repair setup by sizing and threshold swaps alone. Rebuffering stopped on a net whose global route no longer reached
-# its pins (RSZ-0074, found route to 1 pins, expected 11), also after a fresh global route.
-repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp -skip_gate_cloning \
-    -skip_buffering -skip_buffer_removal
+
+# Swap threshold flavours first, since a swap keeps every pin's shape and needs no new wiring. Any other change sends
+# the block back through detailed routing, which stopped on pins without access point (DRT-1231) on untouched flops.
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -sequence vt_swap -skip_last_gasp
+if {[sta::worst_slack -corner ss -max] < 0} {
+    # Size the rest, without rebuffering, which stopped on a net whose global route no longer reached its pins
+    # (RSZ-0074, found route to 1 pins, expected 11)
+    repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal
+}
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5} message]} {
     puts "flow: hold repair stopped, $message"
 }
@@ -45,18 +49,62 @@ foreach inst $held_masters {
     $inst setDoNotTouch 0
 }
 
-# Find new, resized and moved cells; legalize with every other cell locked
+# Find new, resized and moved cells. A swap between masters whose pins and routing obstructions have the same shapes
+# keeps its wiring.
+proc master_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    # Compare obstructions on routing and cut layers only, since the flavours differ in their threshold implants
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
+            continue
+        }
+        lappend shapes [list obs [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
 set changed {}
+set swapped 0
 set locked {}
+set db [ord::get_db]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {
         continue
     }
-    if {![info exists eco_before($name)] || [lindex $eco_before($name) 0] ne [$master getName]} {
+    if {![info exists eco_before($name)]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    } elseif {[lindex $eco_before($name) 0] ne [$master getName]} {
+        set old_master [$db findMaster [lindex $eco_before($name) 0]]
+        if {[master_shapes $old_master] eq [master_shapes $master]} {
+            incr swapped
+        } else {
+            lappend changed $inst
+        }
+    }
+}
+puts "flow: $swapped cells swapped to masters of the same shapes, [llength $changed] cells new or resized"
+
+# Leave the wiring as it is when only such swaps were made
+if {[llength $changed] == 0} {
+    check_antennas -report_file $build_dir/reports/eco_antennas.rpt
+    save_stage eco
+    return
+}
+
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

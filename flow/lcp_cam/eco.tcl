@@ -9,9 +9,9 @@ set eco_spef $build_dir/eco_route.spef
 set eco_setup_margin_ps 10
 set eco_slew_margin_pct 5
 
-# Leave hold margin for flat timing, which reads hold inside the partition a few ps worse than alone. The stage's
-# 15 ps asked for 323 buffers on 278 endpoints, whose detailed routing took 20 minutes a round.
-set eco_hold_margin_ps 6
+# Repair hold only where it fails. A hold buffer sends the routed block back through detailed routing, and sign-off
+# read 5.1 ps of hold at worst on this database before the change order (runs/third_partition.rst).
+set eco_hold_margin_ps 0
 
 # Ask 10 ps more hold at the inputs timed on clk than at the core's flops. Sign-off counts the port budgets from the
 # mean clock arrival of its own extraction and read hold at pt_data[59] and scan_in[3] 7 to 10 ps worse than this
