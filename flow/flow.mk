@@ -57,7 +57,7 @@ endef
 
 .PHONY: synth-cam floorplan-cam pdn-cam place-cam scan-cam cts-cam groute-cam route-cam eco-cam final-cam gds-cam abstract-cam ci-place-cam
 
-.PHONY: handoff scan-definitions
+.PHONY: handoff handoff-cam scan-definitions
 .PHONY: synth-top floorplan-top pdn-top place-top scan-top cts-top groute-top route-top final-top gds-top FORCE
 
 synth-cam: $(CAM)/synth.v
@@ -270,6 +270,9 @@ scan-definitions:
 
 handoff:
 	$(HANDOFF_MAKE) handoff
+
+handoff-cam:
+	$(HANDOFF_MAKE) handoff-lcp_cam
 
 # Stream the top out, with the partition's layout merged in
 $(TOP)/final.gds: $(TOP)/final.def $(CAM)/final.gds $(FLOW_DIR)/common/stream.sh

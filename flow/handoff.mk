@@ -107,8 +107,18 @@ $$(HANDOFF)/$(1)/$(1)_scan_definitions.txt: $$(BUILD_DIR)/$(1)/scan_definitions.
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-HANDOFF_FILES += $$(addprefix $$(HANDOFF)/$(1)/$(1),.gds .lef .v _physical.v _scan_definitions.txt \
+LEVEL_FILES_$(1) := $$(addprefix $$(HANDOFF)/$(1)/$(1),.gds .lef .v _physical.v _scan_definitions.txt \
 	$$(foreach corner,$$(CORNERS),_$$(corner).lib _$$(corner).spef) $$(foreach mode,$$(MODES),_$$(mode).sdc))
+HANDOFF_FILES += $$(LEVEL_FILES_$(1))
+
+# Hand off one level alone, for example a signed-off partition ahead of its top
+.PHONY: handoff-$(1)
+handoff-$(1):
+	$$(call require,$$(addprefix $$(BUILD_DIR)/$(1)/,$$(FINAL_FILES)) $$(foreach mode,$$(MODES),constraints/$(1)/$$(mode).sdc))
+	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $$(LEVEL_FILES_$(1))
+	@for file in $$(LEVEL_FILES_$(1)); do \
+	    printf "handoff: wrote %-60s %12s bytes\n" $$$$file $$$$(stat -c %s $$$$file); \
+	done
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
