@@ -74,7 +74,7 @@ proc master_shapes {master} {
 }
 
 set changed {}
-set swapped 0
+set swaps [dict create]
 set locked {}
 set db [ord::get_db]
 foreach inst [$block getInsts] {
@@ -88,18 +88,36 @@ foreach inst [$block getInsts] {
     } elseif {[lindex $eco_before($name) 0] ne [$master getName]} {
         set old_master [$db findMaster [lindex $eco_before($name) 0]]
         if {[master_shapes $old_master] eq [master_shapes $master]} {
-            incr swapped
+            dict set swaps $name [$master getName]
         } else {
             lappend changed $inst
         }
     }
 }
-puts "flow: $swapped cells swapped to masters of the same shapes, [llength $changed] cells new or resized"
+puts "flow: [dict size $swaps] cells swapped to masters of the same shapes, [llength $changed] cells new or resized"
 
-# Leave the wiring as it is when only such swaps were made
+# Keep the wiring when only such swaps were made. Apply them to a copy of the routed database read apart from this
+# session, since a swap inside the session took up the wires of every net on the cell (20 opens in sign-off's lvs).
 if {[llength $changed] == 0} {
-    check_antennas -report_file $build_dir/reports/eco_antennas.rpt
-    save_stage eco
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $build_dir/route.odb
+    set routed_block [[$routed getChip] getBlock]
+    set bare_nets 0
+    dict for {name master_name} $swaps {
+        set inst [$routed_block findInst $name]
+        $inst swapMaster [$routed findMaster $master_name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+                incr bare_nets
+            }
+        }
+    }
+    if {$bare_nets > 0} {
+        error "flow: $bare_nets nets of the swapped cells have no wires"
+    }
+    odb::write_db $routed $build_dir/eco.odb
+    puts "flow: wrote $build_dir/eco.odb with [dict size $swaps] swaps and the routed wiring"
     return
 }
 
