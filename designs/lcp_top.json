@@ -57,6 +57,7 @@
       "+test=tap",
       "+test=drain",
       "+test=drain_abort",
+      "+test=drain_rerun +sram_stuck=c6",
       "+test=precision",
       "+test=resets",
       "+test=ring",

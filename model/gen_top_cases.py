@@ -703,6 +703,53 @@ def new_frame(case):
     case.end_segment()
 
 
+def new_frame_points(case, camera, count=16):
+    """One point in each of the first count columns of a new frame, which fill the input FIFO.
+
+    The bench sends them while the partition drains after an aborted test, so they wait for the credits of the
+    words that the drain discards, and then in the FIFO through the window clear.
+    """
+    generator = case.generator
+    assert case.top.partitions[camera].m_last == 0
+    for column in range(count):
+        case.single_point(camera, column, generator.randrange(lcp.ROWS), generator.randrange(300, 3000))
+
+
+def drain_rerun_case():
+    """A memory test stopped by writing 0 while camera 0 drains, and requested again during its window clear."""
+    case = TopCase("drain_rerun", seed=29)
+    generator = case.generator
+    case.ring_write(0, 0x01, 0x01)
+    case.load_matrix(0)
+    for row in generator.sample(range(lcp.ROWS), DRAIN_DROPS):
+        case.single_point(0, 20, row, generator.randrange(300, 3000))
+    case.end_segment()
+
+    # Points wait in the FIFO behind a full replay queue, then the abort clears the window
+    blocked_points(case, 0)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    # Words that arrive during the drain and the clear, then a full test
+    new_frame_points(case, 0)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    short_traffic(case, (0,))
+    case.command(COMMAND_DRAIN)
+    read_drop_count(case, 0)
+    case.end_segment()
+
+    # Fill the replay queue and the FIFO again, which needs every credit back, then retire the waiting column
+    blocked_points(case, 0)
+    case.end_segment()
+    case.marker(0, case.top.partitions[0].m_last + 16)
+    case.command(COMMAND_DRAIN)
+    read_drop_count(case, 0)
+    case.end_segment()
+
+    assert case.top.partitions[0].drop_count == DRAIN_DROPS
+    return case
+
+
 def precision_case():
     """Reciprocal and perspective over the whole depth range with no normalizing shift, in every camera."""
     case = TopCase("precision", seed=28)
@@ -848,7 +895,8 @@ def ring_case():
     return case
 
 
-CASES = (ingress_case, mbist_case, tap_case, drain_case, drain_abort_case, precision_case, resets_case, ring_case)
+CASES = (ingress_case, mbist_case, tap_case, drain_case, drain_abort_case, drain_rerun_case, precision_case, resets_case,
+         ring_case)
 
 
 def main():

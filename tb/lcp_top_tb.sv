@@ -18,6 +18,7 @@ module lcp_top_tb;
   localparam real TAP_RESET_NS = 40.0;
   localparam real WATCHDOG_NS = 400000.0;
   localparam int CLEAR_CYCLES = 256;
+  localparam int MARCH_CYCLES = 2560;
   localparam int RING_TIMEOUT = 400;
   localparam real RING_DRIVE_NS = 2.0;
   localparam real TAP_DRIVE_NS = 2.0;
@@ -387,10 +388,12 @@ module lcp_top_tb;
   longint figure_last = 0;
   longint figure_words = 0;
   longint first_accept_edge = 0;
+  longint last_accept_cycle = 0;
 
   always @(posedge clk) begin
     if (rst_n && pt_tvalid && pt_tready === 1'b1) begin
       words_accepted++;
+      last_accept_cycle = cycle;
       if (first_accept_edge == 0) first_accept_edge = core_high_edges + 1;
       if (figure_armed) begin
         if (figure_first < 0) figure_first = cycle;
@@ -612,7 +615,10 @@ module lcp_top_tb;
   logic [1023:0] tap_out;
   logic [1023:0] tap_in = '0;
   longint tap_update_cycle = 0;
+  longint tap_capture_cycle = 0;
   longint tap_mark_cycle = 0;
+  bit tap_paused = 1'b0;
+  bit tap_release = 1'b0;
   int tap_mark_bit = -1;
 
   task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
@@ -660,6 +666,7 @@ module lcp_top_tb;
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
+    tap_capture_cycle = cycle;
     for (int index = 0; index < length; index++) begin
       tap_step(index == length - 1 || index == pause_after, tap_in[index], out);
       tap_out[index] = out;
@@ -705,6 +712,32 @@ module lcp_top_tb;
     tap_in = '0;
     tap_in[0] = run;
     tap_dr(8);
+  endtask
+
+  // Shift the run bit into MBIST_CTRL and rest in Pause-DR until tap_release is set, so that the update follows
+  // an event within about three tck periods
+  task automatic mbist_write_held(bit run);
+    bit out;
+    tap_select(IR_MBIST_CTRL);
+    tap_in = '0;
+    tap_in[0] = run;
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < 8; index++) tap_step(index == 7, tap_in[index], out);
+    tap_step(1'b0, 1'b0, out);
+    tap_paused = 1'b1;
+    while (!tap_release) tap_step(1'b0, 1'b0, out);
+    tap_paused = 1'b0;
+
+    // Exit2-DR and Update-DR
+    tap_step(1'b1, 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    @(negedge tck);
+    tap_update_cycle = cycle;
+    #(TAP_DRIVE_NS);
+    tms = 1'b0;
+    @(posedge tck);
   endtask
 
   task automatic mbist_status(output logic [7:0] status);
@@ -1171,6 +1204,160 @@ module lcp_top_tb;
     $display("[%0t] drain_abort: every credit back, DROP_COUNT as before the aborts", $time);
   endtask
 
+  // A memory test stopped by writing 0 while camera 0 drains behind a held packet, and requested again while its
+  // window clears. The partition must run a whole March before it reports done. Every SRAM has a stuck bit and a
+  // whole test runs first, so a report without a March shows early with the old fail flags, and a report without
+  // flags shows in the result.
+  task automatic test_drain_rerun();
+    logic [7:0] status;
+    bit saw_running;
+    int stuck_address = -1;
+    int held_column;
+    int headers_before;
+    int status_polls = 0;
+    int result_polls = 0;
+    int lost;
+    longint release_cycle = 0;
+    longint held_end_cycle = 0;
+    longint rerun_cycle;
+
+    if (!$value$plusargs("sram_stuck=%h", stuck_address)) error("drain_rerun needs +sram_stuck=ADDRESS");
+    power_up();
+
+    // Run a whole test, which leaves a fail flag in every bank
+    mbist_write(1'b1);
+    mbist_wait_done(status, saw_running);
+    if (status[3:0] != 4'b1100) error($sformatf("MBIST_STATUS %b after the first test, expected done with fail", status));
+    tap_select(IR_MBIST_RESULT);
+    tap_in = '0;
+    tap_dr(9);
+    if (tap_out[0] !== 1'b1 || int'(tap_out[8:1]) != stuck_address) begin
+      error($sformatf("u_cam0 bank 0 after the first test: fail %b address %h, expected a fail at %h", tap_out[0],
+                      tap_out[8:1], stuck_address));
+    end
+    mbist_write(1'b0);
+    $display("[%0t] drain_rerun: first test done, u_cam0 bank 0 failed at %h", $time, stuck_address);
+
+    load_case("drain_rerun");
+    run_segment(0);
+
+    // Hold camera 0's packet with the replay queue and the FIFO full behind it
+    start_segment(1);
+    wait (packet_open && packet_camera == 0 && packet_words >= 20);
+    core_edge();
+    dep_tready = 1'b0;
+    wait_feeder(5000);
+    held_column = int'(case_out[packet_offset + 1][58:51]);
+    headers_before = header_columns.size();
+    $display("[%0t] drain_rerun: dep_tready low at word %0d of column %0d, stream queued behind it", $time,
+             packet_words, held_column);
+
+    // Request the test and stop it while camera 0 still drains
+    mbist_write(1'b1);
+    repeat (500) @(posedge clk);
+    mbist_status(status);
+    if (status[3:0] != 4'b0010) error($sformatf("MBIST_STATUS %b with dep_tready low, expected running", status));
+    mbist_write(1'b0);
+    $display("[%0t] drain_rerun: run bit written 0 during the drain", $time);
+
+    // Present 16 new words for camera 0, which has no credit left, and shift the run bit in, held in Pause-DR.
+    // Release the packet only then, and write the run bit once the last new word is taken.
+    start_segment(2, 1'b1);
+    tap_release = 1'b0;
+    fork
+      mbist_write_held(1'b1);
+      begin
+        wait (tap_paused);
+        core_edge();
+        if (!feed_busy) error("the new words were taken before camera 0 could return a credit");
+        dep_tready = 1'b1;
+        release_cycle = cycle;
+        wait (!packet_open);
+        held_end_cycle = cycle;
+        wait_feeder(5000);
+        tap_release = 1'b1;
+      end
+    join
+    tap_release = 1'b0;
+    rerun_cycle = tap_update_cycle;
+
+    // The last new word needs the credit of a word that camera 0 discards as its drain ends, right before the
+    // 256-cycle clear, and the drain ends only after the held packet has left. The write must follow that word and
+    // come within half the clear of the packet's last word, which leaves the run bit the other half to reach the
+    // partition before the clear ends.
+    if (rerun_cycle <= last_accept_cycle) begin
+      error("run bit written 1 again before the last new word was taken");
+    end
+    if (rerun_cycle - held_end_cycle > CLEAR_CYCLES / 2) begin
+      error($sformatf("run bit written 1 again %0d cycles after the held packet ended, not within %0d",
+                      rerun_cycle - held_end_cycle, CLEAR_CYCLES / 2));
+    end
+    $display("[%0t] drain_rerun: held packet ended %0d cycles after dep_tready rose, last new word taken %0d cycles later",
+             $time, held_end_cycle - release_cycle, last_accept_cycle - held_end_cycle);
+    $display("[%0t] drain_rerun: run bit written 1 again %0d cycles after the held packet ended", $time,
+             rerun_cycle - held_end_cycle);
+
+    // Poll until a whole March could have run. MBIST_STATUS must not show done, and bank 0 of u_cam0 must capture
+    // zeros, as it does until the partition reports done.
+    do begin
+      mbist_status(status);
+      if (tap_capture_cycle - rerun_cycle < MARCH_CYCLES) begin
+        status_polls++;
+        if (status[2] || status[1:0] == 2'b00) begin
+          error($sformatf("MBIST_STATUS %b %0d cycles after the run bit was written 1 again, expected drain or run",
+                          status, tap_capture_cycle - rerun_cycle));
+        end
+      end
+      tap_select(IR_MBIST_RESULT);
+      tap_in = '0;
+      tap_dr(9);
+      if (tap_capture_cycle - rerun_cycle < MARCH_CYCLES) begin
+        result_polls++;
+        if (tap_out[8:0] != '0) begin
+          error($sformatf("u_cam0 bank 0 reported fail %b address %h %0d cycles after the run bit was written 1 again",
+                          tap_out[0], tap_out[8:1], tap_capture_cycle - rerun_cycle));
+        end
+      end
+    end while (tap_capture_cycle - rerun_cycle < MARCH_CYCLES);
+    $display("[%0t] drain_rerun: not done in %0d status and %0d result captures within %0d cycles of the run bit", $time,
+             status_polls, result_polls, MARCH_CYCLES);
+
+    // Run to done, and compare every bank with the stuck bit
+    mbist_wait_done(status, saw_running);
+    if (status[3:0] != 4'b1100) error($sformatf("MBIST_STATUS %b at the end, expected done with fail", status));
+    $display("[%0t] drain_rerun: done %0d cycles after the run bit was written 1 again", $time, cycle - rerun_cycle);
+    mbist_check_result(1'b1, stuck_address);
+    if (packet_open) error("packet still open after the memory test");
+
+    // Leave the test. Since the first run bit only the column behind the held one may have left, once.
+    mbist_write(1'b0);
+    repeat (200) @(posedge clk);
+    for (int index = headers_before; index < header_columns.size(); index++) begin
+      if (index > headers_before || header_cameras[index] != 0 || header_columns[index] != held_column + 1) begin
+        error($sformatf("camera %0d column %0d left after the first run bit", header_cameras[index],
+                        header_columns[index]));
+      end
+    end
+    lost = abandon_segment(2);
+    $display("[%0t] drain_rerun: %0d packets after the first run bit, %0d columns discarded", $time,
+             header_columns.size() - headers_before, lost);
+
+    // Check new columns and DROP_COUNT
+    run_segment(3);
+    $display("[%0t] drain_rerun: new columns after the test, DROP_COUNT as before it", $time);
+
+    // Fill the replay queue and the FIFO again, which takes every credit of camera 0
+    start_segment(4);
+    wait (packet_open && packet_camera == 0 && packet_words >= 20);
+    core_edge();
+    dep_tready = 1'b0;
+    wait_feeder(5000);
+    core_edge();
+    dep_tready = 1'b1;
+    run_segment(5);
+    $display("[%0t] drain_rerun: every credit back, DROP_COUNT as before the tests", $time);
+  endtask
+
   task automatic test_precision();
     power_up();
     load_case("precision");
@@ -1599,6 +1786,7 @@ module lcp_top_tb;
       "tap": test_tap();
       "drain": test_drain();
       "drain_abort": test_drain_abort();
+      "drain_rerun": test_drain_rerun();
       "precision": test_precision();
       "resets": test_resets();
       "ring": test_ring();
