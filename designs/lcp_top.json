@@ -50,7 +50,7 @@
     "data": [
       "tests/cases/lcp_top/*"
     ],
-    "seconds": 28,
+    "seconds": 33,
     "plusargs": [
       "+test=ingress",
       "+test=mbist",

@@ -191,7 +191,7 @@ outline.
      - major
      - Fixed. The partition records that its March ran to the end in this pass, and otherwise goes back to idle, where
        a run bit at 1 starts a new drain and test.
-     - not yet covered by a bench run
+     - top bench, ``+test=drain_rerun``
    * - V4
      - Eastward paths between trunk taps (bus stage K-1 to K, merge node K-1 to K, ``mbist_run`` to column 3) see
        their capture clock one to three steps later, and need about 20 ps to 56 ps of hold buffers at FF.
