@@ -50,13 +50,14 @@
     "data": [
       "tests/cases/lcp_top/*"
     ],
-    "seconds": 28,
+    "seconds": 33,
     "plusargs": [
       "+test=ingress",
       "+test=mbist",
       "+test=tap",
       "+test=drain",
       "+test=drain_abort",
+      "+test=drain_rerun +sram_stuck=c6",
       "+test=precision",
       "+test=resets",
       "+test=ring",
