@@ -254,9 +254,10 @@ to the run bit of ``MBIST_CTRL``, read ``MBIST_STATUS`` until done, read the 576
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff/LEVEL``. It has not yet been run, because
-the top's abstract and timing views have never been written. The partition's views exist from its second routed
-pass.
+``make handoff`` collects the views of both levels under ``build/handoff/LEVEL``, and ``make handoff-cam`` those of
+the partition alone. The top's views have not been written yet, since the top has no routed database. The
+partition's 16 files were written by ``make handoff-cam`` from its third routed pass after the change order, the
+database that passes sign-off (``runs/third_partition.rst``).
 
 .. list-table::
    :header-rows: 1

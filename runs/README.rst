@@ -128,6 +128,16 @@ estimates.
      - 0 router violations, signoff ``drc`` and ``lvs`` pass
      - 146.232 x 190.080 um die, 52.7%
      - third_partition.rst
+   * - third partition after its change order (8 threshold swaps, wiring kept)
+     - lcp_cam
+     - full sign-off, SIGNOFF PASS
+     - +12.4
+     - 0
+     - +5.1
+     - 0
+     - signoff ``drc`` and ``lvs`` pass
+     - 146.232 x 190.080 um die, 52.7%
+     - third_partition.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png`` and
 ``lcp_top_place.png``, copied by ``make runs-pictures``.

@@ -12,7 +12,7 @@ Changes
 
 - RTL: the front counts the words in its FIFO when a drain starts and admits only those during the drain, and a drain
   that ends without a test discards what is left of them (row T2, top bench ``+test=drain_abort``). A test is
-  reported done only after a March that ran to its end in the same pass (row V3, no bench run yet).
+  reported done only after a March that ran to its end in the same pass (row V3, top bench ``+test=drain_rerun``).
 - Floorplan: the die is the largest within 27,800 um2 at about 1.3 times as tall as wide, 146.232 x 190.080 um, and
   the script checks that its core holds the second routed partition's area at 53%.
 - Scan: ring flops are cut into groups within the hop goal, and each group after the first is spliced into the core
@@ -121,10 +121,87 @@ nets whose cells changed. Three faults of the stage showed on this database, and
      - first attempt as above; the second routed to 1,723 and then 409 violations and stopped with DRT-1231 on
        ``u_retire.u_line_buffer.stage\[165\]$_DFF_P_/SI``; the third attempt started from the first pass again
      - stopped at the end of the session; not finished
+   * - 6
+     - ``flow: 8 cells swapped to masters of the same shapes, 0 cells new or resized``
+     - threshold swaps first, wiring kept; 5.4 minutes with its extraction, peak 2.6 GB; sign-off ``lvs`` then
+       found 20 opens on the swapped cells' nets
+   * - 7
+     - ``flow: wrote build/lcp_cam/eco.odb with 8 swaps and the routed wiring``
+     - swaps applied to a copy of the routed database read apart from the repair session
 
-The repairs themselves are the same in every run: 7 cells resized (1 up, 6 threshold swaps) and a pin swap give
-+12.2 ps of setup in the flow's extraction, which read -13.5 ps exactly as sign-off did, and 2 hold buffers meet the
-6 ps hold margin and the ports' extra 10 ps. Each routing attempt walks the whole block, 15 to 19 minutes a pass at
-22 to 24 GB. The stage has not produced a database, so the partition is not yet signed off. The next step is to keep
-the router from losing pin access on untouched flops, for example by routing only the changed nets' region, rather
-than retrying one pin at a time.
+The repairs themselves were the same in runs 1 to 5: 7 cells resized (1 up, 6 threshold swaps) and a pin swap gave
++12.2 ps of setup in the flow's extraction, which read -13.5 ps exactly as sign-off did, and 2 hold buffers met the
+6 ps hold margin and the ports' extra 10 ps. Each routing attempt walked the whole block, 15 to 19 minutes a pass at
+22 to 24 GB, and none produced a database.
+
+Run 6 repairs setup by threshold swaps first (``repair_timing -sequence vt_swap``), and sizes only if that leaves a
+negative slack. A swap between flavours of one cell keeps every pin and every obstruction on the routing and cut
+layers (only the threshold implants differ, in the LEF and in the GDS), so the stage compares the shapes of the old
+and new master and keeps the wiring when no cell was added, moved or changed in shape. Hold is repaired only where
+it fails, since one hold buffer would send the block back through detailed routing::
+
+    flow: eco_start worst setup slack at ss -13.5 ps, tns -78.9 ps, worst hold slack at ff 2.6 ps
+    [INFO RSZ-0051] Resized 8 instances: 0 up, 0 up match, 0 down, 8 VT
+    flow: 8 cells swapped to masters of the same shapes, 0 cells new or resized
+
+The final stage read +12.8 ps of setup at SS and +10.8 ps of hold at FF, but sign-off's ``lvs`` found 20 open nets,
+every one on a swapped cell::
+
+    fail opens: 20 of 59133 nets open: net4382 (place4380/A on M1 at 90.693 105.110 um does not reach
+    place4377/A), u_banks.g_bank[5].u_sram.func_read_data[42] (_57022_/A1 on M1 ...) and 18 more
+
+The swap inside the repair session had taken up the wires of each net on the swapped cell (``net4382`` has 96 lines
+of routing in the DEF before the change order and none after), while ``swapMaster`` on a database read on its own
+keeps them. Run 7 therefore records the swaps in the repair session and applies them to a copy of ``route.odb`` read
+apart from the session, checks that every net of a swapped cell still has its wires, and writes that copy as
+``eco.odb``.
+
+The eight swaps (six LVT buffers, one LVT and one RVT AO22, all to SLVT) are on the ``insert_slot`` paths into the
+SRAM write data registers. The two hold endpoints that the 6 ps margin had buffered stay at +2.6 ps with the ports'
+extra 10 ps, and sign-off read 5.1 ps of hold at worst on the database before the swaps. Flat timing can read hold
+inside a block a few picoseconds worse than the block alone, so these endpoints are the partition's smallest hold
+reserve for the top.
+
+Sign-off after the change order
+-------------------------------
+
+``signoff run signoff/lcp_cam.toml -j 6 --record`` on the change order's database (run 7, through ``make final-cam
+gds-cam abstract-cam``) gave SIGNOFF PASS in 44 minutes at a peak of 9.6 GB. A first run on the same database failed
+only ``slack``, because the pending row ``lcp_cam:slack`` had nothing left to cover, so the row was removed and the run
+repeated::
+
+    PASS  slack        90 of 90 items passed, 1430 s
+    PASS  lvs          7 of 7 items passed, 510 s
+    PASS  drc          3 of 3 items passed, 2313 s
+    SIGNOFF PASS lcp_cam: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the change order
+     - After (recorded in ``runs/signoff.csv``)
+   * - setup, worst mode at SS
+     - -13.5 ps in ``func``, 15 endpoints
+     - +12.4 ps
+   * - hold, worst mode and corner
+     - +5.1 ps
+     - +5.1 ps
+   * - clock port skew, ``clk`` at SS
+     -
+     - 32.3 ps (limit 50), clock slew 23.7 ps at TT (limit 60)
+   * - IR drop
+     -
+     - VDD 0.33%, VSS 0.32% (limit 0.4%)
+   * - mutants
+     -
+     - 27 of 30, and 17 of 20 on control
+   * - power at TT
+     - 50.58 mW
+     - 50.58 mW
+
+The timing figures rest on the SRAM's typical-only view and are estimates. The project's own checks ran on the same
+database: ``check-scan-chains`` (2,342 to 2,343 flops a chain, worst hop 20.9 um), the partition half of
+``check-scan-shift`` (9,370 flops probed, on chain definitions traced from this database), ``check-utilization``
+(52.7%) and ``check-slvt-share`` (8.9%), all PASS. ``make handoff-cam`` wrote the partition's 16 hand-off files from it.
+The picture ``runs/lcp_cam_final.png`` is this database.
