@@ -1,106 +1,135 @@
 # Top clock report
 
 source [file dirname [info script]]/setup.tcl
-load_stage cts
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : {cts}}]
+load_stage $stage
 estimate_parasitics -placement
 
-# Report the clock arrival at the top's registers beside the partitions' ports and the top's own ports, and at the
-# partitions' clock pins with the insertion delay that their SS view gives. Arrivals are the latest over the corners
-# (SS) and the earliest (FF).
-set block [ord::get_db_block]
-set view [open $partition_dir/lcp_cam_ss.lib]
-set view_text [read $view]
-close $view
-regexp {pin\("clk"\).*?min_clock_tree_path.*?values\("([0-9.]+)"\).*?max_clock_tree_path.*?values\("([0-9.]+)"\)} \
-    $view_text -> insertion_min insertion_max
-set report [open $build_dir/reports/cts_port_clocks.rpt w]
-puts $report [format "partition insertion at SS from its view: %.1f to %.1f ps" $insertion_min $insertion_max]
-puts $report [format "%-10s %-26s %6s %9s %9s %9s %9s" clock group count "SS mean" "SS min" "SS max" "FF min"]
-foreach clock {clk ring_clk tck} {
-    set groups {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || ![regexp {^(SDF|DFF|DLL)} [$master getName]]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-            continue
-        }
-        set sta_pin [get_pins -quiet [$inst getName]/CLK]
-        if {![llength $sta_pin]} {
-            continue
-        }
-        set pin_clocks {}
-        foreach pin_clock [get_property $sta_pin clocks] {
-            lappend pin_clocks [get_name $pin_clock]
-        }
-        if {$clock ni $pin_clocks} {
-            continue
-        }
-
-        # Find what the register meets within two gates of its data pin or its output
-        set kind ""
-        set nets {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
-                lappend nets [$iterm getNet]
-            }
-        }
-        for {set depth 0} {$depth < 3 && $kind eq ""} {incr depth} {
-            set next_nets {}
-            foreach net $nets {
-                # Skip the broad nets (resets, enables), which meet every register
-                if {[llength [$net getITerms]] > 16} {
-                    continue
-                }
-                if {[llength [$net getBTerms]] && [$net getSigType] ni {CLOCK POWER GROUND}} {
-                    set kind "top ports"
-                }
-                foreach iterm [$net getITerms] {
-                    set neighbour [$iterm getInst]
-                    if {[[$neighbour getMaster] isBlock]} {
-                        set column [expr {[string index [$neighbour getName] 5] % 4}]
-                        set kind "partition ports, column $column"
-                        break
-                    }
-                    if {$neighbour ne $inst && ![regexp {^(SDF|DFF|DLL)} [[$neighbour getMaster] getName]]} {
-                        foreach other [$neighbour getITerms] {
-                            if {[$other getNet] ne "NULL" && [$other getNet] ne $net} {
-                                lappend next_nets [$other getNet]
-                            }
-                        }
-                    }
-                }
-            }
-            set nets $next_nets
-        }
-        if {$kind eq ""} {
-            continue
-        }
-        lappend arrivals($clock,$kind) [list [get_property $sta_pin arrival_max_rise] [get_property $sta_pin arrival_min_rise]]
-        if {$kind ni $groups} {
-            lappend groups $kind
-        }
-    }
-    for {set camera 0} {$camera < 8} {incr camera} {
-        set sta_pin [get_pins u_cam$camera/$clock]
-        lappend arrivals($clock,partition pins) [list [expr {[get_property $sta_pin arrival_max_rise] + \
-            ($insertion_min + $insertion_max) / 2.0}] [get_property $sta_pin arrival_min_rise]]
-    }
-    lappend groups "partition pins"
-    foreach kind [lsort $groups] {
-        set late {}
-        set early {}
-        foreach pair $arrivals($clock,$kind) {
-            lappend late [lindex $pair 0]
-            lappend early [lindex $pair 1]
-        }
-        set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-        puts $report [format "%-10s %-26s %6d %9.1f %9.1f %9.1f %9.1f" $clock $kind [llength $late] $mean \
-            [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+# Read the partition's insertion delay from each corner's view
+foreach corner $corners {
+    set view [open $partition_dir/lcp_cam_$corner.lib]
+    set view_text [read $view]
+    close $view
+    set pattern {pin\("clk"\).*?min_clock_tree_path.*?values\("([0-9.]+)"\).*?max_clock_tree_path.*?values\("([0-9.]+)"\)}
+    if {![regexp $pattern $view_text -> insertion(min,$corner) insertion(max,$corner)]} {
+        error "no clock tree path on pin clk in $partition_dir/lcp_cam_$corner.lib"
     }
 }
-puts $report "partition pins: SS arrival at the clock pin plus the view's mean insertion, FF arrival at the pin alone"
+
+# Return the clock pins of the registers among the given pins, leaving out the partitions
+proc register_clock_pins {pins} {
+    set clock_pins {}
+    set cells {}
+    foreach object $pins {
+        if {![catch {get_cells -quiet -of_objects $object} cell]} {
+            lappend cells {*}$cell
+        }
+    }
+    foreach cell [lsort -unique $cells] {
+        if {[get_property $cell ref_name] eq "lcp_cam"} {
+            continue
+        }
+        set clock_pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+        if {[llength $clock_pin]} {
+            lappend clock_pins $clock_pin
+        }
+    }
+    return [lsort -unique $clock_pins]
+}
+
+# Find the port registers from the cones of the ports and of the partitions' point and depth pins alone, so that
+# no broad net is walked
+set groups {}
+proc add_group {name clock pins} {
+    global group_pins group_clock groups
+    set group_pins($name) [register_clock_pins $pins]
+    set group_clock($name) $clock
+    lappend groups $name
+    puts "flow: $name, [llength $group_pins($name)] registers"
+}
+add_group "pt_* ports" clk [concat \
+    [get_fanout -flat -endpoints_only -from [get_ports {pt_tdata* pt_tvalid}]] \
+    [get_fanin -flat -startpoints_only -to [get_ports pt_tready]]]
+add_group "dep_* ports" clk [concat \
+    [get_fanin -flat -startpoints_only -to [get_ports {dep_tdata* dep_tvalid dep_tlast}]] \
+    [get_fanout -flat -endpoints_only -from [get_ports dep_tready]]]
+add_group "rst_n port" clk [get_fanout -flat -endpoints_only -from [get_ports rst_n]]
+add_group "ring_* ports" ring_clk [concat \
+    [get_fanout -flat -endpoints_only -from [get_ports {ring_in_* ring_rst_n}]] \
+    [get_fanin -flat -startpoints_only -to [get_ports ring_out_*]]]
+add_group "TAP ports" tck [concat \
+    [get_fanout -flat -endpoints_only -from [get_ports {tms tdi trst_n}]] \
+    [get_fanin -flat -startpoints_only -to [get_ports tdo]]]
+for {set column 0} {$column < 4} {incr column} {
+    set upper u_cam$column
+    set lower u_cam[expr {$column + 4}]
+    set inputs [get_pins [list $upper/pt_* $lower/pt_* $upper/dep_credit $lower/dep_credit]]
+    set outputs [get_pins [list $upper/dep_* $lower/dep_* $upper/pt_credit $lower/pt_credit]]
+    add_group "column $column, to partitions" clk [get_fanin -flat -startpoints_only -to $inputs]
+    add_group "column $column, from partitions" clk [get_fanout -flat -endpoints_only -from $outputs]
+}
+
+# Report the arrivals at each group's clock pins, the latest at SS and the earliest at FF
+set report_file $build_dir/reports/${stage}_port_clocks.rpt
+set report [open $report_file w]
+puts $report [format "%-30s %-9s %6s %8s %8s %8s %8s %8s %8s" group clock count "SS mean" "SS min" "SS max" \
+    "FF mean" "FF min" "FF max"]
+proc summary {values} {
+    return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values]]
+}
+foreach name $groups {
+    if {![llength $group_pins($name)]} {
+        error "no register found for $name"
+    }
+    set late($name) {}
+    set early($name) {}
+    foreach pin $group_pins($name) {
+        lappend late($name) [get_property $pin arrival_max_rise]
+        lappend early($name) [get_property $pin arrival_min_rise]
+    }
+    puts $report [format "%-30s %-9s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $name $group_clock($name) \
+        [llength $late($name)] {*}[summary $late($name)] {*}[summary $early($name)]]
+}
+
+# Report each partition's registers from the arrival at its clock pin and its view's insertion delay
+for {set camera 0} {$camera < 8} {incr camera} {
+    set pin [get_pins u_cam$camera/clk]
+    set pin_late [get_property $pin arrival_max_rise]
+    set pin_early [get_property $pin arrival_min_rise]
+    set partition_late [list [expr {$pin_late + $insertion(min,ss)}] [expr {$pin_late + $insertion(max,ss)}]]
+    set partition_early [list [expr {$pin_early + $insertion(min,ff)}] [expr {$pin_early + $insertion(max,ff)}]]
+    puts $report [format "%-30s %-9s %6s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" "u_cam$camera registers" clk "" \
+        {*}[summary $partition_late] {*}[summary $partition_early]]
+}
+puts $report [format "partition insertion from its views: SS %.1f to %.1f ps, FF %.1f to %.1f ps" \
+    $insertion(min,ss) $insertion(max,ss) $insertion(min,ff) $insertion(max,ff)]
+
+# Report the spread of each clock's port registers about their mean, at each corner
+foreach clock {clk ring_clk tck} names [list {{pt_* ports} {dep_* ports}} {{ring_* ports}} {{TAP ports}}] {
+    set all_late {}
+    set all_early {}
+    foreach name $names {
+        lappend all_late {*}$late($name)
+        lappend all_early {*}$early($name)
+    }
+    lassign [summary $all_late] late_mean late_min late_max
+    lassign [summary $all_early] early_mean early_min early_max
+    puts $report [format "%s port registers: SS mean %.1f ps, %.1f ps from it at most, FF mean %.1f ps, %.1f ps" \
+        $clock $late_mean [expr {max($late_max - $late_mean, $late_mean - $late_min)}] \
+        $early_mean [expr {max($early_max - $early_mean, $early_mean - $early_min)}]]
+}
+
+# Report the worst slew at the registers' and the partitions' clock pins
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [concat [get_pins */CLK] [get_pins u_cam*/clk]] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts $report [format "worst clock slew at SS %.1f ps at %s" $worst_slew $worst_pin]
 close $report
-puts [exec cat $build_dir/reports/cts_port_clocks.rpt]
+puts [exec cat $report_file]
