@@ -197,7 +197,8 @@ $(TOP)/pdn.hash: $(TOP)/floorplan.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/pdn.tcl F
 $(TOP)/pdn.odb: $(TOP)/pdn.hash
 	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/lcp_top/pdn.tcl,pdn)
 
-$(TOP)/place.hash: $(TOP)/pdn.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/place.tcl $(FLOW_DIR)/common/place_steps.tcl FORCE
+$(TOP)/place.hash: $(TOP)/pdn.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/place.tcl $(FLOW_DIR)/lcp_top/trunks.tcl \
+	$(FLOW_DIR)/common/place_steps.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/place.odb: $(TOP)/place.hash
@@ -228,7 +229,7 @@ $$(TOP)/$(1).odb: $$(TOP)/$(1).hash
 endef
 
 $(eval $(call top_stage,scan,place,$(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/order.tcl))
-$(eval $(call top_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl))
+$(eval $(call top_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl $(FLOW_DIR)/lcp_top/trunks.tcl))
 $(eval $(call top_stage,groute,cts,$(FLOW_DIR)/common/groute_steps.tcl))
 $(eval $(call top_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
 $(eval $(call top_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))

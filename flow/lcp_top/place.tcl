@@ -1,6 +1,7 @@
 # Top placement
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/trunks.tcl
 load_stage pdn
 
 # Keep top signals to M7 and to the allowed cells
