@@ -92,44 +92,52 @@ foreach pins {pt dep} {
         }
     }
 }
-set bus_reach [expr {$reach(pt) + 8.0}]
 set merge_reach [expr {$reach(dep) + 32.0}]
 puts [format "flow: point pins reach %.2f um and depth pins %.2f um from the center channel" $reach(pt) $reach(dep)]
 
-# Draw the regions, each a list of boxes in um: the ingress with the bus stage of column 0 and the registers that
-# hold its coefficients, the ring node and the test control in the west strip, each bus stage at the mouth of its column's channel beside the point pins, each merge
-# node along the center channel at its column and beside the depth pins, and the egress in the east strip
+# Draw the regions, one box each in um, because global placement spreads a region's cells over the bounding box of
+# its boxes, and an L or T of channels then takes in the partition corners between them. The ingress, with the bus
+# stage of column 0 and the registers that hold its coefficients, the ring node and the test control are in the west
+# strip. Each merge node has its core along the center channel of its column and an input buffer for each partition
+# in the column channel north and south of its mouth, beside the depth pins. Each other bus stage fills the crossing
+# at the mouth west of its column, between the point pins of its two partitions, and the egress is in the east
+# strip.
 set ingress_half 115.0
 set ring_height 45.0
 set control_height 30.0
-set boxes(ingress) [list [list $core_west [expr {$center - $ingress_half}] $strip_west_edge [expr {$center + $ingress_half}]]]
-set boxes(ring) [list [list $core_west [expr {$center - $ingress_half - $ring_height}] \
-    $strip_west_edge [expr {$center - $ingress_half}]]]
-set boxes(control) [list [list $core_west [expr {$center + $ingress_half}] \
-    $strip_west_edge [expr {$center + $ingress_half + $control_height}]]]
+set boxes(ingress) [list $core_west [expr {$center - $ingress_half}] $strip_west_edge [expr {$center + $ingress_half}]]
+set boxes(ring) [list $core_west [expr {$center - $ingress_half - $ring_height}] \
+    $strip_west_edge [expr {$center - $ingress_half}]]
+set boxes(control) [list $core_west [expr {$center + $ingress_half}] \
+    $strip_west_edge [expr {$center + $ingress_half + $control_height}]]
+set channel_bottom [expr {$center_bottom + $halo_y}]
+set channel_top [expr {$center_top - $halo_y}]
 for {set column 0} {$column < 4} {incr column} {
+    set mouth_west [expr {$column_east($column) + $halo_x}]
     if {$column < 3} {
         set mouth_east [expr {$column_west([expr {$column + 1}]) - $halo_x}]
+        set boxes(bus[expr {$column + 1}]) [list $mouth_west $channel_bottom $mouth_east $channel_top]
+        set merge_east $mouth_west
     } else {
-        set mouth_east $core_east
+        set mouth_east [expr {($mouth_west + $core_east) / 2.0}]
+        set boxes(egress) [list $mouth_east [expr {$center_bottom - $merge_reach}] $core_east \
+            [expr {$center_top + $merge_reach}]]
+        set merge_east $mouth_east
     }
-    set mouth_west [expr {$column_east($column) + $halo_x}]
-    set mouth_middle [expr {($mouth_west + $mouth_east) / 2.0}]
-    set boxes(merge$column) [list \
-        [list [expr {$column_west($column) - $halo_x}] [expr {$center_bottom + $halo_y}] \
-            $mouth_west [expr {$center_top - $halo_y}]] \
-        [list $mouth_west [expr {$center_bottom - $merge_reach}] $mouth_middle [expr {$center_top + $merge_reach}]]]
-    if {$column < 3} {
-        set boxes(bus[expr {$column + 1}]) [list \
-            [list $mouth_middle [expr {$center_bottom - $bus_reach}] $mouth_east [expr {$center_top + $bus_reach}]]]
-    } else {
-        set boxes(egress) [list \
-            [list $mouth_middle [expr {$center_bottom - $merge_reach}] $mouth_east [expr {$center_top + $merge_reach}]]]
-    }
+    set boxes(merge$column) [list [expr {$column_west($column) - $halo_x}] $channel_bottom $merge_east $channel_top]
+
+    # Give each input buffer the width of the mouth and the height that holds its cells at mouth_fill. The
+    # heights are set once the cells are known.
+    set boxes(merge${column}_north) [list $mouth_west $channel_top $mouth_east $channel_top]
+    set boxes(merge${column}_south) [list $mouth_west $channel_bottom $mouth_east $channel_bottom]
 }
+set mouth_fill 0.45
 set functions {ingress ring control bus1 bus2 bus3 merge0 merge1 merge2 merge3 egress}
 
-# Give each register its function by its hierarchical name
+# Give each register its function by its hierarchical name. The memory test's done and fail captures stand in the
+# merge node of their column, because a flag from column 3 can't reach the west strip within a cycle. The core reset
+# synchronizer stands with the ingress, level with rst_n and the root of the reset's trunk, since from the test
+# control region its output missed pt_tready by 162 ps.
 set queue {}
 set assigned 0
 foreach inst [$block getInsts] {
@@ -155,7 +163,11 @@ foreach inst [$block getInsts] {
         set function egress
     } elseif {[regexp {^u_ring_node\.} $name]} {
         set function ring
-    } elseif {[regexp {^(u_tap|u_mbist|u_core_reset_sync|u_ring_reset_sync)\.} $name]} {
+    } elseif {[regexp {^u_mbist\.(done|fail)_captured\[(\d+)\]} $name -> flag camera]} {
+        set function merge[expr {$camera % 4}]
+    } elseif {[regexp {^u_core_reset_sync\.} $name]} {
+        set function ingress
+    } elseif {[regexp {^(u_tap|u_mbist|u_ring_reset_sync)\.} $name]} {
         set function control
     }
     if {$function eq "bus0"} {
@@ -206,46 +218,138 @@ foreach direction {back forward} {
     }
 }
 
-# Create a fenced region for each function and report its fill
+# Split each merge node by input buffer. The registers of the partitions' buffers and captures go to the buffer's
+# side, and so does every gate that the registers of one side alone feed, so that the mux's first levels stand
+# beside their entries and only one word a side leaves the column channel.
+foreach inst [array names owner] {
+    if {![regexp {^merge\d$} $owner($inst)]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[regexp {g_buffer\\?\[1\\?\]|north_capture} $name]} {
+        set side($inst) north
+    } elseif {[regexp {g_buffer\\?\[2\\?\]|south_capture} $name]} {
+        set side($inst) south
+    }
+}
+set level_cells [array names side]
+set reached {}
+while {[llength $level_cells]} {
+    set next_cells {}
+    foreach inst $level_cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                set neighbour [$load getInst]
+                if {[info exists side($neighbour)] || [info exists sources($neighbour)] || \
+                    ![info exists owner($neighbour)] || $owner($neighbour) ne $owner($inst) || \
+                    [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$neighbour getMaster] getName]]} {
+                    continue
+                }
+                set sources($neighbour) {}
+                lappend reached $neighbour
+                lappend next_cells $neighbour
+            }
+        }
+    }
+    set level_cells $next_cells
+}
+
+# Collect the sides that reach each gate until no set grows
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst $reached {
+        set found $sources($inst)
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            set driver [$driver getInst]
+            if {[info exists side($driver)]} {
+                lappend found $side($driver)
+            } elseif {[info exists sources($driver)]} {
+                lappend found {*}$sources($driver)
+            }
+        }
+        set found [lsort -unique $found]
+        if {$found ne $sources($inst)} {
+            set sources($inst) $found
+            set changed 1
+        }
+    }
+}
+foreach inst $reached {
+    if {[llength $sources($inst)] == 1} {
+        set side($inst) $sources($inst)
+    }
+}
+foreach inst [array names side] {
+    set owner($inst) $owner($inst)_$side($inst)
+}
+for {set column 0} {$column < 4} {incr column} {
+    lappend functions merge${column}_north merge${column}_south
+}
+
+# Count each function's cells and their area, with the placement padding of a site each side
+set site_width 0.054
+foreach function $functions {
+    set cells($function) 0
+    set cell_area($function) 0.0
+    set padded_area($function) 0.0
+}
+foreach inst [array names owner] {
+    set function $owner($inst)
+    set master [$inst getMaster]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    incr cells($function)
+    set cell_area($function) [expr {$cell_area($function) + $width * $height}]
+    set padded_area($function) [expr {$padded_area($function) + ($width + 2 * $site_width) * $height}]
+}
+
+# Size the input buffers' boxes, north from the top of the center channel and south from its bottom
+for {set column 0} {$column < 4} {incr column} {
+    foreach half {north south} direction {1 -1} {
+        lassign $boxes(merge${column}_$half) x0 y0 x1 y1
+        set height [expr {ceil($padded_area(merge${column}_$half) / ($x1 - $x0) / $mouth_fill / 0.27) * 0.27}]
+        set boxes(merge${column}_$half) [list $x0 [expr {min($y0, $y0 + $direction * $height)}] \
+            $x1 [expr {max($y1, $y1 + $direction * $height)}]]
+    }
+}
+
+# Create a fenced region for each function on the site and row grid, and report its fill
+set free_cells 0
 foreach function $functions {
     set region [odb::dbRegion_create $block $function]
     $region setRegionType EXCLUSIVE
-    set region_area 0.0
-    foreach box $boxes($function) {
-        lassign $box x0 y0 x1 y1
-        set x0 [expr {$core_west + round(($x0 - $core_west) / 0.054) * 0.054}]
-        set x1 [expr {$core_west + round(($x1 - $core_west) / 0.054) * 0.054}]
-        set y0 [expr {$core_margin + round(($y0 - $core_margin) / 0.27) * 0.27}]
-        set y1 [expr {$core_margin + round(($y1 - $core_margin) / 0.27) * 0.27}]
-        odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-        set region_area [expr {$region_area + ($x1 - $x0) * ($y1 - $y0)}]
-    }
+    lassign $boxes($function) x0 y0 x1 y1
+    set x0 [expr {$core_west + round(($x0 - $core_west) / $site_width) * $site_width}]
+    set x1 [expr {$core_west + round(($x1 - $core_west) / $site_width) * $site_width}]
+    set y0 [expr {$core_margin + round(($y0 - $core_margin) / 0.27) * 0.27}]
+    set y1 [expr {$core_margin + round(($y1 - $core_margin) / 0.27) * 0.27}]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set region_area($function) [expr {($x1 - $x0) * ($y1 - $y0)}]
     set group($function) [odb::dbGroup_create $region $function]
-    set cells($function) 0
-    set cell_area($function) 0.0
 }
-set free_cells 0
 foreach inst [$block getInsts] {
     if {[info exists owner($inst)]} {
-        set function $owner($inst)
-        $group($function) addInst $inst
-        incr cells($function)
-        set master [$inst getMaster]
-        set cell_area($function) [expr {$cell_area($function) + [ord::dbu_to_microns [$master getWidth]] * \
-            [ord::dbu_to_microns [$master getHeight]]}]
+        $group($owner($inst)) addInst $inst
     } elseif {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
         incr free_cells
     }
 }
-puts [format "flow: %-8s %6s %9s %9s %6s" region cells "cells um2" "area um2" fill]
+puts [format "flow: %-13s %6s %9s %9s %6s" region cells "cells um2" "area um2" fill]
 foreach function $functions {
-    set region_area 0.0
-    foreach box [[$block findRegion $function] getBoundaries] {
-        set region_area [expr {$region_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
-    }
-    puts [format "flow: %-8s %6d %9.1f %9.1f %5.1f%%" $function $cells($function) $cell_area($function) \
-        $region_area [expr {100.0 * $cell_area($function) / $region_area}]]
+    puts [format "flow: %-13s %6d %9.1f %9.1f %5.1f%%" $function $cells($function) $cell_area($function) \
+        $region_area($function) [expr {100.0 * $cell_area($function) / $region_area($function)}]]
 }
 puts "flow: $free_cells cells belong to no region"
 

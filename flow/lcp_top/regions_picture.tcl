@@ -14,7 +14,11 @@ close $region_file
 
 # Colour the cells of each region, the small regions of one kind together
 set colour 0
-foreach functions {ingress {ring control} {bus1 bus2 bus3} merge0 merge1 merge2 merge3 egress} {
+set merge_nodes {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend merge_nodes [list merge$column merge${column}_north merge${column}_south]
+}
+foreach functions [list ingress {ring control} {bus1 bus2 bus3} {*}$merge_nodes egress] {
     foreach function $functions {
         if {![info exists members($function)]} {
             error "no cell of region $function in $::env(FLOW_OUT)/regions.txt"
