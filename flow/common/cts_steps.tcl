@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
         if {[$load getInst] ne $inst} {
             lassign [scan_location [$load getInst]] x y
             if {[info exists gate_strip]} {
-                lappend sinks [list [expr {int($x / ($gate_strip * $dbu))}] $y $load]
+                # Run odd strips from the north, so that a group that spans two strips keeps to one end of both
+                set strip [expr {int($x / ($gate_strip * $dbu))}]
+                lappend sinks [list $strip [expr {$strip % 2 ? -$y : $y}] $load]
             } else {
                 lappend sinks [list [expr {int($y / ($band_height * $dbu))}] $x $load]
             }
@@ -78,6 +80,9 @@ detailed_placement
 if {![info exists hold_register_gates]} {
     set hold_register_gates 0
 }
+if {![info exists register_gate_levels]} {
+    set register_gate_levels 1
+}
 set held_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -93,7 +98,7 @@ foreach inst [$block getInsts] {
     if {$macro_loads > 0 && $macro_loads == [llength $loads] - 1} {
         set levels 4
     } elseif {$hold_register_gates && $macro_loads == 0} {
-        set levels 1
+        set levels $register_gate_levels
     } else {
         continue
     }
@@ -131,9 +136,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$primary_vt \
     -sink_clustering_enable {*}[expr {[info exists cts_arguments] ? $cts_arguments : {}}]
 set_propagated_clock [all_clocks]
 
-# Hang each SRAM gate four buffers above the leaf of its register, and each other held gate one buffer above, and
-# give them the drive for their loads. The SRAM is then clocked ahead of the registers, which favours its read paths,
-# the longest in the partition.
+# Hang each SRAM gate four buffers above the leaf of its register, and each other held gate register_gate_levels
+# buffers above, and give them the drive for their loads. The SRAM is then clocked ahead of the registers, which
+# favours its read paths, the longest in the partition.
 set held_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$primary_vt]
 foreach held $held_gates {
     lassign $held gate register levels
@@ -149,6 +154,7 @@ foreach held $held_gates {
     [[$block findInst $gate] findITerm CLK] connect $net
     puts "flow: $gate hangs on [$net getName], $level buffers above $register"
 }
+
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the built tree

@@ -1,6 +1,7 @@
 # Top clock tree
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/trunks.tcl
 load_stage scan
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -17,6 +18,10 @@ foreach clock {clk ring_clk tck} {
 # along the channels, and the builder's own trees below them reached 1,057 ps against 439 ps at the nearest register
 set gate_limit 32
 set hold_register_gates 1
+
+# Hang each gate on the leaf net of its nearest register. The net one buffer above spans a tap's whole tree, and 53
+# gates hung on one such net saw a clock slew of up to 777 ps.
+set register_gate_levels 0
 
 # Group a gate's registers in strips 20 um wide, since bands across the die put registers of one gate in every column
 # and its clock net crossed the partitions
