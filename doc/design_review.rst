@@ -171,9 +171,12 @@ outline.
        so the ``pt_*`` and ``dep_*`` port registers are clocked at least 200 ps apart, and both can't lie within the
        50 ps port skew bar of one mean arrival.
      - major
-     - Open. The taps must start from one arrival: a spine from the channel's middle with matched branches, or
-       padding on the nearer taps. The region plan keeps its regions.
-     - the project's clock report and signoff ``clocks`` on the next routed top (not yet run)
+     - Fixed in the flow. The trunk runs from the channel's middle with matched branches, and the west strip's
+       loop has the column trunk's length and repeaters, so the partitions' clock pins are reached within 6 ps of
+       each other. On the placed top's tree the ``clk`` port registers lie within 31.1 ps of their mean at SS and
+       20.9 ps at FF. The clock slew is still over its bar (102.6 ps at SS on run 11 of the top's region record).
+     - the project's clock report on the tree (runs 5, 9 and 11 of the top's region record); signoff ``clocks``
+       on a routed top, not yet run
    * - V2
      - With the partition segment first, ``scan_in[4K + J]`` reaches ``u_camK`` without a lockup latch. Its input
        delay counts from the top's mean clock arrival, but the partition's chain flops are clocked a partition
@@ -196,7 +199,9 @@ outline.
      - Eastward paths between trunk taps (bus stage K-1 to K, merge node K-1 to K, ``mbist_run`` to column 3) see
        their capture clock one to three steps later, and need about 20 ps to 56 ps of hold buffers at FF.
      - minor
-     - Open, with V1. Balanced taps remove the step.
+     - Fixed in the flow with V1. The column taps lie within 6 ps, so no step is left between neighbouring
+       columns. Hold repair still inserts thousands of buffers (8,298 on run 11), mostly in the merge nodes, where a
+       gated entry register is clocked a gate's delay after the free register that feeds it.
      - as V1
    * - V5
      - The top's scan flops are shared among the chains by x in four equal counts, so about 990 flops beside column 0

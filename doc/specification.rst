@@ -342,8 +342,8 @@ Outline
 ~~~~~~~
 
 Every top coordinate is derived from the partition's LEF and from the placed partitions, so a restated partition
-drops in without edits. The sizes below are for the restated partition of 146.1 x 189.8 um, whose pins keep their
-offsets from its south-west corner.
+drops in without edits. The sizes below are for the restated partition of 146.232 x 190.080 um, whose pins keep
+their offsets from its south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -359,10 +359,7 @@ offsets from its south-west corner.
    * - north and south edge bands
      - 4 um
    * - die
-     - 672.2 x 399.6 um, 268,600 um2, against the goal of 270,000 um2
-
-With the partition views of the second routed pass (148.4 x 192.5 um) the same rules give 681.5 x 405.0 um, which
-is over the goal until the restated partition's views are used.
+     - 672.894 x 400.140 um, 269,252 um2, against the goal of 270,000 um2
 
 Regions
 ~~~~~~~
@@ -370,14 +367,22 @@ Regions
 The top's netlist is flat. The floorplan script removes the synthesized buffer trees, whose buffers would each serve
 loads in several regions, finds each function's registers by their hierarchical names, and gives every other cell
 to the function of the nearest registers that it feeds, or else of the cells that feed it. Global placement keeps
-each function inside its region. Legalization runs without the fences, since the legalizer's own region handling
-fails on the first cell that finds no site near its place (DPL-0017), and the cells then move by about 3 um on
-average into the channel beside them. Cells that later stages add (port, repair and hold buffers, lockup latches and
-the clock tree) are placed beside their loads.
+each function inside its region. Every region is a single box, because global placement spreads a region over the
+bounding box of its boxes, and the box of an L or T of channels takes in the partition corners between them.
+Legalization runs without the fences, since the legalizer's own region handling fails on the first cell that finds
+no site near its place (DPL-0017), and the cells then move by about 0.3 um on average. Cells that later stages add
+(port, repair and hold buffers, lockup latches and the clock tree) are placed beside their loads.
+
+Each merge node is split by input buffer. The registers of the north and south partitions' input buffers and
+captures, with every gate that only one side's registers feed (the first levels of the output mux), stand in the
+column channel north or south of the mouth, beside the depth pins. The rest of the node (the west buffer, the last
+mux levels, the arbiter and the output register) is its core, along the center channel. The memory test's done and
+fail captures of each partition stand in the core of their column's merge node, because a flag from column 3 can't
+reach the west strip within a cycle, and the core reset synchronizer stands with the ingress, level with ``rst_n``.
 
 In the table, ``K`` is a partition column, 0 to 3, with ``u_camK`` above the center channel and ``u_camK+4`` below
 it. The cells and their area are those of the floorplan after the scan swap and the buffer removal, in run 3 of the
-top's region record, on the partition views of the second routed pass.
+top's region record (run 11), on the restated partition's views.
 
 .. list-table::
    :header-rows: 1
@@ -388,42 +393,49 @@ top's region record, on the partition views of the second routed pass.
      - Cell area
      - Region
      - Region area
-   * - ingress, with the bus stage of column 0 and the register ring, whose coefficients feed the half-plane
-       products
-     - ``u_ingress``, ``u_regs``, ``u_bus`` registers of column 0
-     - 22,282
-     - 2,917 um2
+   * - ingress, with the bus stage of column 0, the register ring, whose coefficients feed the half-plane
+       products, and the core reset synchronizer
+     - ``u_ingress``, ``u_regs``, ``u_bus`` registers of column 0, ``u_core_reset_sync``
+     - 22,385
+     - 2,942 um2
      - west strip, 230 um tall, centered on the center channel
      - 7,925 um2
    * - ring node
      - ``u_ring_node``
-     - 769
+     - 771
      - 96 um2
      - west strip, 45 um below the ingress, beside the ring pins
      - 1,553 um2
-   * - TAP, MBIST control, reset synchronizers
-     - ``u_tap``, ``u_mbist``, ``u_*_reset_sync``
-     - 395
-     - 62 um2
+   * - TAP, MBIST control, ring reset synchronizer
+     - ``u_tap``, ``u_mbist`` but its flag captures, ``u_ring_reset_sync``
+     - 359
+     - 54 um2
      - west strip, 30 um above the ingress, beside the TAP pins
      - 1,033 um2
    * - point bus stage of column ``K`` (1 to 3)
      - ``u_bus`` registers of column ``K``, with its credit capture and credit hop
      - 146 to 202
      - 30 to 32 um2
-     - mouth of the channel west of column ``K``: its east half, within 40 um of the center channel, beside the
-       ``pt_*`` pins of ``u_camK`` and ``u_camK+4`` (up to 31.9 um from their south edges)
-     - 456 um2
-   * - merge node ``K``
-     - ``g_merge[K]``
-     - 2,324 to 3,207
-     - 586 to 729 um2
-     - center channel along column ``K``, and the west half of the channel east of column ``K`` within 60 um of
-       the center channel, beside the ``dep_*`` pins (up to 27.6 um from the south edges)
-     - 2,114 to 2,412 um2
+     - the crossing of the center channel and the channel west of column ``K``, between the ``pt_*`` pins of
+       ``u_camK`` and ``u_camK+4`` (up to 31.9 um from their south edges)
+     - 97 um2
+   * - merge node ``K``, core
+     - ``g_merge[K]`` but the partitions' buffers, the MBIST flag captures of ``u_camK`` and ``u_camK+4``
+     - 705 to 1,338
+     - 113 to 235 um2
+     - center channel along column ``K`` (and the west half of the east strip's crossing for ``K`` = 3)
+     - 1,441 to 1,512 um2
+   * - merge node ``K``, north and south
+     - input buffer and capture of ``u_camK`` (north) or ``u_camK+4`` (south), with the mux levels that only
+       they feed
+     - 763 to 1,078
+     - 232 to 265 um2
+     - channel east of column ``K`` (west half of the east strip for ``K`` = 3), from the center channel north or
+       south, as tall as the cells need at 45%, beside the ``dep_*`` pins (up to 27.6 um from the south edges)
+     - 566 to 661 um2
    * - egress
      - ``u_egress``
-     - 1,049
+     - 1,047
      - 181 um2
      - east strip, east half, within 60 um of the center channel
      - 950 um2
@@ -554,22 +566,29 @@ Clock trunks
 The tree of ``clk`` is built in two parts. A trunk of ``BUFx16f``, with a repeater every 80 um, runs from the
 ``clk`` pin east along the middle of the center channel to the middle of the die, then west and east to a branch
 point between each pair of columns, and on to a tap at each column at the partitions' clock pins, which face each
-other across the channel 76.1 um from the column's west edge. The four taps therefore lie at one depth. A tap drives
+other across the channel 71.2 um from the column's west edge. The four taps therefore lie at one depth. A tap drives
 both partitions' clock pins and feeds the leaf trees of the column's own registers (merge node and bus stage). The
-west strip has a tap of its own at its middle, fed through a loop east along the channel and back of the same
-length and depth, because the port beside the strip would otherwise clock it hundreds of picoseconds early. The
-egress hangs on the last column's tap. Only the leaf trees are left to the tree builder.
+west strip has a tap of its own at its middle, fed through a loop east along the channel and back, because the port
+beside the strip would otherwise clock it hundreds of picoseconds early. The loop has the column trunk's length and
+number of repeaters and ends a branch's length from its tap, so every tap sees the same stages. The egress hangs on
+the last column's tap. Only the leaf trees are left to the tree builder.
 
-The partitions' views give an insertion delay of 155 to 265 ps at SS from their clock pin. A partition's port
-registers are therefore clocked about that much after the tap, and the top's registers at the same tap must be
-clocked as late, so that hold across the boundary needs no buffers. The leaf trees are delayed to match, and the
-flow's own report gives the clock arrival at the top's and the partitions' port registers for every column.
+Clock gates are split to at most 32 registers each. The registers of a gate are taken in strips 20 um wide from the
+west, odd strips from the north, so that a group that spans two strips stays at one end of both. Each gate is held
+off the tree while it is built and then hung on the leaf net of its nearest register, and sized to ``ICGx4``. A gate
+hung one buffer higher hangs on a net that spans the tap's whole tree, which gave clock slews of up to 777 ps.
+
+The partitions' views give an insertion delay of 164 to 273 ps at SS from their clock pin (106 to 187 ps at FF). A
+partition's port registers are therefore clocked about that much after the tap, while the top's registers at the
+same tap are clocked 60 to 180 ps earlier, so hold repair pads the paths into the partitions. The flow's own report
+(``flow/lcp_top/clock_report.tcl``) gives the clock arrival at the top's port registers, at the top's registers
+beside each column's partition ports and at the partitions' registers, and the worst clock slew.
 
 ``ring_clk`` and ``tck`` get the same trunk along the center channel, with a tap at each column for the partitions'
 pins and one in the west strip for the ring node and the TAP.
 
 The targets are the sign-off limits: clock slew at most 60 ps, and the port registers within 50 ps of their mean
-arrival at every corner. Hold repair should need far fewer than the 11,094 buffers of the last run.
+arrival at every corner. Hold repair should need far fewer than the 11,094 buffers of the earlier run.
 
 Routing
 ~~~~~~~

@@ -118,6 +118,86 @@ estimates.
      - not routed
      - 681.5 x 405.0 um die
      - top_regions.rst
+   * - run 4: one box per region, uniform density
+     - lcp_top
+     - global placement, stopped (GPL-0307)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 5: merge cores in the center channel, buffers in the column channels
+     - lcp_top
+     - clock tree, global route of two rounds
+     - 0.0 (after the tree)
+     - 0.0
+     - -13.4, 8,857 hold buffers
+     - 53,166 after two rounds
+     - not routed
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 6: as 5, uniform density
+     - lcp_top
+     - placement, global route of two rounds
+     - +2.2
+     - 0.0
+     - 14.8
+     - 132,560 after two rounds, placed
+     - not routed
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 7: merge cores in the column channels
+     - lcp_top
+     - global placement, stopped (GPL-0307)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 8: as 7, bus stages unfenced
+     - lcp_top
+     - global placement, stopped (GPL-0307)
+     -
+     -
+     -
+     - not routed
+     - not routed
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 9: as 7, bus stages with the merge nodes, registers behind leaf buffers
+     - lcp_top
+     - clock tree
+     - -148.7 (after the tree)
+     - -22,595.5
+     - 11.9, 10,489 hold buffers
+     - 98,344 after two rounds, placed
+     - not routed
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 10: as 9, uniform density
+     - lcp_top
+     - placement, global route of two rounds
+     - -237.0
+     - -49,762.4
+     - 14.8
+     - 101,642 after two rounds, placed
+     - not routed
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 11: as 5, gates in snake order
+     - lcp_top
+     - clock tree, global route of two rounds
+     - 0.0 (after the tree)
+     - 0.0
+     - 11.9, 8,298 hold buffers
+     - 53,309 after two rounds
+     - not routed
+     - 672.9 x 400.1 um die
+     - top_regions.rst
    * - third partition, die area goal, sign-off before the change order
      - lcp_cam
      - detailed routing, full sign-off

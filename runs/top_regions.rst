@@ -2,11 +2,13 @@ Top regions, trunks and global routing
 ======================================
 
 The top was placed again with each of its functions fenced into a region of the strip or channel that its data flow
-passes through, as planned in the specification (Top floorplan and clocking). Every run below used the partition
-views of the second routed pass (``CAM_VIEWS=s3``, 148.4 x 192.5 um), so the die is 681.5 x 405.0 um (276,000 um2)
-and over the goal of 270,000 um2 until the restated partition of 146.1 x 189.8 um is used. The restated views had not
-appeared when this record was written. Runs used 4 threads, and the peak memory is the largest resident size of the
-stage's session (``/usr/bin/time -v``). Logs are in the build folder under ``lcp_top/logs``.
+passes through, as planned in the specification (Top floorplan and clocking). Runs 1 to 3 and clock runs 1 and 2
+used the partition views of the second routed pass (``CAM_VIEWS=s3``, 148.4 x 192.5 um), so the die was 681.5 x
+405.0 um (276,000 um2). Runs 4 to 11 use the restated partition's views (``CAM_VIEWS=s4``, 146.232 x 190.080 um,
+written from the routed third pass), and the die is 672.894 x 400.140 um (269,252 um2), within the goal of 270,000
+um2. Runs used 4 threads, and the peak memory is the largest resident size of the stage's session
+(``/usr/bin/time -v``). Logs are in the build folder under ``lcp_top/logs``, one per run where a stage ran again
+(``place_r5.log``, ``cts_r9.log`` and so on).
 
 Floorplan
 ---------
@@ -104,10 +106,8 @@ missed by 411.0 ps, and repair met setup:
      - 3.1 / 75.7
      - 12.0 min, 1.9 GB
 
-``runs/top_regions_place.png`` shows run 3's placed cells coloured by region (ingress green, ring node and test
-control yellow, bus stages cyan, merge nodes 0 to 3 magenta, red, dark green and purple, egress blue). It was written
-by ``flow/lcp_top/regions_picture.tcl`` (``make build/lcp_top/reports/place_regions.png``) and reduced with
-``convert -resize 640x -colors 64``.
+Run 3's placed cells showed each merge node packed into the crossing at its mouth. The picture now committed is run
+11's (see Restated partition below).
 
 Clock trees
 -----------
@@ -175,7 +175,7 @@ ends. A session with two rounds on the clock-tree database gave the overflow and
    Total          6670496       1620047           24.29%            42 / 55 / 468792
 
 The overflow is worse than the last top run's 38,229, and it no longer lies over the partitions.
-``runs/top_regions_congestion.png`` shows it in the channel mouths, where legalization packed each merge node
+The map of that run (since replaced by run 11's) showed it in the channel mouths, where legalization packed each merge node
 into the crossing and the channel beside it, and along the east end of each column's center channel. The west strip
 is busy but below its capacity, and the column channels away from the center are nearly empty. The merge nodes
 take 2,100 to 2,400 um2 of region each, but global placement left them over the partition corners at the mouth and
@@ -183,10 +183,286 @@ legalization put them into the nearest rows, at several times the planned densit
 merge nodes to their whole region: spread their entry registers along the center channel of their column and up
 the column channels, for example with a region per merge input buffer, and lower the target density there.
 
+Restated partition
+------------------
+
+Regions of one box
+~~~~~~~~~~~~~~~~~~
+
+The cause of the packed mouths was found in the placer's log. Global placement gives each fenced region the bounding
+box of its boxes, and a merge node's region was a T of the center channel and the column channel, so its box took
+in the four partition corners around the mouth (20,393 um2 for 2,114 um2 of channel). The sites under the
+partitions are not rows, but the region's own placement adds no dummy cells there::
+
+   [INFO GPL-0014] Region name: merge0.
+   [INFO GPL-0015] Region area:                 20393.163 um^2
+   [INFO GPL-0009] Dummy instances:                     0
+
+Every region is therefore one box. Each merge node is split by input buffer: the registers of the north and south
+partitions' buffers and captures, with every gate that only one side's registers feed (the mux's first levels), go
+to a box in the column channel north or south of the mouth, as tall as its cells need at 45%. The node's core (the
+west buffer, the last mux levels, the arbiter and the output register) stays in the center channel of its column.
+The memory test's done and fail captures were moved into the merge node of their column (see Setup below). With
+the fences lifted after global placement, legalization moved cells by 0.3 um on average, against 3.1 um before.
+
+.. code-block:: text
+
+   flow: region         cells cells um2  area um2   fill
+   flow: merge1          1129     211.7    1440.8  14.7%
+   flow: merge1_north    1078     264.7     660.8  40.1%
+   flow: merge1_south     929     254.4     628.5  40.5%
+
+Congestion runs
+~~~~~~~~~~~~~~~
+
+Each run below was judged by a global route of two congestion rounds (``flow/lcp_top/congestion_picture.tcl`` with
+``CONGESTION_ROUNDS=2``) on the placed database, and where the tree was built, on the clock-tree database as well.
+Overflow is per layer, as printed by the router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - 4
+     - one box per region, merge nodes split, each bus stage in its crossing, ``-density uniform``
+     - stopped in global placement, GPL-0307 (divergence) in ``bus1``
+   * - 5
+     - as 4, density 0.6
+     - placed, setup +30.0 ps; overflow 49,363 placed, 53,166 after the tree
+   * - 6
+     - as 4, bus stages in the crossing and 40 um of the next channel
+     - placed, setup +2.2 ps; overflow 132,560 placed
+   * - 7
+     - merge cores into the north column channel, density 0.6
+     - stopped in global placement, GPL-0307 in ``bus1``
+   * - 8
+     - as 7, bus stages without a fence
+     - stopped in global placement, GPL-0307 in the top level that held them
+   * - 9
+     - as 7, each bus stage in the north box of the mouth west of its column
+     - placed, setup -162.1 ps; overflow 98,344 placed
+   * - 10
+     - as 9, ``-density uniform``, core reset synchronizer with the ingress
+     - placed, setup -237.0 ps; overflow 101,642 placed
+   * - 11
+     - as 5, core reset synchronizer with the ingress, clock gates in snake order
+     - placed, setup +6.8 ps; overflow 48,891 placed, 53,309 after the tree
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Run 5, placed
+     - Run 5, tree
+     - Run 6, placed
+     - Run 9, placed
+     - Run 10, placed
+     - Run 11, tree
+   * - M2
+     - 12,693
+     - 13,428
+     - 57,875
+     - 46,758
+     - 50,408
+     - 13,498
+   * - M3
+     - 16,648
+     - 17,557
+     - 33,411
+     - 19,187
+     - 17,581
+     - 17,999
+   * - M4
+     - 10,738
+     - 11,877
+     - 27,955
+     - 22,941
+     - 27,071
+     - 12,150
+   * - M5
+     - 1,709
+     - 2,165
+     - 1,239
+     - 3,805
+     - 2,608
+     - 1,886
+   * - M6
+     - 7,488
+     - 8,039
+     - 12,032
+     - 4,917
+     - 3,239
+     - 7,699
+   * - M7
+     - 87
+     - 100
+     - 48
+     - 736
+     - 735
+     - 77
+   * - total
+     - 49,363
+     - 53,166
+     - 132,560
+     - 98,344
+     - 101,642
+     - 53,309
+
+Run 5 cut the overflow after the tree from 468,792 to 53,166. Its congestion map shows what is left: the east end of
+each column's center channel, where the merge node's core is packed at the placement density of 0.6 beside the
+crossing, and the crossing itself. Spreading each region evenly (``-density uniform``, run 6) drew the core along
+the whole channel, and the overflow rose to 132,560, since the core's own wires then share the channel with the
+point bus and the merge chain along its length. Moving the core into the column channel (runs 9 and 10) put the
+same packing into the mouth's column channel instead, where both partitions' point and depth pins are, and M2 and
+M4 overflowed there (46,758 and 22,941 on run 9). Run 5's arrangement therefore stays, and run 11 repeats it with
+the fixes to timing and to the clock gates below.
+
+The small regions made global placement unstable. A bus stage alone in the 97 um2 crossing diverged under a uniform
+density (run 4), a bus stage in a larger box diverged at 0.6 (run 7), and so did the unfenced top level that held
+the three stages (run 8)::
+
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the
+   HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+The placer keeps no snapshot to go back to until the average overflow is below 0.25, and the ingress is far from
+that when a small region diverges. Run 5 converged with the crossing boxes at 0.6, but the same boxes diverged under
+a uniform density, so the crossing boxes remain a risk of the flow.
+
+Setup
+~~~~~
+
+The two worst paths of the last record were fixed at their cause. ``u_cam3/ring_rst_n`` missed because the flow's
+constraints gave ``rst_n`` and ``ring_rst_n`` 500 ps of outside delay against ``clk`` and timed ``ring_clk`` against
+``clk``, so the trunk to column 3 had half a period. The function mode bounds both resets at one core period from
+the pin, so ``constraints/lcp_top/flow.sdc`` now gives them no outside delay, with that reason written beside it.
+``u_mbist.fail_captured[3]`` captured column 3's flag in the west strip within a cycle; the done and fail captures
+now stand in the merge node of their column, and only register-to-register paths cross the die. On run 5, before
+repair after the tree, 43 endpoints missed by 34.9 ps at most (``u_ingress.input_word[1]``, the point input), against
+243.6 ps before, and repair met setup (0.0 ps).
+
+Runs 9 and 10 showed a path that run 5 did not: the core reset from ``u_core_reset_sync.stage2`` to ``pt_tready``
+and to the merge nodes' arbiters, through the synchronizer's trunk, an inverter at the west tap and the inverted
+copy's trunk, missed by 162.1 ps after placement repair on run 9. The synchronizer stood in the test control region
+at the north end of the west strip, 130 um from the trunk's root. It was moved to the ingress for run 10, which
+still missed by 237.0 ps, since the even spreading stretched the reset's other nets. Both trunks in series remain
+the cause: the inverted copy's trunk starts where the first one taps the west strip.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/lcp_top/clock_report.tcl`` now finds the port registers from the cones of the top's ports and of the
+partitions' point and depth pins, and no longer walks every register. It ran in 1:38 (1.3 GB). On run 5's tree, at
+SS (latest arrival) and FF (earliest):
+
+.. code-block:: text
+
+   group                          clock      count  SS mean   SS min   SS max  FF mean   FF min   FF max
+   pt_* ports                     clk          133    588.3    582.8    599.8    357.4    352.6    364.5
+   dep_* ports                    clk           72    630.5    613.7    638.4    386.3    374.6    392.0
+   column 0, to partitions        clk           68    588.4    562.8    592.4    357.2    338.9    359.5
+   column 3, from partitions      clk          134    637.9    601.1    652.7    391.9    366.0    399.9
+   u_cam0 registers               clk                 718.6    663.8    773.4    452.2    411.7    492.7
+   u_cam3 registers               clk                 724.2    669.4    779.0    456.2    415.7    496.8
+   partition insertion from its views: SS 163.6 to 273.2 ps, FF 105.9 to 186.9 ps
+   clk port registers: SS mean 603.1 ps, 35.3 ps from it at most, FF mean 367.5 ps, 24.5 ps
+   ring_clk port registers: SS mean 689.5 ps, 26.4 ps from it at most, FF mean 397.6 ps, 15.1 ps
+   tck port registers: SS mean 677.4 ps, 1.7 ps from it at most, FF mean 430.9 ps, 1.2 ps
+   worst clock slew at SS 348.7 ps at u_ingress.partial2[148]$_DFF_P_/CLK
+
+The column taps reach the partitions' clock pins within 6 ps of each other (about 510 ps at SS), and the west loop
+now has the column trunk's length and number of repeaters and ends a branch's length from its tap. The port
+registers of ``clk`` lie within 35.3 ps of their mean at SS and 24.5 ps at FF, inside the 50 ps bar. The partitions'
+registers are clocked 60 to 180 ps after the top's registers beside their ports, since the leaf trees below a tap
+are not delayed to the partitions' insertion.
+
+The same report on the last record's tree showed a clock slew of 777 ps at clock gates that had been hung one buffer
+above the leaf: that net spans a tap's whole tree, and up to 53 gates hung on it. The gates now hang on their
+nearest register's leaf net. The 348.7 ps left on run 5 came from the gate split: groups of 32 registers were cut
+from strips taken south to north, so a group that ended one strip began at the south end of the next and spanned
+216 um. Odd strips now run north to south. Run 9's tree, with that order, had a worst slew of 165.5 ps, at a merge
+node's west entry.
+
+Hold repair is the open part. With the gates on the leaf nets, the gated registers are clocked a gate's delay after
+the free registers beside them, and run 5 inserted 8,857 hold buffers, against 3,695 in the last record, with
+-13.4 ps left. Most serve the merge nodes: 3,490 at scan inputs and 2,730 at data inputs, where a free capture
+register feeds the gated entries. Putting every free register behind a buffer of its own on its leaf net (run 9) was
+meant to clock it as late as the gated registers, but hold repair then inserted 10,489 buffers, and setup missed by
+148.7 ps on the core reset above, so that step was taken out again.
+
+Run 11
+~~~~~~
+
+Run 11 repeats run 5's regions with the core reset synchronizer in the ingress and the clock gates' registers taken
+in snake order, and ran through the tree. Global placement converged, and placement repair met setup (+6.8 ps).
+After the tree, 119 endpoints missed setup by 64.2 ps at most (``u_ingress.input_word[63]``, the point input) and
+repair met it. Hold repair inserted 8,298 buffers and left 11.9 ps at FF. The overflow after the tree is the same as
+run 5's (53,309 against 53,166), in the same places.
+
+.. code-block:: text
+
+   flow: cts worst setup slack at ss 0.0 ps, tns 0.0 ps, worst hold slack at ff 11.9 ps
+   clk port registers: SS mean 599.4 ps, 31.1 ps from it at most, FF mean 365.6 ps, 20.9 ps
+   ring_clk port registers: SS mean 690.6 ps, 26.1 ps from it at most, FF mean 451.0 ps, 14.8 ps
+   worst clock slew at SS 102.6 ps at g_merge[3].u_merge.g_buffer[2].g_entry[3].g_used.word[52]$_DFF_P_/CLK
+
+The port registers meet the 50 ps bar at both corners. The worst clock slew fell to 102.6 ps at SS, still over the
+60 ps bar (which sign-off reads at typical), at a merge node's entry behind a gate of up to 32 registers spread along
+the column channel. The partitions' registers (666 to 779 ps at SS) are still clocked after the top's registers
+beside their ports (571 to 638 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS / TNS at SS after the tree (ps)
+     - Hold at FF (ps), hold buffers
+     - Port skew of clk, SS / FF (ps)
+     - Worst clock slew at SS (ps)
+     - Overflow after the tree
+     - Wall time, peak memory
+   * - clock run 2 (s3 views)
+     - -260.5 / -20,209.2
+     - -158.7, 3,695
+     - 233.6 / 151.3
+     - 777.0
+     - 468,792
+     -
+   * - 5
+     - 0.0 / 0.0
+     - -13.4, 8,857
+     - 35.3 / 24.5
+     - 348.7
+     - 53,166
+     - place 6.5 min, 1.9 GB; scan and tree 21.5 min, 2.0 GB
+   * - 9
+     - -148.7 / -22,595.5
+     - 11.9, 10,489
+     - 57.7 / 34.2
+     - 165.5
+     - not mapped
+     - place 20.5 min, 2.6 GB; scan and tree 36.7 min, 2.1 GB
+   * - 11
+     - 0.0 / 0.0
+     - 11.9, 8,298
+     - 31.1 / 20.9
+     - 102.6
+     - 53,309
+     - floorplan to tree 27.3 min, 2.6 GB
+
+``runs/top_regions_place.png`` shows run 11's placed cells coloured by region (ingress green, ring node and
+test control yellow, bus stages cyan, merge nodes 0 to 3 with their north and south boxes magenta, red, dark green
+and purple, egress blue), written by ``flow/lcp_top/regions_picture.tcl``. ``runs/top_regions_congestion.png`` is
+the congestion map of run 11 after the tree. Both were reduced with ``convert -resize 640x -colors 64``.
+
 Not done
 --------
 
-- A global route without overflow, and so no detailed routing (none was to be run in this pass).
-- The restated partition's views, which had not appeared; the die stays at 681.5 x 405.0 um until they are used.
-- Clock slew, port-register skew and the sign-off clocks check were not measured on this tree; the clock report
-  script did not finish.
+- A global route without overflow. The best arrangement (runs 5 and 11) still overflows in the crossings and at the
+  east end of each center channel, so neither the global routing stage with repair nor detailed routing was run.
+- Hold repair with far fewer buffers than the 3,695 of the last record: the gated registers are clocked a gate's
+  delay late, and no run brought the count down.
+- The core reset's two trunks in series, which missed setup on runs 9 and 10.
+- The sign-off clocks check, which needs a routed top. The skew and slew above are the flow's own, at SS and FF with
+  estimated parasitics.
