@@ -205,3 +205,12 @@ database: ``check-scan-chains`` (2,342 to 2,343 flops a chain, worst hop 20.9 um
 ``check-scan-shift`` (9,370 flops probed, on chain definitions traced from this database), ``check-utilization``
 (52.7%) and ``check-slvt-share`` (8.9%), all PASS. ``make handoff-cam`` wrote the partition's 16 hand-off files from it.
 The picture ``runs/lcp_cam_final.png`` is this database.
+
+``signoff run signoff/lcp_cam.toml -j 3 --release`` on the same database, at commit ``cd191fc``, applied the release
+bars and compared its figures with the recorded row (67 minutes, 9.6 GB)::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS lcp_cam: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is the partition's release verdict on the database in the build folder. A release run of ``make signoff`` from a
+clean checkout, which rebuilds both levels, has not been made, since the top is not signed off.
