@@ -2,14 +2,17 @@
 
 source $flow_dir/scan/order.tcl
 
-# Split every clock gate with more than gate_limit registers into gates of at most 32, each placed among its own
-# registers, which are taken in bands from the south, or in strips from the west where the level sets gate_strip.
-# The builder taps a gate early by the depth of the tree below it, which a wide gate's enable path can't afford.
+# Split every clock gate with more than gate_limit registers into gates of at most gate_group (32 unless the level
+# sets it), each placed among its own registers, which are taken in bands from the south, or in strips from the west
+# where the level sets gate_strip. The builder taps a gate early by the depth of the tree below it, which a wide gate's
+# enable path can't afford.
 set block [ord::get_db_block]
 if {![info exists gate_limit]} {
     set gate_limit 256
 }
-set gate_group 32
+if {![info exists gate_group]} {
+    set gate_group 32
+}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
@@ -76,7 +79,8 @@ detailed_placement
 
 # Take off the tree the clock gates that feed only a macro, each with the register nearest to it. The builder would
 # put them on a short macro tree, which clocks the SRAMs nearly 200 ps ahead of the registers. Where the level asks
-# for it (hold_register_gates), take off every other gate too, since each now drives at most 32 registers directly.
+# for it (hold_register_gates), take off every other gate too, since each now drives at most gate_group registers
+# directly.
 if {![info exists hold_register_gates]} {
     set hold_register_gates 0
 }
@@ -166,6 +170,9 @@ report_clock_skew > $build_dir/reports/cts_skew.rpt
 
 # Repair setup, then hold with a margin for the flat timing of both levels
 repair_timing -setup -setup_margin 0 -repair_tns 100
+if {[info procs before_hold_repair] ne ""} {
+    before_hold_repair
+}
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
     puts "flow: hold repair stopped, $message"
 }

@@ -21,6 +21,9 @@ if {![info exists groute_repair] || $groute_repair} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100
+    if {[info procs before_hold_repair] ne ""} {
+        before_hold_repair
+    }
     if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
         puts "flow: hold repair stopped, $message"
     }

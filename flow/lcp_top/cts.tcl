@@ -14,9 +14,12 @@ foreach clock {clk ring_clk tck} {
     lappend cts_clock_nets {*}[build_trunk [[[ord::get_db_block] findBTerm $clock] getNet] 1]
 }
 
-# Split every gate to 32 registers and hang them all near the leaves, because the top's gated registers lie far apart
-# along the channels, and the builder's own trees below them reached 1,057 ps against 439 ps at the nearest register
-set gate_limit 32
+# Split every gate to 16 registers and hang them all near the leaves, because the top's gated registers lie far apart
+# along the channels, and the builder's own trees below them reached 1,057 ps against 439 ps at the nearest register.
+# At 32 registers a gate (ICGx4) spread its registers over up to 61 um of a merge node's column channel box, and the
+# worst clock slew was 102.6 ps at SS against the limit of 60 ps.
+set gate_limit 16
+set gate_group 16
 set hold_register_gates 1
 
 # Hang each gate on the leaf net of its nearest register. The net one buffer above spans a tap's whole tree, and 53

@@ -379,8 +379,9 @@ set_io_pin_constraint -pin_names $ring_pins \
 set_io_pin_constraint -group -order -pin_names [lrange $west_pins 4 end]
 set_io_pin_constraint -group -order -pin_names [lrange $east_pins 3 end]
 
-# Put each partition's scan ports on the die edge beyond it, so that its chains cross only their own partition,
-# north-south on M7
+# Put each partition's scan ports on the die edge beyond it, above or below the channel west of its column (the west
+# strip for column 0), so that a chain runs along that channel to the partition's scan pins on its south edge, which
+# stand 20 um from the column's west edge. Global routing gets no M7 over the partitions (block_m7_over_partitions).
 for {set camera 0} {$camera < 8} {incr camera} {
     set column [expr {$camera % 4}]
     set scan_pins {}
@@ -388,8 +389,8 @@ for {set camera 0} {$camera < 8} {incr camera} {
         lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
     set edge [expr {$camera < 4 ? "top" : "bottom"}]
-    set_io_pin_constraint -pin_names $scan_pins \
-        -region $edge:[expr {$column_west($column) + 10}]-[expr {$column_west($column) + 90}]
+    set channel_east [expr {$column_west($column) - $halo_x}]
+    set_io_pin_constraint -pin_names $scan_pins -region $edge:[expr {$channel_east - $channel + 2}]-$channel_east
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

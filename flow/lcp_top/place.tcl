@@ -29,35 +29,48 @@ foreach region [$block getRegions] {
 }
 close $region_file
 
-# Give every net whose loads spread over more than two columns a trunk along the center channel, so that repair
-# builds only local trees below its taps. Clock nets get theirs with the tree.
+# Give a net a trunk along the center channel, so that repair builds only local trees below its taps, where its pins
+# spread over more than one and a half columns, or where it joins the west strip away from the center channel to a
+# pin east of the strip: a straight repeater line between those crosses u_cam0 or u_cam4. Nets of two or three pins
+# count too: the memory test's flags from the merge nodes to the test control region, buffered by repair alone, ran
+# through a repeater in column channel 0 at 295 um and across u_cam0 to the west strip. Clock nets get their trunks
+# with the tree.
 set column_step [expr {[[[$block findInst u_cam1] getBBox] xMin] - [[[$block findInst u_cam0] getBBox] xMin]}]
+set strip_east [[[$block findInst u_cam0] getBBox] xMin]
+set center [expr {([[[$block findInst u_cam4] getBBox] yMax] + [[[$block findInst u_cam0] getBBox] yMin]) / 2}]
+set strip_reach [ord::microns_to_dbu 40.0]
+set east_reach [expr {$strip_east + [ord::microns_to_dbu 20.0]}]
 set broad_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 8} {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
         continue
     }
     set x_min 1e18
     set x_max -1e18
+    set in_strip 0
     set skip 0
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] in {CLK clk ring_clk tck}} {
             set skip 1
             break
         }
-        set box [[$iterm getInst] getBBox]
+        set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
         set x_min [expr {min($x_min, [$box xMin])}]
         set x_max [expr {max($x_max, [$box xMax])}]
+        if {[$box xMax] < $strip_east && abs(([$box yMin] + [$box yMax]) / 2 - $center) > $strip_reach} {
+            set in_strip 1
+        }
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] ne "INPUT"} {
             set skip 1
         }
     }
-    if {!$skip && $x_max - $x_min > 1.5 * $column_step} {
+    if {!$skip && ($x_max - $x_min > 1.5 * $column_step || ($in_strip && $x_max > $east_reach))} {
         lappend broad_nets $net
     }
 }
+puts "flow: [llength $broad_nets] nets get a trunk along the center channel"
 foreach net $broad_nets {
     build_trunk $net
 }

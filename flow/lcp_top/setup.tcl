@@ -16,8 +16,86 @@ set macro_orientations {R0 MX}
 # Route signals up to M7, which crosses the partitions
 set top_signal_layer M7
 
-# Leave hold margin for flat timing across both levels
-set hold_margin_ps 15
+# Repair hold to a small margin above the constraints' 8 ps of uncertainty inside the top, and to a larger one at the
+# partitions' edges, where flat timing across both levels can read a few picoseconds worse than the partitions' views.
+# A margin of 15 ps everywhere made the tree's hold repair insert 8,298 buffers, most of them inside the merge nodes,
+# at 8,654 endpoints whose mean slack before repair was +7.8 ps.
+set hold_margin_ps 2
+set boundary_hold_uncertainty_ps 18
+
+# Give hold checks at the partitions' clock pins (the partitions' inputs) and at the top registers fed from the
+# partitions' outputs the boundary's uncertainty in place of the clocks' own. Called by the repair stages after the
+# constraints are read.
+proc before_hold_repair {} {
+    set clock_pins {}
+    set level {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk ring_clk tck}} {
+                lappend clock_pins [get_pins -of_objects [get_cells [$inst getName]] \
+                    -filter "name == [[$iterm getMTerm] getName]"]
+            } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend level [$iterm getNet]
+            }
+        }
+    }
+
+    # Walk forward from the partitions' outputs through the logic to the first registers
+    while {[llength $level]} {
+        set next {}
+        foreach net $level {
+            if {[info exists seen($net)]} {
+                continue
+            }
+            set seen($net) 1
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set inst [$load getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[$master findMTerm CLK] ne "NULL"} {
+                    set registers([$inst getName]) 1
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+    set register_clock_pins {}
+    foreach name [array names registers] {
+        lappend register_clock_pins [get_pins -of_objects [get_cells [string map {\\ {}} $name]] -filter "name == CLK"]
+    }
+    set_clock_uncertainty -hold $::boundary_hold_uncertainty_ps [concat $clock_pins $register_clock_pins]
+    puts "flow: hold uncertainty $::boundary_hold_uncertainty_ps ps at [llength $clock_pins] partition clock pins\
+        and [llength $register_clock_pins] registers fed from partition outputs"
+}
+
+# Leave M7 over the partitions out of global routing. Its layer assignment put the runs across a partition on M3 and
+# M5, which the partition blocks, even where the net's port was on M7 (scan_in[0] across u_cam0), so every such run
+# overflowed; with no capacity there, nets go round through the channels. The partitions' own scan wires then use
+# the column channels.
+proc block_m7_over_partitions {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] -layer M7 -adjustment 1.0
+    }
+}
 
 # Stop hold repair at 20% more cells, so that a tree that spreads widely ends the repair instead of the stage
 set hold_buffer_percent 20

@@ -54,7 +54,8 @@ proc build_trunk {net {balanced 0}} {
     set driver_x ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver_x [expr {([[[$iterm getInst] getBBox] xMin] + [[[$iterm getInst] getBBox] xMax]) / 2}]
+            set driver_box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+            set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
             continue
         }
         lappend sinks $iterm
