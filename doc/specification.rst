@@ -524,7 +524,9 @@ and M6). M2 is also the first layer for the channel cells' own nets, so you shou
 
 The worst cut, 200 wires at column 1, takes 61% of M4 and M6. A column channel carries north-south on M3, M5 and M7
 (233, 187 and 133 free tracks) the point bus branch (66 wires) and the depth inputs of the merge node (67) near the
-center channel, and little else. Over a partition, M7 carries only the scan wires of that partition's chains (8).
+center channel, and the scan wires of its east column's chains (16), and little else. Global routing gets no M7
+over the partitions: its layer assignment laid runs across a partition on M3 and M5, which the partition blocks
+(``runs/top_regions.rst``, run 12), so no top wire crosses a partition.
 
 Pins
 ~~~~
@@ -552,13 +554,13 @@ Pins
      - within 30 um of the center channel
    * - ``scan_in`` and ``scan_out`` of chains ``4K`` to ``4K + 3`` of ``u_camK`` (``K`` = 0 to 3)
      - north
-     - above column ``K``
+     - above the channel west of column ``K`` (the west strip for ``K`` = 0)
    * - ``scan_in`` and ``scan_out`` of chains ``4K`` to ``4K + 3`` of ``u_camK`` (``K`` = 4 to 7)
      - south
-     - below column ``K - 4``
+     - below the channel west of column ``K - 4`` (the west strip for ``K`` = 4)
 
-A chain's wires then cross only its own partition, north-south on M7, and the center channel carries no scan wire
-between columns.
+A chain's scan input then runs down that channel to the partition's scan pins, 20 um from the column's west edge,
+and the center channel carries no scan wire between columns but the top segments' links.
 
 Clock trunks
 ~~~~~~~~~~~~

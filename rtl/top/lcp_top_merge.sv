@@ -189,17 +189,31 @@ module lcp_top_merge (
     pop[choice] = send;
   end
 
-  // Select the head of the chosen input in one AND-OR level over every entry
+  // Select the head of the chosen input in one AND-OR level over every entry, first within each input's buffer, then
+  // across the three. Synthesis keeps each input's head as a net (keep), so that the select's levels stand beside the
+  // buffer's entries and only one word an input leaves them: without it, synthesis mixed the inputs' entries from the
+  // first level, and 204 entry words of the north and south buffers ran into merge node 0's core across the center
+  // channel (runs/top_regions.rst, run 12).
+  (* keep *) logic [INPUTS-1:0][64:0] source_head;
   logic [64:0] head;
 
-  always_comb begin
-    head = '0;
-    for (int source = 0; source < INPUTS; source++) begin
-      for (int entry = 0; entry < DEPTH[source]; entry++) begin
-        head = head | (stored[source][entry] & {65{choice == 2'(source) && read_pointer[source] == 3'(entry)}});
+  for (genvar source = 0; source < INPUTS; source++) begin : g_select
+    logic [7:0] entry_select;
+
+    always_comb begin
+      for (int entry = 0; entry < 8; entry++) begin
+        entry_select[entry] = choice == 2'(source) && read_pointer[source] == 3'(entry);
       end
     end
+
+    lcp_top_merge_select u_select (
+      .stored       (stored[source]),
+      .entry_select (entry_select),
+      .head         (source_head[source])
+    );
   end
+
+  assign head = source_head[WEST] | source_head[NORTH] | source_head[SOUTH];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -223,6 +237,22 @@ module lcp_top_merge (
 
   always_ff @(posedge clk) begin
     {east_last, east_data} <= head;
+  end
+
+endmodule
+
+// One input's head: the AND-OR of its entries with their one-hot select
+module lcp_top_merge_select (
+  input  logic [7:0][64:0] stored,
+  input  logic [7:0]       entry_select,
+  output logic [64:0]      head
+);
+
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      head = head | (stored[entry] & {65{entry_select[entry]}});
+    end
   end
 
 endmodule
