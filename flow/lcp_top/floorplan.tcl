@@ -21,6 +21,27 @@ source $flow_dir/scan/swap.tcl
 # to the others, and placement repair buffers the nets again beside their loads.
 remove_buffers
 
+# Remove tie cells that drive nothing. Merge node 0 has no west input, so its kept west head is a constant net with no
+# loads, and its tie cell belonged to no region; run 14's global placement then held a region of its own for that one
+# cell.
+set unused_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        odb::dbInst_destroy $inst
+        incr unused_ties
+    }
+}
+puts "flow: removed $unused_ties tie cells that drive nothing"
+
 # Size the die around two rows of four partitions. The west strip holds the ingress and the ring and test control,
 # the east strip the egress.
 set block [ord::get_db_block]
