@@ -6,7 +6,8 @@ passes through, as planned in the specification (Top floorplan and clocking). Ru
 used the partition views of the second routed pass (``CAM_VIEWS=s3``, 148.4 x 192.5 um), so the die was 681.5 x
 405.0 um (276,000 um2). Runs 4 to 11 use the restated partition's views (``CAM_VIEWS=s4``, 146.232 x 190.080 um,
 written from the routed third pass), and the die is 672.894 x 400.140 um (269,252 um2), within the goal of 270,000
-um2. Runs used 4 threads, and the peak memory is the largest resident size of the stage's session
+um2. Runs 12 to 17 use the views of the signed-off partition, one corner a session (``build/lcp_cam``, copied to
+``CAM_VIEWS=signed`` in their build folders), at 6 to 8 threads. Runs 4 to 11 used 4 threads, and the peak memory is the largest resident size of the stage's session
 (``/usr/bin/time -v``). Logs are in the build folder under ``lcp_top/logs``, one per run where a stage ran again
 (``place_r5.log``, ``cts_r9.log`` and so on).
 
@@ -450,19 +451,209 @@ beside their ports (571 to 638 ps).
      - 102.6
      - 53,309
      - floorplan to tree 27.3 min, 2.6 GB
+   * - 12
+     - 0.0 / 0.0 (+3.4 ps)
+     - -2.8, 2,968
+     - 34.0 / 21.6
+     - 96.4
+     - 40,748
+     - floorplan to tree 15 min at 8 threads
+   * - 13
+     - 0.0 / 0.0 (+5.4 ps)
+     - -1.5, 5,177
+     - 32.4 / 22.0
+     - 204.3
+     - 48,693
+     - floorplan to tree at 6 threads
+   * - 14
+     - -4.1 / -5.2
+     - -0.7, 3,763
+     - 49.8 / 32.8
+     - 178.9
+     - 39,411
+     - synthesis to tree at 8 threads
+   * - 16
+     - -83.8 / -4,550.2
+     - -1.1, 2,631
+     - 42.9 / 27.7
+     - 104.3
+     - 2,986
+     - floorplan to tree at 8 threads
+   * - 17
+     - 0.0 / 0.0 (+3.8 ps)
+     - -1.1, 2,624
+     - 42.9 / 27.7
+     - 104.3
+     - 3,510; 2,076 after 30 rounds
+     - floorplan to tree at 7 threads
 
-``runs/top_regions_place.png`` shows run 11's placed cells coloured by region (ingress green, ring node and
+``runs/top_regions_place.png`` shows run 17's placed cells coloured by region (ingress green, ring node and
 test control yellow, bus stages cyan, merge nodes 0 to 3 with their north and south boxes magenta, red, dark green
 and purple, egress blue), written by ``flow/lcp_top/regions_picture.tcl``. ``runs/top_regions_congestion.png`` is
-the congestion map of run 11 after the tree. Both were reduced with ``convert -resize 640x -colors 64``.
+the congestion map of run 17 after the tree and two rounds. Both were reduced with ``convert -resize 640x -colors 64``.
+
+Run 12
+~~~~~~
+
+Run 11's congestion report lists 20,000 gcells (the report's limit), and 31,908 of their 42,340 overflow lie over the
+partitions, where only M7 is free. Global routing of run 11's tree (``flow/lcp_top/cts.odb``) was read net by net
+(guides of each net, by layer), which showed two causes:
+
+- The 32 ``scan_in`` nets ran from their input buffers at the north and south edges straight across their
+  partitions on M3 (``scan_in[0]``: M3 from 205.2 to 399.6 um over ``u_cam0``). With the buffer taken out and the
+  port moved to M7, the route still went down on M5. The global router's layer assignment does not put these runs
+  on M7, although M7 is free there; the CUGR router (``global_route -use_cugr``) did put them on M7, but left 97,708
+  overflow overall against 32,850 for the stock router without congestion rounds, so it was not taken up.
+- Twelve nets of the memory test's flags (``u_mbist.done_captured`` and ``fail_captured`` of columns 1 to 3, in the
+  merge nodes) reached the test control region at the north end of the west strip through repeater chains that
+  repair had laid along the straight line: ``fail_captured[7]`` at (510, 203) ran through repeaters at (484, 203),
+  (341, 248), (192, 267), (183, 296) and on to (34, 305), a leg of 144 um across ``u_cam0`` on M2.
+
+Run 12 fixes both. The scan ports stand above or below the channel west of their column (the west strip for column
+0), every net whose pins spread over more than one and a half columns, or that leaves the west strip away from the
+center channel for a pin east of it, gets a trunk along the center channel (47 nets, among them the flags), and the
+global router is given no M7 over the partitions (``block_m7_over_partitions`` in ``flow/lcp_top/setup.tcl``).
+
+Hold repair was the other change. At the tree of run 11, 8,654 endpoints missed the 15 ps margin, with a total of
+-62,470.7 ps, so their mean slack before repair was +7.8 ps: the margin, not the tree, called for most of the 8,298
+buffers. The margin was for flat timing across both levels, which can read a few picoseconds worse only where a
+path enters or leaves a partition. Run 12 repairs to 2 ps above the constraints' 8 ps of uncertainty inside the top,
+and gives the hold checks at the partitions' clock pins and at the 585 registers fed from partition outputs an
+uncertainty of 18 ps (``before_hold_repair``). Clock gates now take 16 registers each, since at 32 a gate spread its
+registers over up to 61 um of a column channel box, where run 11 read its worst clock slew.
+
+.. code-block:: text
+
+   flow: 47 nets get a trunk along the center channel
+   flow: place worst setup slack at ss 2.2 ps, tns 0.0 ps, worst hold slack at ff 14.4 ps
+   flow: hold uncertainty 18 ps at 24 partition clock pins and 585 registers fed from partition outputs
+   [INFO RSZ-0046] Found 3694 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2968 hold buffers.
+   flow: cts worst setup slack at ss 3.4 ps, tns 0.0 ps, worst hold slack at ff -2.8 ps
+   clk port registers: SS mean 600.8 ps, 34.0 ps from it at most, FF mean 366.2 ps, 21.6 ps
+   worst clock slew at SS 96.4 ps at g_merge[2].u_merge.g_buffer[2].g_entry[4].g_used.u_entry_gate.u_cell_split3/CLK
+
+The overflow after the tree and two rounds fell from 53,309 to 40,748 (M2 10,667, M3 8,602, M4 11,693, M5 1,673, M6
+8,039, M7 74), and the report now lists all 12,570 overflowing gcells. None of them lies deeper than 26 um into a
+partition: the 22,121 overflow over the partitions is spill from the channels beside them, within a few gcells of
+the edges that face the center channel and the column channels. Column 0 holds the most (10,571), column 3 the
+least (1,267). The worst clock slew moved from the gates' outputs to the leaf nets they hang on (up to 28 gates on a
+leaf of 20 registers), and the setup slack after the tree was met (+3.4 ps); hold read -2.8 ps at FF after
+legalization.
+
+The guides of a two-round global route on run 12's tree were counted across vertical cuts of the center channel
+(horizontal layers only):
+
+.. code-block:: text
+
+   cut (um)   M2   M4   M6  total  the merge core's own nets
+      140     51   98   85   234     3
+      170    194  211  153   558   234
+      178    239  281  193   713   412
+      260     90  122   83   295     4
+      335    196  232  160   588   315
+      420     67  115   92   274    28
+      492    216  225  175   616   326
+      660    179  208  146   533   391
+
+Between the cores the channel carries 234 to 295 wires against the 459 free tracks of the specification's count
+(through traffic: point bus, ring, test, trunks and repair nets). Within 12 um of each mouth the merge core's own
+nets add 234 to 412, so the demand reaches 533 to 713: the core, not the through traffic, overflows the channel
+there. Spreading the core along the whole channel (run 6) made the hot zone longer, since the core's inputs arrive
+at the mouth and at the west end.
+
+Run 13
+~~~~~~
+
+Run 13 tried two changes on run 12, and both are taken out again. Each merge node's west input buffer
+(``g_buffer[0]``, with the mux levels that only it feeds) got a box of its own at the west end of its column's center
+channel, where its words arrive, and the core started east of it (merge 1 core 758 cells against 1,137). And each
+leaf net took at most eight hung clock gates, a gate going to the nearest of its 40 nearest registers whose leaf had
+room.
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 5177 hold buffers.
+   flow: cts worst setup slack at ss 5.4 ps, tns 0.0 ps, worst hold slack at ff -1.5 ps
+   clk port registers: SS mean 601.4 ps, 32.4 ps from it at most, FF mean 365.9 ps, 22.0 ps
+   worst clock slew at SS 204.3 ps at g_merge[2].u_merge.g_buffer[1].g_entry[1].g_used.u_entry_gate.u_cell_split0/CLK
+
+The overflow after the tree and two rounds rose to 48,693 (M2 12,576, M3 9,162, M4 13,671, M6 11,363). The cut counts
+did not fall at the mouths (606, 596 and 494 wires at 335, 492 and 660 um, against 588, 616 and 533) and rose at the
+west ends (461, 417 and 431 at 215, 375 and 535 um), so the core's nets at the mouth are not the west buffer's. The
+gates hung on farther leaves lengthened the leaf nets (clock slew 204.3 ps) and spread the gated registers' clock
+arrival, and the merge nodes' scan-shift hold buffers rose from 1,738 to 3,026 (merge 0, which has no west buffer,
+from 213 to 413).
+
+Run 14
+~~~~~~
+
+Run 12's cut at 178 um, read by the regions of each net's pins, carried 204 nets from the north and south buffers'
+entry registers straight into merge node 0's core (123 north, 81 south), besides 64 point bus nets and the repeaters
+that split them. The select of the head was one flat AND-OR over all twenty entries, and synthesis had mixed the
+three inputs' entries from its first levels, so the floorplan's rule that gates fed by one side alone stand in that
+side's box left nearly all of the select in the core. The RTL now selects each input's head apart and keeps the
+three heads as nets (``source_head``, ``keep``), which read_slang passes and ABC keeps as boundaries; the top bench
+passed all ten runs on it. Merge node 0's core fell from 705 to 319 cells, and each north and south box now holds
+about 1,025.
+
+.. code-block:: text
+
+   flow: place worst setup slack at ss -35.1 ps, tns -35.1 ps, worst hold slack at ff 15.0 ps
+   [INFO RSZ-0032] Inserted 3763 hold buffers.
+   flow: cts worst setup slack at ss -4.1 ps, tns -5.2 ps, worst hold slack at ff -0.7 ps
+   clk port registers: SS mean 606.3 ps, 49.8 ps from it at most, FF mean 369.3 ps, 32.8 ps
+   worst clock slew at SS 178.9 ps at g_merge[1].u_merge.g_buffer[0].g_entry[1].g_used.u_entry_gate.u_cell/CLK
+
+The center channel came clear: the cut counts fell at every mouth (178 um: 713 to 365; 335: 588 to 468; 492: 616 to
+423; 660: 533 to 175), and M2 and M4 overflow fell to 5,327 and 3,768. The total after the tree and two rounds was
+still 39,411, because the ingress was placed badly: its nets' half-perimeter at global placement rose from 114,183
+um to 477,377 um with the same ingress logic, global placement of its region took 590 iterations against 490, and the
+west strip overflowed over most of its height (M3 15,220, M5 5,966, M7 2,697). Besides the merge nodes' netlist,
+the placer's set-up differed in one region of its own, for a single tie cell that belonged to no function: merge node
+0's kept west head is a constant net with no loads. The floorplan now removes tie cells that drive nothing. The setup miss after placement
+(-35.1 ps) was the core reset into ``pt_tready`` through two trunks in a row, each passing a root and a tap buffer
+for sinks beside the driver in the west strip; those sinks now stay on the driver's net.
+
+Runs 15 to 17
+~~~~~~~~~~~~~
+
+Run 15 removed the tie cell and kept the trunk change, and global placement diverged at iteration 250, just as the
+``bus2`` region finished, before the placer had kept a snapshot to return to::
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the
+   HPWL has significantly worsened. Consider re-running with a smaller max_phi_cof value.
+
+Run 16 gave ``global_placement`` the smaller ``-max_phi_coef 1.03`` (default 1.05) that the message asks for. It
+converged, with the ingress's nets at 110,199 um at global placement (run 12: 114,183; run 14: 477,377) and a
+legalized half-perimeter of 356,076 um (run 12: 453,968; run 14: 808,343). A diagnostic placement without
+``-timing_driven``, run outside ``make`` on the same floorplan, converged as well (355,489 um) and was not taken
+further. The trunk change was wrong: with the west strip's 285 sinks of the core reset left on the driver's net,
+repair strung nine buffers in a row on it, and setup missed by 62.8 ps after placement and 83.8 ps after the tree
+(``pt_tready``). Run 17 is run 16 with the trunks as before.
+
+.. code-block:: text
+
+   run 16, after the tree and two rounds: overflow 2,986 (M2 117, M3 30, M4 82, M5 5, M6 2,752, M7 0)
+   run 17:
+   flow: 50 nets get a trunk along the center channel
+   flow: place worst setup slack at ss 1.9 ps, tns 0.0 ps, worst hold slack at ff 14.4 ps
+   [INFO RSZ-0032] Inserted 2624 hold buffers.
+   flow: cts worst setup slack at ss 3.8 ps, tns 0.0 ps, worst hold slack at ff -1.1 ps
+   clk port registers: SS mean 603.7 ps, 42.9 ps from it at most, FF mean 368.0 ps, 27.7 ps
+   worst clock slew at SS 104.3 ps at g_merge[3].u_merge.g_buffer[0].g_entry[2].g_used.u_entry_gate.u_cell_split1/CLK
+   overflow after the tree and two rounds: 3,510 (M2 116, M3 27, M4 79, M5 5, M6 3,278, M7 5)
 
 Not done
 --------
 
-- A global route without overflow. The best arrangement (runs 5 and 11) still overflows in the crossings and at the
-  east end of each center channel, so neither the global routing stage with repair nor detailed routing was run.
-- Hold repair with far fewer buffers than the 3,695 of the last record: the gated registers are clocked a gate's
-  delay late, and no run brought the count down.
-- The core reset's two trunks in series, which missed setup on runs 9 and 10.
+- A global route without overflow. Run 17 leaves 2,076 after 30 rounds (M6 1,628), at the east ends of the center
+  channel's segments beside the crossings, where the balanced clock trunks branch (186, 344 and 503 um); the global
+  routing stage now goes on with it (``-allow_congestion``) and leaves the verdict to the detailed router.
+- The worst clock slew (104.3 ps at SS on run 17) stays over the 60 ps bar: it sits at clock gates hung on a leaf net
+  with many others, and the one attempt to spread them (run 13) made it worse.
+- The core reset's two trunks in series, which miss setup on some placements (runs 9, 10 and 14) and are repaired
+  after the tree on others.
 - The sign-off clocks check, which needs a routed top. The skew and slew above are the flow's own, at SS and FF with
   estimated parasitics.

@@ -7,7 +7,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 block_m7_over_partitions
 
-# Stop on any overflow left after the congestion rounds, since detailed routing starts only from a clean global route,
-# then repair on the global route's parasitics, so that buffers follow the routed channels
+# Go on with the overflow left after the congestion rounds. Run 17 left 2,076 (M6 1,628), 0.03% of the routing
+# resources, at three spots: the east ends of the center channel's segments beside the crossings where the clock
+# trunks branch. The detailed router is left to resolve it, and its violation count decides (runs/top_regions.rst).
+# Repair then runs on the global route's parasitics, so that buffers follow the routed channels.
+set groute_options {-allow_congestion}
 set groute_iterations 30
 source $flow_dir/common/groute_steps.tcl
