@@ -7,9 +7,9 @@ used the partition views of the second routed pass (``CAM_VIEWS=s3``, 148.4 x 19
 405.0 um (276,000 um2). Runs 4 to 11 use the restated partition's views (``CAM_VIEWS=s4``, 146.232 x 190.080 um,
 written from the routed third pass), and the die is 672.894 x 400.140 um (269,252 um2), within the goal of 270,000
 um2. Runs 12 to 17 use the views of the signed-off partition, one corner a session (``build/lcp_cam``, copied to
-``CAM_VIEWS=signed`` in their build folders), at 6 to 8 threads. Runs 4 to 11 used 4 threads, and the peak memory is the largest resident size of the stage's session
-(``/usr/bin/time -v``). Logs are in the build folder under ``lcp_top/logs``, one per run where a stage ran again
-(``place_r5.log``, ``cts_r9.log`` and so on).
+``CAM_VIEWS=signed`` in their build folders), at 6 to 12 threads. Runs 4 to 11 used 4 threads, and the peak
+memory is the largest resident size of the stage's session (``/usr/bin/time -v``). Logs are in the build folder
+under ``lcp_top/logs``, one per run where a stage ran again (``place_r5.log``, ``cts_r9.log`` and so on).
 
 Floorplan
 ---------
@@ -611,9 +611,10 @@ still 39,411, because the ingress was placed badly: its nets' half-perimeter at 
 um to 477,377 um with the same ingress logic, global placement of its region took 590 iterations against 490, and the
 west strip overflowed over most of its height (M3 15,220, M5 5,966, M7 2,697). Besides the merge nodes' netlist,
 the placer's set-up differed in one region of its own, for a single tie cell that belonged to no function: merge node
-0's kept west head is a constant net with no loads. The floorplan now removes tie cells that drive nothing. The setup miss after placement
-(-35.1 ps) was the core reset into ``pt_tready`` through two trunks in a row, each passing a root and a tap buffer
-for sinks beside the driver in the west strip; those sinks now stay on the driver's net.
+0's kept west head is a constant net with no loads. The floorplan now removes tie cells that drive nothing. The
+setup miss after placement (-35.1 ps) was the core reset into ``pt_tready`` through two trunks in a row, each
+passing a root and a tap buffer for sinks beside the driver in the west strip; runs 15 and 16 left those sinks on the
+driver's net, and run 17 took that back (below).
 
 Runs 15 to 17
 ~~~~~~~~~~~~~
@@ -645,12 +646,42 @@ repair strung nine buffers in a row on it, and setup missed by 62.8 ps after pla
    worst clock slew at SS 104.3 ps at g_merge[3].u_merge.g_buffer[0].g_entry[2].g_used.u_entry_gate.u_cell_split1/CLK
    overflow after the tree and two rounds: 3,510 (M2 116, M3 27, M4 79, M5 5, M6 3,278, M7 5)
 
+Run 17, global and detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global routing stage went on with the 2,076 overflow left after 30 rounds (``-allow_congestion``). Its repair on
+the global route's parasitics had not finished the first pass of ``repair_design`` over 45,555 nets after 35
+minutes, so the stage now runs without repair (``groute_repair 0``). On the global route's parasitics the top then
+read setup -59.9 ps (TNS -4,035.1 ps) at SS and hold -52.3 ps at FF, against +3.8 and -1.1 ps on the placement's
+estimates after the tree: the repair that the global route calls for is still to be done, by the change order stage
+on the routed database.
+
+Detailed routing ran at 12 threads (peak 14.8 GB). Its first round left 16,881 violations, against 104,193 on the
+last routed top; and the second 2,356:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 16881.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0    734     58    502     38    226     59    260     60    546     32     61
+   eolKeepOut           0   3408      0    391      0    417      0    358      0    285      0    132
+   [INFO DRT-0267] cpu time = 03:21:11, elapsed time = 00:20:40, memory = 10864.38 (MB), peak = 13770.98 (MB)
+   [INFO DRT-0199]   Number of violations = 2356.
+   Short                0     95      5     87     10     56     10     57     10    126      2     11
+   [INFO DRT-0267] cpu time = 03:58:38, elapsed time = 00:24:21, memory = 11626.70 (MB), peak = 14757.16 (MB)
+
+The run was stopped in its later rounds at the end of the working session, so no routed database, GDS, views or
+sign-off run of the top came from it.
+
 Not done
 --------
 
 - A global route without overflow. Run 17 leaves 2,076 after 30 rounds (M6 1,628), at the east ends of the center
   channel's segments beside the crossings, where the balanced clock trunks branch (186, 344 and 503 um); the global
   routing stage now goes on with it (``-allow_congestion``) and leaves the verdict to the detailed router.
+- A finished detailed route: run 17 went from 16,881 violations after its first round to 2,356 after its second and
+  was stopped in the third. Timing repair on the global route's parasitics (setup -59.9 ps, hold -52.3 ps) is not
+  done.
 - The worst clock slew (104.3 ps at SS on run 17) stays over the 60 ps bar: it sits at clock gates hung on a leaf net
   with many others, and the one attempt to spread them (run 13) made it worse.
 - The core reset's two trunks in series, which miss setup on some placements (runs 9, 10 and 14) and are repaired
