@@ -657,7 +657,8 @@ estimates after the tree: the repair that the global route calls for is still to
 on the routed database.
 
 Detailed routing ran at 12 threads (peak 14.8 GB). Its first round left 16,881 violations, against 104,193 on the
-last routed top; and the second 2,356:
+last routed top, and rounds 2 to 13 left 2,356, 1,465, 335, 238, 232, 206, 206, 204, 187, 147, 143 and 130 (about
+80 minutes in all):
 
 .. code-block:: text
 
@@ -669,9 +670,15 @@ last routed top; and the second 2,356:
    [INFO DRT-0199]   Number of violations = 2356.
    Short                0     95      5     87     10     56     10     57     10    126      2     11
    [INFO DRT-0267] cpu time = 03:58:38, elapsed time = 00:24:21, memory = 11626.70 (MB), peak = 14757.16 (MB)
+   [INFO DRT-0199]   Number of violations = 130.
+   Viol/Layer          M2     M3     V3     M4     V4     M5     M6     V6     M7
+   CutSpcTbl            0      0      1      0      1      0      0      4      0
+   Metal Spacing        0      0      0      2      0      0      0      0      2
+   Short               14     14      0     14      0     14     50      0      4
+   eolKeepOut           0      0      0      0      0      3      7      0      0
 
-The run was stopped in its later rounds at the end of the working session, so no routed database, GDS, views or
-sign-off run of the top came from it.
+The run was stopped in its fourteenth round at the end of the working session, so no routed database, GDS, views or
+sign-off run of the top came from it. The router was still taking violations away, more slowly from round 5 on.
 
 Not done
 --------
@@ -679,8 +686,8 @@ Not done
 - A global route without overflow. Run 17 leaves 2,076 after 30 rounds (M6 1,628), at the east ends of the center
   channel's segments beside the crossings, where the balanced clock trunks branch (186, 344 and 503 um); the global
   routing stage now goes on with it (``-allow_congestion``) and leaves the verdict to the detailed router.
-- A finished detailed route: run 17 went from 16,881 violations after its first round to 2,356 after its second and
-  was stopped in the third. Timing repair on the global route's parasitics (setup -59.9 ps, hold -52.3 ps) is not
+- A finished detailed route: run 17 went from 16,881 violations after its first round to 130 after its thirteenth
+  and was stopped in the fourteenth. Timing repair on the global route's parasitics (setup -59.9 ps, hold -52.3 ps) is not
   done.
 - The worst clock slew (104.3 ps at SS on run 17) stays over the 60 ps bar: it sits at clock gates hung on a leaf net
   with many others, and the one attempt to spread them (run 13) made it worse.
