@@ -686,8 +686,8 @@ Not done
 - A global route without overflow. Run 17 leaves 2,076 after 30 rounds (M6 1,628), at the east ends of the center
   channel's segments beside the crossings, where the balanced clock trunks branch (186, 344 and 503 um); the global
   routing stage now goes on with it (``-allow_congestion``) and leaves the verdict to the detailed router.
-- A finished detailed route: run 17 went from 16,881 violations after its first round to 130 after its thirteenth
-  and was stopped in the fourteenth. Timing repair on the global route's parasitics (setup -59.9 ps, hold -52.3 ps) is not
+- A finished detailed route: run 17 went from 16,881 violations after its first round to 130 after its
+  thirteenth and was stopped in the fourteenth. Timing repair on the global route's parasitics (setup -59.9 ps, hold -52.3 ps) is not
   done.
 - The worst clock slew (104.3 ps at SS on run 17) stays over the 60 ps bar: it sits at clock gates hung on a leaf net
   with many others, and the one attempt to spread them (run 13) made it worse.
