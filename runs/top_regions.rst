@@ -687,8 +687,8 @@ Not done
   channel's segments beside the crossings, where the balanced clock trunks branch (186, 344 and 503 um); the global
   routing stage now goes on with it (``-allow_congestion``) and leaves the verdict to the detailed router.
 - A finished detailed route: run 17 went from 16,881 violations after its first round to 130 after its
-  thirteenth and was stopped in the fourteenth. Timing repair on the global route's parasitics (setup -59.9 ps, hold -52.3 ps) is not
-  done.
+  thirteenth and was stopped in the fourteenth. Timing repair on the global route's parasitics (setup -59.9 ps,
+  hold -52.3 ps) is not done.
 - The worst clock slew (104.3 ps at SS on run 17) stays over the 60 ps bar: it sits at clock gates hung on a leaf net
   with many others, and the one attempt to spread them (run 13) made it worse.
 - The core reset's two trunks in series, which miss setup on some placements (runs 9, 10 and 14) and are repaired
