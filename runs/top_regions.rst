@@ -680,6 +680,51 @@ last routed top, and rounds 2 to 13 left 2,356, 1,465, 335, 238, 232, 206, 206, 
 The run was stopped in its fourteenth round at the end of the working session, so no routed database, GDS, views or
 sign-off run of the top came from it. The router was still taking violations away, more slowly from round 5 on.
 
+Runs 18 and 19
+~~~~~~~~~~~~~~
+
+Run 17's congestion report named trunk nets among those that overflowed most (``_00502__trunk_root_out`` 31 gcells,
+``clk_trunk_middle_4_out`` and ``_5_out`` 23 and 22), and a query of its tree found 18 to 20 trunk buffers inside
+each crossing of a column channel and the center channel: a straight trunk's repeater 80 um before a column tap
+lands 8.8 um west of the column, and the balanced clock trunks branch at the crossings' centers. Run 18 moved every
+trunk buffer that falls between 30 um west of a column channel and 8 um east of it to 10 um east of the channel, and
+shifted the balanced trunks' column taps, and with them their branch points, 16 um east, which keeps every tap at one
+depth (``flow/lcp_top/trunks.tcl``). The overflow after 30 rounds barely moved (2,035 against 2,076, M6 1,543), and
+its congestion report after the tree put the rest in the last 2 to 4 um of the center channel west of each crossing
+(338 to 340 um, 496 to 498 um and 180 um), over the channel's whole height, on the merge core's own nets
+(``source_head``), the point bus and the depth inputs that turn in from the column channel. A picture of the
+floorplan there (pdn and cells, 326 to 356 um) shows no blockage at those x positions. The clk port registers came
+within 25.1 ps of their mean at SS (run 17: 42.9 ps).
+
+Hold repair on run 18 stopped after 62 buffers at -69.3 ps, on the ring node's crossings from ``clk`` to
+``ring_clk``: setup repair had cloned ``ring_clk``'s west tap buffer, and the clone stood far from its sinks
+(193 ps of delay at SS, mostly wire, so nearly as much at FF), which clocked the ring node's ``ring_clk`` registers
+late. Run 19 keeps repair off every buffer and inverter of the three clock networks (``before_repair`` in
+``flow/lcp_top/setup.tcl``, 330 cells), holds back a tenth of M6 from global routing instead of a fifth (the top's M6
+carries only through wires and vias to M7), and moves the clock gates hung on a leaf net of more than 24 sinks to
+buffers of their own, fed beside the leaf's buffer (354 gates, 27 buffers; ``after_gates_hung`` in
+``flow/lcp_top/cts.tcl``). A trial of that last step on run 18's tree, outside ``make``, left 4 clock pins over 60 ps at TT
+on estimated wires, at 75.6 ps, all on one leaf of 20 registers in the west strip, against 491 pins over 50 ps and
+96.4 ps at worst before; a limit of 16 or 20 gave the same 4 pins.
+
+.. code-block:: text
+
+   run 18:
+   flow: place worst setup slack at ss 0.7 ps, tns 0.0 ps, worst hold slack at ff 14.4 ps
+   [INFO RSZ-0032] Inserted 62 hold buffers.
+   flow: cts worst setup slack at ss 1.4 ps, tns 0.0 ps, worst hold slack at ff -67.2 ps
+   clk port registers: SS mean 621.3 ps, 25.1 ps from it at most, FF mean 381.8 ps, 13.4 ps
+   overflow after the tree and two rounds: 3,070 (M2 121, M3 23, M4 81, M5 5, M6 2,839, M7 1)
+   overflow after 30 rounds: 2,035 (M2 97, M3 78, M4 129, M5 180, M6 1,543, M7 8)
+   run 19:
+   flow: 354 clock gates moved from crowded leaf nets to 27 buffers of their own
+   flow: 330 clock buffers kept from repair
+   [INFO RSZ-0032] Inserted 3397 hold buffers.
+   flow: cts worst setup slack at ss 5.0 ps, tns 0.0 ps, worst hold slack at ff -0.5 ps
+   clk port registers: SS mean 626.2 ps, 31.4 ps from it at most, FF mean 385.6 ps, 21.8 ps
+   worst clock slew at SS 80.1 ps at u_regs.coefficient[30][0]$_SDFFCE_PN0P_/CLK
+   overflow after the tree and two rounds: 2,333 (M2 48, M3 14, M4 51, M5 1, M6 2,219, M7 0)
+
 Not done
 --------
 

@@ -159,6 +159,9 @@ foreach held $held_gates {
     puts "flow: $gate hangs on [$net getName], $level buffers above $register"
 }
 
+if {[info procs after_gates_hung] ne ""} {
+    after_gates_hung
+}
 detailed_placement
 
 # Read the constraints again, so that the port budgets count from the built tree
@@ -169,6 +172,9 @@ report_clock_latency -clock clk > $build_dir/reports/cts_latency.rpt
 report_clock_skew > $build_dir/reports/cts_skew.rpt
 
 # Repair setup, then hold with a margin for the flat timing of both levels
+if {[info procs before_repair] ne ""} {
+    before_repair
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 if {[info procs before_hold_repair] ne ""} {
     before_hold_repair

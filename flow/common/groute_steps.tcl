@@ -4,6 +4,11 @@
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top_signal_layer 0.2
+if {[info exists layer_adjustments]} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 pin_access
 if {![info exists groute_iterations]} {
     set groute_iterations 50

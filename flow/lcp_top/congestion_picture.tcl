@@ -11,6 +11,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-$top_signal_layer 0.2
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 block_m7_over_partitions
 global_route -congestion_iterations $rounds -allow_congestion -verbose \
     -congestion_report_file $build_dir/reports/${stage}_congestion.rpt

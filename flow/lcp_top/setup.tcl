@@ -97,5 +97,42 @@ proc block_m7_over_partitions {} {
     }
 }
 
+# Keep a tenth of M6 back from global routing, not a fifth as on the other upper layers. The top's M6 carries no pins,
+# only the through wires of the center channel and the vias to M7, and its overflow (1,628 of run 17's 2,076 after 30
+# rounds) sat in the channel beside the merge nodes' inputs. Across the 11.88 um channel M6 has 186 tracks; a fifth
+# held back is 37 of them, a tenth 19.
+set layer_adjustments {M6 0.1}
+
+# Keep repair off the clock trunks and the tree's buffers: on run 18 setup repair cloned ring_clk's west tap buffer,
+# and the clone, far from its sinks, clocked the ring node 193 ps late at SS, which left hold at -67.2 ps on the ring
+# crossings where hold repair stopped. Called by the repair stages before they repair.
+proc before_repair {} {
+    set held 0
+    foreach clock {clk ring_clk tck} {
+        set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || \
+                        ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+                        continue
+                    }
+                    $inst setDoNotTouch 1
+                    incr held
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    puts "flow: $held clock buffers kept from repair"
+}
+
 # Stop hold repair at 20% more cells, so that a tree that spreads widely ends the repair instead of the stage
 set hold_buffer_percent 20

@@ -4,8 +4,36 @@
 set trunk_step 80.0
 set trunk_cell BUFx16f_ASAP7_75t_$primary_vt
 
+# Keep trunk buffers out of each crossing of the column and center channels and out of the mouth west of it. Run 17
+# put 18 to 20 trunk buffers in each crossing (a straight trunk's repeater 80 um before a column tap lands 8.8 um west
+# of the column, and the balanced clock trunks branch at the crossings' centers); with the merge cores' inputs turning
+# there from the column channels, 2,076 gcells overflowed after 30 rounds of global routing, 1,628 of them on M6, and
+# the trunk nets were among those that overflowed most. A buffer that falls between mouth_clear um west of a column
+# channel and crossing_clear um east of it goes to trunk_clear um east of the channel.
+set mouth_clear 30.0
+set crossing_clear 8.0
+set trunk_clear 10.0
+
+# Shift the balanced trunks' column taps, and with them their branch points, this far east, which puts the branch
+# points trunk_clear um east of the crossings and keeps every tap at one depth
+set balanced_shift 16.0
+
+proc clear_of_crossings {x} {
+    set block [ord::get_db_block]
+    for {set column 0} {$column < 3} {incr column} {
+        set channel_west [[[$block findInst u_cam$column] getBBox] xMax]
+        set channel_east [[[$block findInst u_cam[expr {$column + 1}]] getBBox] xMin]
+        if {$x > $channel_west - [ord::microns_to_dbu $::mouth_clear] && \
+            $x < $channel_east + [ord::microns_to_dbu $::crossing_clear]} {
+            return [expr {$channel_east + [ord::microns_to_dbu $::trunk_clear]}]
+        }
+    }
+    return $x
+}
+
 proc place_trunk_buffer {name input x y} {
     set block [ord::get_db_block]
+    set x [clear_of_crossings $x]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] $name]
     [$inst findITerm A] connect $input
     set output [odb::dbNet_create $block ${name}_out]
@@ -74,7 +102,8 @@ proc build_trunk {net {balanced 0}} {
     set tap_x(west) [expr {([$core xMin] + $column_west(0)) / 2}]
     set tap_x(east) [expr {($column_east(3) + [$core xMax]) / 2}]
     for {set column 0} {$column < 4} {incr column} {
-        set tap_x($column) [expr {$column_west($column) + $tap_offset}]
+        set tap_x($column) [expr {$column_west($column) + $tap_offset + \
+            ($balanced ? [ord::microns_to_dbu $::balanced_shift] : 0)}]
     }
     foreach tap $taps {
         set tap_sinks($tap) {}
