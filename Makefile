@@ -85,6 +85,7 @@ ci:
 	THREADS=$(THREADS) bash checks/ci.sh
 
 # Copy small layout pictures into runs/ for the record
-runs-pictures: $(CAM)/reports/place.png $(TOP)/reports/place.png
+runs-pictures: $(CAM)/reports/place.png $(TOP)/reports/place.png $(TOP)/reports/final_routed.png
 	convert $(CAM)/reports/place.png -resize 360x -colors 64 runs/lcp_cam_place.png
 	convert $(TOP)/reports/place.png -resize 640x -colors 64 runs/lcp_top_place.png
+	convert $(TOP)/reports/final_routed.png -resize 640x -colors 64 runs/lcp_top_final.png

@@ -58,7 +58,7 @@ endef
 .PHONY: synth-cam floorplan-cam pdn-cam place-cam scan-cam cts-cam groute-cam route-cam eco-cam final-cam gds-cam abstract-cam ci-place-cam
 
 .PHONY: handoff handoff-cam scan-definitions
-.PHONY: synth-top floorplan-top pdn-top place-top scan-top cts-top groute-top route-top final-top gds-top FORCE
+.PHONY: synth-top floorplan-top pdn-top place-top scan-top cts-top groute-top route-top eco-top final-top gds-top FORCE
 
 synth-cam: $(CAM)/synth.v
 floorplan-cam: $(CAM)/floorplan.odb
@@ -80,6 +80,7 @@ scan-top: $(TOP)/scan.odb
 cts-top: $(TOP)/cts.odb
 groute-top: $(TOP)/groute.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb $(TOP)/reports/final.png
 gds-top: $(TOP)/final.gds
 
@@ -232,7 +233,18 @@ $(eval $(call top_stage,scan,place,$(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/
 $(eval $(call top_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl $(FLOW_DIR)/lcp_top/trunks.tcl))
 $(eval $(call top_stage,groute,cts,$(FLOW_DIR)/common/groute_steps.tcl))
 $(eval $(call top_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
-$(eval $(call top_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
+
+# Mend the routed top's last slack, slew and hold misses by a change order, on parasitics extracted in a session of
+# its own
+$(TOP)/eco.hash: $(TOP)/route.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/eco.tcl $(FLOW_DIR)/lcp_top/eco_extract.tcl \
+	$(FLOW_DIR)/common/eco_steps.tcl $(FLOW_DIR)/common/extract.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/eco.odb: $(TOP)/eco.hash
+	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/eco_extract.tcl,eco_extract)
+	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/eco.tcl,eco)
+
+$(eval $(call top_stage,final,eco,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
 
 # Report the clock arrival at the top's registers beside the partitions' ports and its own ports
 $(TOP)/reports/cts_port_clocks.rpt: $(TOP)/cts.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/clock_report.tcl
@@ -250,6 +262,12 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 $(TOP)/reports/final.png: $(TOP)/final.odb $(FLOW_DIR)/common/picture.tcl
 	$(call save_picture,lcp_top,final)
+
+# Show the routed top's signal wires
+$(TOP)/reports/final_routed.png: $(TOP)/final.odb $(FLOW_DIR)/lcp_top/routed_picture.tcl
+	set -o pipefail; QT_QPA_PLATFORM=offscreen FLOW_OUT=$(TOP) \
+	$(OPENROAD) -threads $(THREADS) -gui -no_init -exit $(FLOW_DIR)/lcp_top/routed_picture.tcl 2>&1 \
+	| tee $(TOP)/logs/final_routed_picture.log
 
 # Write the top's views for chip integration, one corner a session
 $(TOP)/abstract.hash: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SETUP) $(FLOW_DIR)/common/abstract.tcl FORCE

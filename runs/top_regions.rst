@@ -680,6 +680,14 @@ last routed top, and rounds 2 to 13 left 2,356, 1,465, 335, 238, 232, 206, 206, 
 The run was stopped in its fourteenth round at the end of the working session, so no routed database, GDS, views or
 sign-off run of the top came from it. The router was still taking violations away, more slowly from round 5 on.
 
+Run 17's global route was routed again at 8 threads, outside ``make`` (``build-t17r``, peak 13.9 GB). The router
+repeated the first rounds exactly (16,881, 2,356, 1,465) and went on to 99 after round 17, 84 after round 20, and 17
+from round 33 on, all of them shorts on M6, through its rounds on stubborn and guided tiles to round 45, where it was
+stopped to give its threads to runs 19 and 20. After round 20 the report put 59 of its 84 violations at one spot,
+340 um and 182 um, inside ``u_cam5`` beside the crossing, on nets whose global-route guides went into the partition
+(``ring_link_data``, ``tck_trunk_middle_5_out``, ``_00502__trunk_root_out``). Run 17's global route has 127 guides
+of 35 nets on M2 to M6 inside the partitions, more than 0.6 um from their edges.
+
 Runs 18 and 19
 ~~~~~~~~~~~~~~
 
@@ -724,6 +732,59 @@ on estimated wires, at 75.6 ps, all on one leaf of 20 registers in the west stri
    clk port registers: SS mean 626.2 ps, 31.4 ps from it at most, FF mean 385.6 ps, 21.8 ps
    worst clock slew at SS 80.1 ps at u_regs.coefficient[30][0]$_SDFFCE_PN0P_/CLK
    overflow after the tree and two rounds: 2,333 (M2 48, M3 14, M4 51, M5 1, M6 2,219, M7 0)
+
+Run 19, global and detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 19's global route left 2,220 overflow after 30 rounds (M2 19, M3 7, M4 32, M5 16, M6 2,145, M7 1; 9 min 21 s,
+3.0 GB), all of it in the last gcell columns of the center channel west of each crossing (339.7 um above all). The
+global router's own grid there reads M2, M4 and M6 used to their last track in the channel's middle row (M2 14 of 14,
+M4 12 of 12, M6 11 of 9 at 339.2 um), so the channel's horizontal tracks, not a blockage, are what runs out at the
+mouths. It has 13 guides of 5 nets on M2 to M6 inside the partitions (run 17: 127 of 35). On its parasitics the top
+read setup -25.6 ps (TNS -61.6 ps) at SS and hold -36.3 ps at FF (run 17: -59.9 ps, -4,035.1 ps and -52.3 ps).
+
+Detailed routing at 7 threads (peak 13.7 GB, 1 h 31 min, sharing the machine with runs 17 and 20) left 14,303
+violations after its first round, then 1,549, 950, 33, 8, 8, 6, 6, 5, 5 and 5, one from round 12 to round 28, and
+none after round 29. ``check_antennas`` found no violation.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14303.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0    638     40    449      8    147     17    118     29    301      7      3
+   [INFO ANT-0002] Found 0 net violations.
+   flow: wrote /var/cache/lcp-build-t19/lcp_top/route.odb
+
+``runs/lcp_top_final.png`` shows run 19's routed top after the final stage (signal wires up to M7, without supply
+nets and bump layers), written by ``flow/lcp_top/routed_picture.tcl`` and reduced with ``convert -resize 640x
+-colors 64``; that final stage ran on the routed database without the change order (below).
+
+Run 20 took run 19's tree through global routing with none of M6 and a tenth of M4 held back (outside ``make``):
+864 overflow after 30 rounds (M6 853) and no guide inside a partition. A trial of M6 alone at none, on the same tree
+outside the flow, left 1,674 and one such guide. Run 20's detailed route was stopped after its first round (13,718
+violations) once run 19's had finished clean, and the flow keeps run 19's settings.
+
+Run 19, change order
+~~~~~~~~~~~~~~~~~~~~
+
+The top now has a change-order stage on its routed database, as the partition has (``flow/lcp_top/eco_extract.tcl``
+and ``eco.tcl`` around ``flow/common/eco_steps.tcl``, ``make eco-top``), and its final stage starts from it. On run
+19's extracted wires the routed top read setup +1.9 ps at SS and hold -61.4 ps at FF before the change order. The
+stage first splits each clock leaf net longer than 60 um (half-perimeter of its sinks) in two, the far half on a new
+buffer of the leaf's master: six leaves of the west strip, 60.5 to 115.9 um.
+
+Its first session stopped in ``repair_design`` (``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+u_ingress.stage2_load``): the stage marked every sequential cell as untouchable to keep its master, and no buffer
+may stand before such a cell's pin (a clock gate's enable). It now keeps repair from choosing any sequential master
+instead, which keeps their masters as well. The second session repaired 148 slew and 1 capacitance violations (225
+buffers in 145 nets) and hold at 724 endpoints (574 buffers), and then spent 45 minutes in the maze routing of
+incremental global routing over the 13,510 nets to route again (the changed cells' and their neighbours') before it
+was stopped; incremental global routing now keeps the overflow that the channel's mouths already had, after five
+rounds (``-allow_congestion``).
+
+The kept clock buffers (``before_repair``) reached the final stage with no supply net on their 660 supply pins,
+since ``global_connect`` passes over cells that repair may not touch; sign-off's ``grid`` check found them. The
+stages that keep them now give them back after repair (``after_repair``), and the final stage does so before fill.
 
 Not done
 --------

@@ -15,19 +15,21 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {[info procs before_repair] ne ""} {
+    before_repair
+}
+if {[info procs before_eco_repair] ne ""} {
+    before_eco_repair
+}
 
 # Put a buffer between each signal port and the logic that it meets directly
 buffer_bare_ports eco_port
 
-# Leave the sequential cells' masters as they are. A scan flop swapped to another threshold flavour lost the access
-# point of its scan enable pin, and detailed routing stopped on it (DRT-1231).
-set held_masters {}
-foreach inst [$block getInsts] {
-    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_masters $inst
-    }
-}
+# Leave the sequential cells' masters as they are, by keeping repair from choosing any sequential master. A scan flop
+# swapped to another threshold flavour lost the access point of its scan enable pin, and detailed routing stopped on
+# it (DRT-1231). Marking the cells themselves as untouchable instead stopped repair on the top's first net that fed
+# one (RSZ-3006, a clock gate's enable on u_ingress.stage2_load), since no buffer may stand before such a pin.
+set_dont_use [get_lib_cells {*/SDF* */DFF* */DLL* */DHL* */ICG*}]
 
 # Repair slew and capacitance at every corner, then setup at SS, with margins for sign-off's extraction
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
@@ -41,12 +43,14 @@ if {[sta::worst_slack -corner ss -max] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -skip_last_gasp -skip_gate_cloning \
         -skip_buffering -skip_buffer_removal
 }
+if {[info procs before_hold_repair] ne ""} {
+    before_hold_repair
+}
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5} message]} {
     puts "flow: hold repair stopped, $message"
 }
-
-foreach inst $held_masters {
-    $inst setDoNotTouch 0
+if {[info procs after_repair] ne ""} {
+    after_repair
 }
 
 # Find new, resized and moved cells. A swap between masters whose pins and routing obstructions have the same shapes
@@ -194,7 +198,10 @@ foreach net [dict values $dirty] {
     }
 }
 puts "flow: [dict size $dirty] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+if {![info exists eco_groute_options]} {
+    set eco_groute_options {}
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt {*}$eco_groute_options
 global_connect
 
 # Route, and where the router finds a pin without an access point (DRT-1231, on nets that the change did not touch),

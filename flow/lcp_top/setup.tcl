@@ -134,5 +134,19 @@ proc before_repair {} {
     puts "flow: $held clock buffers kept from repair"
 }
 
+# Give the clock buffers back after repair, since global_connect passes over cells that repair may not touch: on run
+# 19 the 330 kept buffers reached sign-off with no supply net on their 660 supply pins (grid)
+proc after_repair {} {
+    set released 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+            $inst setDoNotTouch 0
+            incr released
+        }
+    }
+    global_connect
+    puts "flow: $released cells given back to repair"
+}
+
 # Stop hold repair at 20% more cells, so that a tree that spreads widely ends the repair instead of the stage
 set hold_buffer_percent 20

@@ -1,0 +1,105 @@
+# Top change order on the routed database
+
+source [file dirname [info script]]/setup.tcl
+load_stage route
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use_cells
+block_m7_over_partitions
+set eco_spef $build_dir/eco_route.spef
+
+# Ask setup to a margin for sign-off's extraction, and hold only where it fails, with the boundary's uncertainty at
+# the partitions' clock pins and the registers fed from partition outputs (before_hold_repair in setup.tcl). A hold
+# buffer sends its nets back through detailed routing.
+set eco_setup_margin_ps 5
+set eco_slew_margin_pct 5
+set eco_hold_margin_ps 0
+
+# Split each clock leaf net that spans more than leaf_span_limit um (half-perimeter of its pins' cells) in two along
+# its longer side, the far half going to a new buffer of the leaf's master, fed beside the leaf's buffer and placed
+# among its sinks. The tree builder's clusters in the west strip, narrow and tall, reached 109 um on run 19, and the
+# 4 clock pins over 60 ps at TT on that run's estimated wires were all on that leaf.
+set leaf_span_limit 60.0
+proc before_eco_repair {} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $::leaf_span_limit]
+    set split 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![[$driver getInst] isDoNotTouch] || \
+            ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set sinks {}
+        set x0 1e18
+        set y0 1e18
+        set x1 -1e18
+        set y1 -1e18
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || ![$iterm isInputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+                set sinks {}
+                break
+            }
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lappend sinks [list $x $y $iterm]
+            set x0 [expr {min($x0, $x)}]
+            set y0 [expr {min($y0, $y)}]
+            set x1 [expr {max($x1, $x)}]
+            set y1 [expr {max($y1, $y)}]
+        }
+        if {[llength $sinks] < 4 || ($x1 - $x0) + ($y1 - $y0) <= $limit} {
+            continue
+        }
+        set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set leaf [$driver getInst]
+        set leaf_box [$leaf getBBox]
+        set leaf_position [expr {$axis == 0 ? [$leaf_box xMin] : [$leaf_box yMin]}]
+        set half [expr {[llength $sorted] / 2}]
+        set low [lrange $sorted 0 [expr {$half - 1}]]
+        set high [lrange $sorted $half end]
+        set far [expr {abs([lindex $low 0 $axis] - $leaf_position) > abs([lindex $high end $axis] - $leaf_position) ? \
+            $low : $high}]
+        set name [$leaf getName]_far
+        set inst [odb::dbInst_create $block [$leaf getMaster] $name]
+        [$inst findITerm A] connect [[$leaf findITerm A] getNet]
+        set far_net [odb::dbNet_create $block ${name}_out]
+        $far_net setSigType [$net getSigType]
+        [$inst findITerm Y] connect $far_net
+        set sum_x 0
+        set sum_y 0
+        foreach item $far {
+            lassign $item x y iterm
+            $iterm disconnect
+            $iterm connect $far_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+
+        # Take up the leaf's wiring, which still reaches the moved sinks, so that the change order routes it again
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr split
+        puts "flow: clock leaf [$net getName] ([format %.1f [ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]]] um)\
+            split, [llength $far] of [llength $sinks] sinks to $name"
+    }
+    puts "flow: $split clock leaves split"
+}
+
+# Let incremental global routing keep the overflow that the mouths of the center channel already had (run 19: 2,220
+# after 30 rounds). Without this it spent 45 minutes in maze routing on 13,510 nets and was stopped; the detailed
+# router resolved that overflow on the full route.
+set eco_groute_options {-allow_congestion -congestion_iterations 5}
+
+# Route on a fixed thread count, so that the change order repeats exactly
+set_thread_count 8
+source $flow_dir/common/eco_steps.tcl
