@@ -175,8 +175,9 @@ outline.
        loop has the column trunk's length and repeaters, so the partitions' clock pins are reached within 6 ps of
        each other. On the placed top's tree the ``clk`` port registers lie within 31.1 ps of their mean at SS and
        20.9 ps at FF. The clock slew is still over its bar (102.6 ps at SS on run 11 of the top's region record).
-     - the project's clock report on the tree (runs 5, 9 and 11 of the top's region record); signoff ``clocks``
-       on a routed top, not yet run
+     - the project's clock report on the tree (runs 5, 9, 11 and 19 of the top's region record); signoff
+       ``clocks`` on run 19's routed top (in a partial run): ``clk`` port registers up to 89.9 ps from their mean at
+       SS on 143 of 235, the west strip's ingress and register-ring registers early, so still open
    * - V2
      - With the partition segment first, ``scan_in[4K + J]`` reaches ``u_camK`` without a lockup latch. Its input
        delay counts from the top's mean clock arrival, but the partition's chain flops are clocked a partition
@@ -186,7 +187,9 @@ outline.
      - Open. The crossing comes from the tester, not from a top segment, so the flow repairs it as port hold, to the
        same margin as the other ports. A latch in the RTL at each partition scan input is the alternative if the
        routed top shows the repair too costly.
-     - signoff ``slack`` in ``shift`` on the next routed top (not yet run)
+     - signoff ``slack`` in ``shift`` on run 19's routed top (in a partial run): hold -45.8 ps at FF in shift, whose
+       worst paths are the merge nodes' scan inputs; the flow reads -61.4 ps at FF from ``scan_in[0]`` into ``u_cam0``
+       (the partition's 104 ps hold time at its scan input), still open
    * - V3
      - The run bit is written 0 during a drain held by ``dep_tready``, then 1 again while the partitions clear their
        windows. At the end of the clear the partition took the run bit as its own test's, raised ``mbist_done`` and

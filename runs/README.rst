@@ -218,6 +218,47 @@ estimates.
      - signoff ``drc`` and ``lvs`` pass
      - 146.232 x 190.080 um die, 52.7%
      - third_partition.rst
+   * - run 14: as 12 (scan ports by each column, trunks, no M7 over the partitions), merge select per input
+     - lcp_top
+     - clock tree, global route of two rounds
+     - -4.1 (after the tree)
+     - -5.2
+     - -0.7, 3,763 hold buffers
+     - 39,411 after two rounds
+     - not routed
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 17: as 14, tie cell removed, global placement at max_phi_coef 1.03
+     - lcp_top
+     - detailed routing (stopped; 17 M6 shorts after 45 rounds when routed again)
+     - +3.8 (after the tree); -59.9 on the global route
+     - 0.0; -4,035.1
+     - -1.1, 2,624 hold buffers; -52.3 on the global route
+     - 3,510 after two rounds, 2,076 after 30
+     - 17 router violations
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 19: trunks off the crossings, repair off the clock networks, gates of crowded leaves on their own
+       buffers, a tenth of M6 held back
+     - lcp_top
+     - detailed routing, final stage without the change order, sign-off in two parts (not whole)
+     - -14.6
+     - signoff's worst mode: 4 endpoints, -43.2 in all
+     - -45.8 (630 endpoints)
+     - 2,333 after two rounds, 2,220 after 30
+     - 0 router violations; signoff ``lvs`` passes
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 19's change order (not in the final path)
+     - lcp_top
+     - change order on the routed database, final stage
+     - -130.4 (flow's own)
+     - -3,140.3
+     - -9.8, 574 hold buffers
+     - kept (incremental)
+     - 0 router violations
+     - 672.9 x 400.1 um die
+     - top_regions.rst
 
-The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png`` and
-``lcp_top_place.png``, copied by ``make runs-pictures``.
+The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
+``lcp_top_place.png`` and ``lcp_top_final.png`` (run 19's routed top), copied by ``make runs-pictures``.

@@ -182,12 +182,12 @@ if {[info procs before_hold_repair] ne ""} {
 if {[catch {repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent} message]} {
     puts "flow: hold repair stopped, $message"
 }
-if {[info procs after_repair] ne ""} {
-    after_repair
-}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+if {[info procs after_repair] ne ""} {
+    after_repair
+}
 global_connect
 
 # Report

@@ -52,28 +52,11 @@ proc after_gates_hung {} {
             }
         }
         set leaf [$driver getInst]
-        set input_net [[$leaf findITerm A] getNet]
         set count 0
         for {set first 0} {$first < [llength $gates]} {incr first $::leaf_sink_limit} {
             set group [lrange $gates $first [expr {$first + $::leaf_sink_limit - 1}]]
-            set name [$leaf getName]_gates$count
-            set inst [odb::dbInst_create $block [$leaf getMaster] $name]
-            [$inst findITerm A] connect $input_net
-            set gate_net [odb::dbNet_create $block ${name}_out]
-            $gate_net setSigType [$net getSigType]
-            [$inst findITerm Y] connect $gate_net
-            set sum_x 0
-            set sum_y 0
-            foreach sink $group {
-                $sink disconnect
-                $sink connect $gate_net
-                set box [[$sink getInst] getBBox]
-                incr sum_x [$box xMin]
-                incr sum_y [$box yMin]
-                incr moved
-            }
-            $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-            $inst setPlacementStatus PLACED
+            sibling_buffer $leaf [$leaf getName]_gates$count $group
+            incr moved [llength $group]
             incr count
             incr buffers
         }

@@ -65,24 +65,12 @@ proc before_eco_repair {} {
         set high [lrange $sorted $half end]
         set far [expr {abs([lindex $low 0 $axis] - $leaf_position) > abs([lindex $high end $axis] - $leaf_position) ? \
             $low : $high}]
-        set name [$leaf getName]_far
-        set inst [odb::dbInst_create $block [$leaf getMaster] $name]
-        [$inst findITerm A] connect [[$leaf findITerm A] getNet]
-        set far_net [odb::dbNet_create $block ${name}_out]
-        $far_net setSigType [$net getSigType]
-        [$inst findITerm Y] connect $far_net
-        set sum_x 0
-        set sum_y 0
+        set items {}
         foreach item $far {
-            lassign $item x y iterm
-            $iterm disconnect
-            $iterm connect $far_net
-            incr sum_x $x
-            incr sum_y $y
+            lappend items [lindex $item 2]
         }
-        $inst setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-        $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 1
+        set name [$leaf getName]_far
+        [sibling_buffer $leaf $name $items] setDoNotTouch 1
 
         # Take up the leaf's wiring, which still reaches the moved sinks, so that the change order routes it again
         if {[$net getWire] ne "NULL"} {

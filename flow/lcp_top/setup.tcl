@@ -134,6 +134,29 @@ proc before_repair {} {
     puts "flow: $held clock buffers kept from repair"
 }
 
+# Create a buffer of a clock leaf buffer's master, fed from the leaf buffer's input, move the given sink pins onto its
+# output and place it at their cells' mean lower-left corner. Returns the new buffer.
+proc sibling_buffer {leaf name sinks} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [$leaf getMaster] $name]
+    [$inst findITerm A] connect [[$leaf findITerm A] getNet]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType [[[$leaf findITerm Y] getNet] getSigType]
+    [$inst findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+        set box [[$sink getInst] getBBox]
+        incr sum_x [$box xMin]
+        incr sum_y [$box yMin]
+    }
+    $inst setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
 # Give the clock buffers back after repair, since global_connect passes over cells that repair may not touch: on run
 # 19 the 330 kept buffers reached sign-off with no supply net on their 660 supply pins (grid)
 proc after_repair {} {
