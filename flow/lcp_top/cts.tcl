@@ -31,6 +31,13 @@ set register_gate_levels 0
 # 50 ps at TT on estimated wires, the worst 96.4 ps on a leaf of 20 registers and 20 gates; with the gates moved,
 # 4 pins read over 60 ps, at 75.6 ps, all on one leaf of 20 registers in the west strip.
 set leaf_sink_limit 24
+
+# Leave hold on the clk data ports' paths to global routing (flow/lcp_top/groute_hold.tcl), after the port registers'
+# delay steps there. Their budgets count from the register nearest the mean arrival, which this stage picks on
+# estimated wires: on run 23 it was u_ingress.partial2[10] at 565 ps at SS, with the depth registers' leaf at 669 ps,
+# and this stage's repair put hold buffers on dep_tready's stem that the routed top no longer needed (the depth
+# registers 10 ps before the mean there, setup -110.2 ps at SS with seven buffers on the stem, hold +28.6 ps at FF).
+set defer_port_hold 1
 proc after_gates_hung {} {
     set block [ord::get_db_block]
     set moved 0

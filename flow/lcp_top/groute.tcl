@@ -15,18 +15,26 @@ block_m7_over_partitions
 # on placement parasitics. Only hold is repaired, after the port registers' delays below.
 set groute_options {-allow_congestion}
 
-# Delay the early port registers until they clock with the others on the global route's parasitics, one buffer
-# before a leaf's port registers at a time, each step routed incrementally. flow/lcp_top/groute_hold.tcl then repairs
-# hold where the delays moved a capture edge. The column taps' trees are balanced against the partitions' insertion
-# delay and the west strip's is not, so on run 19 the point registers clocked 60 to 100 ps ahead on routed wires
-# (sign-off's port skew 89.9 ps at SS against 50 ps). Run 21 sized the delay in the tree stage on estimated wires,
-# which read the trunk east of the die's middle 78 ps faster than the global route does, and the tree's hold repair
-# stacked three buffers on pt_tvalid's stem. Run 22 delayed the point registers alone, to the depth registers' mean;
-# sign-off also counts the scan segments' last flops and the reset synchronizer, which ran 56 to 72 ps early on run
-# 21. A leaf's registers are delayed while their mean stands more than port_window_ps before the mean of all port
-# registers.
-set port_window_ps 15.0
+# Delay the early port registers until they clock within the limit of the mean on the global route's parasitics, one
+# buffer before a leaf's port registers at a time, each step routed incrementally. flow/lcp_top/groute_hold.tcl then
+# repairs hold where the delays moved a capture edge. The column taps' trees are balanced against the partitions'
+# insertion delay and the west strip's is not, so on run 19 the point registers clocked 60 to 100 ps ahead on routed
+# wires. A register's arrival is the midpoint of its early and late latency at the slow corner, and the mean is that of
+# every register (mean_clock_arrival), as the port budgets and sign-off's port skew count them: with the 5% derates
+# the late latency runs up to 100 ps after the early one at SS on run 23, most on leaves with long wires, so the late
+# arrival alone ranks the leaves wrongly. Run 23 delayed each leaf whose late arrivals stood more than 15 ps before
+# the mean of the port registers' late arrivals; that mean rose with every step (621.5 to 677.2 ps over eight steps)
+# and the delays went past what the limit asks. A leaf is now delayed while its earliest register stands more than
+# port_window_ps before the mean of all registers; the mean moves by well under a picosecond a step (236 port
+# registers among about 20,000).
+set port_window_ps 35.0
 set port_delay_steps 8
+proc port_midpoint_ps {pin} {
+    # ::clock_arrival::at_vertex comes with the port budgets (/opt/signoff/sdc.tcl, sourced by the constraints)
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    return [expr {[dict get $times clk $::port_corner] * 1e12}]
+}
+set port_corner ss
 proc after_global_route {} {
     set block [ord::get_db_block]
     set port_pins [port_register_clock_pins]
@@ -52,24 +60,31 @@ proc after_global_route {} {
     set_propagated_clock [all_clocks]
     for {set step 0} {$step <= $::port_delay_steps} {incr step} {
         estimate_parasitics -global_routing
+        set mean [mean_clock_arrival clk $::port_corner]
         set arrivals {}
         foreach pin $port_pins {
-            lappend arrivals [get_property $pin arrival_max_rise]
+            lappend arrivals [port_midpoint_ps $pin]
         }
-        set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
         set early {}
         dict for {head pins} $heads {
-            set sum 0.0
+            set first 1e9
             foreach pin $pins {
-                set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+                set first [expr {min($first, [port_midpoint_ps $pin])}]
             }
-            if {$sum / [llength $pins] < $target - $::port_window_ps} {
+            if {$first < $mean - $::port_window_ps} {
                 lappend early $head
             }
         }
-        puts [format "flow: step %d, %d port registers at %.1f ps mean (%.1f to %.1f), %d of %d leaves early" \
-            $step [llength $port_pins] $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-            [llength $early] [dict size $heads]]
+        set late 0
+        foreach arrival $arrivals {
+            if {$arrival > $mean + 50.0} {
+                incr late
+            }
+        }
+        puts [format "flow: step %d, %d port registers at %.1f to %.1f ps, mean of all registers %.1f ps at %s" \
+            $step [llength $port_pins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean \
+            $::port_corner]
+        puts "flow: $late port registers more than 50 ps late, [llength $early] of [dict size $heads] leaves early"
         if {![llength $early] || $step == $::port_delay_steps} {
             break
         }
