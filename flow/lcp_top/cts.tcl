@@ -35,9 +35,18 @@ set leaf_sink_limit 24
 # Leave hold on the clk data ports' paths to global routing (flow/lcp_top/groute_hold.tcl), after the port registers'
 # delay steps there. Their budgets count from the register nearest the mean arrival, which this stage picks on
 # estimated wires: on run 23 it was u_ingress.partial2[10] at 565 ps at SS, with the depth registers' leaf at 669 ps,
-# and this stage's repair put hold buffers on dep_tready's stem that the routed top no longer needed (the depth
-# registers 10 ps before the mean there, setup -110.2 ps at SS with seven buffers on the stem, hold +28.6 ps at FF).
-set defer_port_hold 1
+# and this stage's repair put two hold buffers on dep_tready's stem that the routed top did not need (setup -110.2 ps
+# at SS with seven buffers on the stem, hold +28.6 ps at FF). The false paths live in this session only; the stage
+# writes no constraints.
+rename before_hold_repair boundary_hold_uncertainty
+proc before_hold_repair {} {
+    boundary_hold_uncertainty
+    set inputs [get_ports {pt_tdata[*] pt_tvalid dep_tready scan_in[*]}]
+    set outputs [get_ports {pt_tready dep_tdata[*] dep_tvalid dep_tlast scan_out[*]}]
+    set_false_path -hold -from $inputs
+    set_false_path -hold -to $outputs
+    puts "flow: hold at [llength $inputs] input and [llength $outputs] output ports left to global routing"
+}
 proc after_gates_hung {} {
     set block [ord::get_db_block]
     set moved 0

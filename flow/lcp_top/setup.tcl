@@ -80,16 +80,6 @@ proc before_hold_repair {} {
     set_clock_uncertainty -hold $::boundary_hold_uncertainty_ps [concat $clock_pins $register_clock_pins]
     puts "flow: hold uncertainty $::boundary_hold_uncertainty_ps ps at [llength $clock_pins] partition clock pins\
         and [llength $register_clock_pins] registers fed from partition outputs"
-
-    # Where a stage sets defer_port_hold, leave the clk data ports' hold to a later stage (in this session only; the
-    # constraints are not written from it)
-    if {[info exists ::defer_port_hold] && $::defer_port_hold} {
-        set inputs [get_ports {pt_tdata[*] pt_tvalid dep_tready scan_in[*]}]
-        set outputs [get_ports {pt_tready dep_tdata[*] dep_tvalid dep_tlast scan_out[*]}]
-        set_false_path -hold -from $inputs
-        set_false_path -hold -to $outputs
-        puts "flow: hold at [llength $inputs] input and [llength $outputs] output ports left to a later stage"
-    }
 }
 
 # Leave M7 over the partitions out of global routing. Its layer assignment put the runs across a partition on M3 and
