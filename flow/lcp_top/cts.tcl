@@ -80,6 +80,7 @@ proc after_gates_hung {} {
     puts "flow: $moved clock gates moved from crowded leaf nets to $buffers buffers of their own"
 
     separate_port_registers
+    split_spread_clock_nets
 
     # Repair the split gates' enables, which placement repaired when each fed one gate, with a margin for the routed
     # wires, and split nets of more than max_fanout loads. On run 19 the ingress's stage-2 enable reached 46 gates
@@ -115,6 +116,78 @@ proc separate_port_registers {} {
         }
     }
     puts "flow: port registers on [dict size $by_leaf] leaf buffers, moved to buffers of their own from $moved"
+}
+
+# Split each net below the taps whose sinks spread over more than clock_span_limit um (half-perimeter of their cells)
+# in two along its longer side, the half farther from its buffer going to a new buffer of the same master, fed beside
+# it and placed among them, until none does. On run 23 one net of column 3's tree fed 30 leaf buffers over 138 um of
+# the east strip (slew 344 ps at SS at the far ones after routing, and the early and late latency of the depth
+# registers 35 ps apart in that stage alone), and a west strip leaf spanned 116 um (its registers read 73.5 ps of
+# clock slew at TT against 60 ps).
+set clock_span_limit 60.0
+proc split_spread_clock_nets {} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $::clock_span_limit]
+    set split 0
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set changed 0
+        foreach net [$block getNets] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || \
+                ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set sinks {}
+            set x0 1e18
+            set y0 1e18
+            set x1 -1e18
+            set y1 -1e18
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $driver || ![$iterm isInputSignal]} {
+                    continue
+                }
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                lappend sinks [list $x $y $iterm]
+                set x0 [expr {min($x0, $x)}]
+                set y0 [expr {min($y0, $y)}]
+                set x1 [expr {max($x1, $x)}]
+                set y1 [expr {max($y1, $y)}]
+            }
+            if {[llength $sinks] < 4 || ($x1 - $x0) + ($y1 - $y0) <= $limit} {
+                continue
+            }
+            set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+            set sorted [lsort -integer -index $axis $sinks]
+            set buffer [$driver getInst]
+            set box [$buffer getBBox]
+            set position [expr {$axis == 0 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+            set half [expr {[llength $sorted] / 2}]
+            set low [lrange $sorted 0 [expr {$half - 1}]]
+            set high [lrange $sorted $half end]
+            set far [expr {abs([lindex $low 0 $axis] - $position) > abs([lindex $high end $axis] - $position) ? \
+                $low : $high}]
+            set items {}
+            foreach item $far {
+                lappend items [lindex $item 2]
+            }
+            set name [$buffer getName]_split$pass
+            set count 0
+            while {[$block findInst $name] ne "NULL"} {
+                set name [$buffer getName]_split${pass}_[incr count]
+            }
+            sibling_buffer $buffer $name $items
+            incr split
+            incr changed
+            puts "flow: [$net getName] ([format %.1f [ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]]] um)\
+                split, [llength $far] of [llength $sinks] sinks to $name"
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    puts "flow: $split clock nets split to at most $::clock_span_limit um"
 }
 
 # Group a gate's registers in strips 20 um wide, since bands across the die put registers of one gate in every column
