@@ -230,7 +230,8 @@ $$(TOP)/$(1).odb: $$(TOP)/$(1).hash
 endef
 
 $(eval $(call top_stage,scan,place,$(FLOW_DIR)/scan/stitch.tcl $(FLOW_DIR)/scan/order.tcl))
-$(eval $(call top_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl $(FLOW_DIR)/lcp_top/trunks.tcl))
+$(eval $(call top_stage,cts,scan,$(FLOW_DIR)/common/cts_steps.tcl $(FLOW_DIR)/lcp_top/trunks.tcl \
+	$(FLOW_DIR)/lcp_top/clock_split.tcl))
 # Global routing, then hold repair on its parasitics in a session of its own: in the session that delays the port
 # registers, repair_timing stopped on EST-0104 (inconsistent parasitics state) on run 23
 $(TOP)/groute.hash: $(TOP)/cts.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/groute.tcl $(FLOW_DIR)/lcp_top/groute_hold.tcl \
@@ -246,6 +247,7 @@ $(eval $(call top_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
 # Mend the routed top's last slack, slew and hold misses by a change order, on parasitics extracted in a session of
 # its own. The final stage does not start from it yet (flow/lcp_top/final.tcl).
 $(TOP)/eco.hash: $(TOP)/route.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/eco.tcl $(FLOW_DIR)/lcp_top/eco_extract.tcl \
+	$(FLOW_DIR)/lcp_top/clock_split.tcl \
 	$(FLOW_DIR)/common/eco_steps.tcl $(FLOW_DIR)/common/extract.tcl FORCE
 	$(hash_inputs)
 

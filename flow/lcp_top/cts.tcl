@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/trunks.tcl
+source [file dirname [info script]]/clock_split.tcl
 load_stage scan
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -132,46 +133,12 @@ proc split_spread_clock_nets {} {
     for {set pass 0} {$pass < 6} {incr pass} {
         set changed 0
         foreach net [$block getNets] {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] || \
-                ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set half [far_half_of_clock_net $net 0 {apply {{inst} {string match clkbuf_* [$inst getName]}}}]
+            if {![llength $half] || [lindex $half 0] <= $limit} {
                 continue
             }
-            set sinks {}
-            set x0 1e18
-            set y0 1e18
-            set x1 -1e18
-            set y1 -1e18
-            foreach iterm [$net getITerms] {
-                if {$iterm eq $driver || ![$iterm isInputSignal]} {
-                    continue
-                }
-                set box [[$iterm getInst] getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                lappend sinks [list $x $y $iterm]
-                set x0 [expr {min($x0, $x)}]
-                set y0 [expr {min($y0, $y)}]
-                set x1 [expr {max($x1, $x)}]
-                set y1 [expr {max($y1, $y)}]
-            }
-            if {[llength $sinks] < 4 || ($x1 - $x0) + ($y1 - $y0) <= $limit} {
-                continue
-            }
-            set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
-            set sorted [lsort -integer -index $axis $sinks]
-            set buffer [$driver getInst]
-            set box [$buffer getBBox]
-            set position [expr {$axis == 0 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
-            set half [expr {[llength $sorted] / 2}]
-            set low [lrange $sorted 0 [expr {$half - 1}]]
-            set high [lrange $sorted $half end]
-            set far [expr {abs([lindex $low 0 $axis] - $position) > abs([lindex $high end $axis] - $position) ? \
-                $low : $high}]
-            set items {}
-            foreach item $far {
-                lappend items [lindex $item 2]
-            }
+            lassign $half span items sink_count
+            set buffer [[$net getFirstOutput] getInst]
             set name [$buffer getName]_split$pass
             set count 0
             while {[$block findInst $name] ne "NULL"} {
@@ -180,8 +147,8 @@ proc split_spread_clock_nets {} {
             sibling_buffer $buffer $name $items
             incr split
             incr changed
-            puts "flow: [$net getName] ([format %.1f [ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]]] um)\
-                split, [llength $far] of [llength $sinks] sinks to $name"
+            puts "flow: [$net getName] ([format %.1f [ord::dbu_to_microns $span]] um) split, [llength $items] of $sink_count\
+                sinks to $name"
         }
         if {!$changed} {
             break

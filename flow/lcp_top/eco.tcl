@@ -1,6 +1,7 @@
 # Top change order on the routed database
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock_split.tcl
 load_stage route
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -25,50 +26,12 @@ proc before_eco_repair {} {
     set limit [ord::microns_to_dbu $::leaf_span_limit]
     set split 0
     foreach net [$block getNets] {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![[$driver getInst] isDoNotTouch] || \
-            ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set half [far_half_of_clock_net $net 1 {apply {{inst} {$inst isDoNotTouch}}}]
+        if {![llength $half] || [lindex $half 0] <= $limit} {
             continue
         }
-        set sinks {}
-        set x0 1e18
-        set y0 1e18
-        set x1 -1e18
-        set y1 -1e18
-        foreach iterm [$net getITerms] {
-            if {$iterm eq $driver || ![$iterm isInputSignal]} {
-                continue
-            }
-            if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
-                set sinks {}
-                break
-            }
-            set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            lappend sinks [list $x $y $iterm]
-            set x0 [expr {min($x0, $x)}]
-            set y0 [expr {min($y0, $y)}]
-            set x1 [expr {max($x1, $x)}]
-            set y1 [expr {max($y1, $y)}]
-        }
-        if {[llength $sinks] < 4 || ($x1 - $x0) + ($y1 - $y0) <= $limit} {
-            continue
-        }
-        set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
-        set sorted [lsort -integer -index $axis $sinks]
-        set leaf [$driver getInst]
-        set leaf_box [$leaf getBBox]
-        set leaf_position [expr {$axis == 0 ? [$leaf_box xMin] : [$leaf_box yMin]}]
-        set half [expr {[llength $sorted] / 2}]
-        set low [lrange $sorted 0 [expr {$half - 1}]]
-        set high [lrange $sorted $half end]
-        set far [expr {abs([lindex $low 0 $axis] - $leaf_position) > abs([lindex $high end $axis] - $leaf_position) ? \
-            $low : $high}]
-        set items {}
-        foreach item $far {
-            lappend items [lindex $item 2]
-        }
+        lassign $half span items sink_count
+        set leaf [[$net getFirstOutput] getInst]
         set name [$leaf getName]_far
         [sibling_buffer $leaf $name $items] setDoNotTouch 1
 
@@ -77,8 +40,8 @@ proc before_eco_repair {} {
             odb::dbWire_destroy [$net getWire]
         }
         incr split
-        puts "flow: clock leaf [$net getName] ([format %.1f [ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]]] um)\
-            split, [llength $far] of [llength $sinks] sinks to $name"
+        puts "flow: clock leaf [$net getName] ([format %.1f [ord::dbu_to_microns $span]] um) split, [llength $items] of\
+            $sink_count sinks to $name"
     }
     puts "flow: $split clock leaves split"
 }
