@@ -303,6 +303,26 @@ estimates.
      - 26 router violations (M6 shorts) after 64 rounds
      - 672.9 x 400.1 um die
      - top_regions.rst
+   * - run 24: the clk data ports' hold left to the global route, port registers balanced as sign-off measures them
+     - lcp_top
+     - detailed routing, final stage without the change order, sign-off ``--only timing``
+     - -70.0
+     - signoff's worst mode: 120 endpoints, -3,167 in all
+     - -6.5 (40 endpoints)
+     - 1,357 after 30 rounds
+     - 20 router violations (M6 shorts)
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 25: run 24 with the tree's nets split to at most 60 um
+     - lcp_top
+     - detailed routing, final stage without the change order, sign-off ``--only timing``
+     - -58.9
+     - signoff's worst mode: 80 endpoints, -1,312 in all
+     - -30.3 (290 endpoints)
+     - 2,161 after 30 rounds
+     - 25 router violations (M6 shorts)
+     - 672.9 x 400.1 um die
+     - top_regions.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
-``lcp_top_place.png`` and ``lcp_top_final.png`` (run 23's routed top), copied by ``make runs-pictures``.
+``lcp_top_place.png`` and ``lcp_top_final.png`` (run 24's routed top), copied by ``make runs-pictures``.
