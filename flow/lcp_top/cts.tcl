@@ -119,12 +119,13 @@ proc separate_port_registers {} {
     puts "flow: port registers on [dict size $by_leaf] leaf buffers, moved to buffers of their own from $moved"
 }
 
-# Split each net below the taps whose sinks spread over more than clock_span_limit um (half-perimeter of their cells)
-# in two along its longer side, the half farther from its buffer going to a new buffer of the same master, fed beside
-# it and placed among them, until none does. On run 23 one net of column 3's tree fed 30 leaf buffers over 138 um of
-# the east strip (slew 344 ps at SS at the far ones after routing, and the early and late latency of the depth
-# registers 35 ps apart in that stage alone), and a west strip leaf spanned 116 um (its registers read 73.5 ps of
-# clock slew at TT against 60 ps).
+# Split each leaf net below the taps (a net whose sinks are all cells' clock pins) whose sinks spread over more than
+# clock_span_limit um (half-perimeter of their cells) in two along its longer side, the half farther from its buffer
+# going to a new buffer of the same master, fed beside it and placed among them, until none does. On run 23 a west
+# strip leaf spanned 116 um (its registers read 73.5 ps of clock slew at TT against 60 ps, and again on run 24). Run
+# 25 split the nets above the leaves too (53 nets, among them one of column 3's that fed 30 leaf buffers over 138 um
+# of the east strip); its global route overflowed more (2,161 against 1,357) and its hold misses after routing grew
+# from 40 to 290 endpoints, so only leaves are split.
 set clock_span_limit 60.0
 proc split_spread_clock_nets {} {
     set block [ord::get_db_block]
@@ -133,7 +134,7 @@ proc split_spread_clock_nets {} {
     for {set pass 0} {$pass < 6} {incr pass} {
         set changed 0
         foreach net [$block getNets] {
-            set half [far_half_of_clock_net $net 0 {apply {{inst} {string match clkbuf_* [$inst getName]}}}]
+            set half [far_half_of_clock_net $net 1 {apply {{inst} {string match clkbuf_* [$inst getName]}}}]
             if {![llength $half] || [lindex $half 0] <= $limit} {
                 continue
             }

@@ -97,11 +97,14 @@ proc block_m7_over_partitions {} {
     }
 }
 
-# Keep a tenth of M6 back from global routing, not a fifth as on the other upper layers. The top's M6 carries no pins,
-# only the through wires of the center channel and the vias to M7, and its overflow (1,628 of run 17's 2,076 after 30
-# rounds) sat in the channel beside the merge nodes' inputs. Across the 11.88 um channel M6 has 186 tracks; a fifth
-# held back is 37 of them, a tenth 19.
-set layer_adjustments {M6 0.1}
+# Keep 15% of M4 and M5 back from global routing and none of M6, against a fifth on the other upper layers. The
+# top's M6 carries no pins, only the through wires of the center channel and the vias to M7. With a tenth of M6 and a
+# fifth of M4 and M5 held back, run 24's global route left 1,357 overflow, and 355 of the 468 congested gcells in its
+# report lay inside the partitions beside column channel 1's crossing (capacity 0), where the detailed router followed
+# the route into the partitions' obstruction and left all 20 of its M6 shorts. With these adjustments the global
+# route of run 24's tree database leaves 551 overflow in 12 congested gcells, 2 of them inside a partition (a trial
+# outside the flow, runs/top_regions.rst, run 26). Across the 11.88 um channel M6 has 186 tracks.
+set layer_adjustments {M4 0.15 M5 0.15 M6 0.0}
 
 # Keep repair off the clock trunks and the tree's buffers: on run 18 setup repair cloned ring_clk's west tap buffer,
 # and the clone, far from its sinks, clocked the ring node 193 ps late at SS, which left hold at -67.2 ps on the ring
