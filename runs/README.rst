@@ -323,6 +323,27 @@ estimates.
      - 25 router violations (M6 shorts)
      - 672.9 x 400.1 um die
      - top_regions.rst
+   * - run 26: global route keeping 15% of M4 and M5 and none of M6, only leaf clock nets split
+     - lcp_top
+     - detailed routing, final stage without the change order, sign-off ``--only timing,layout`` and ``--only
+       drc,lvs``
+     - -48.3
+     - signoff's worst mode: 72 endpoints, -676 in all
+     - -18.1 (156 endpoints)
+     - 886 after 30 rounds
+     - 0 router violations after 12 rounds; signoff ``routing`` and ``lvs`` pass
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 27: run 26 with M3 kept at 20% and M4, M5 and M7 at 10% in global routing
+     - lcp_top
+     - detailed routing, final stage
+     - -73.8 (flow's own, on ``scan_out``)
+     - -744.3 (flow's own)
+     - -17.9 (flow's own)
+     - 838 after 30 rounds
+     - 0 router violations after 22 rounds
+     - 672.9 x 400.1 um die
+     - top_regions.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
-``lcp_top_place.png`` and ``lcp_top_final.png`` (run 24's routed top), copied by ``make runs-pictures``.
+``lcp_top_place.png`` and ``lcp_top_final.png`` (run 26's routed top), copied by ``make runs-pictures``.
