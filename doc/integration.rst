@@ -2,8 +2,8 @@ Integration notes
 =================
 
 ``lcp_top`` is delivered as a hardened block with eight copies of the hardened partition ``lcp_cam`` inside it. You
-connect it to the point source on its west edge, to the depth consumer on its east edge, and to the ring host, the
-test controller and the scan tester on the west part of its south edge. Power comes from bumps over the whole block.
+connect it to the point source, the ring host and the test controller on its west edge, to the depth consumer on its
+east edge, and to the scan tester on its north and south edges. Power comes from bumps over the whole block.
 Ports, registers and formats are given in the interface document, and the design in the specification.
 
 **The block is not signed off.** The figures below name the run that gave them, and the last section lists what is
@@ -12,7 +12,7 @@ still open.
 Placement and supplies
 ----------------------
 
-The top is 664.524 x 405.000 um. It routes its signals up to M7 and holds its power mesh on M8 and M9 over its whole
+The top is 672.894 x 400.140 um (run 26). It routes its signals up to M7 and holds its power mesh on M8 and M9 over its whole
 area, so nothing of the chip may be routed across it.
 
 .. list-table::
@@ -24,27 +24,43 @@ area, so nothing of the chip may be routed across it.
      - Pins
    * - west
      - M4
-     - within 30 um of the edge's middle (y = 172.5 to 232.5 um)
+     - y = 83.0 to 85.0 um
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+   * - west
+     - M4
+     - y = 192.5 to 206.0 um, the middle of the edge
      - ``clk``, ``rst_n``, ``pt_tdata``, ``pt_tvalid``, ``pt_tready``
+   * - west
+     - M4
+     - y = 232.1 to 232.2 um
+     - ``test_mode``, ``scan_en``
+   * - west
+     - M4
+     - y = 315.1 to 315.5 um
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
    * - east
      - M4
-     - within 30 um of the edge's middle
+     - y = 199.9 to 207.6 um, the middle of the edge
      - ``dep_tdata``, ``dep_tvalid``, ``dep_tlast``, ``dep_tready``
-   * - south
+   * - north and south
      - M5
-     - x = 2 to 168.4 um
-     - every other signal: ring, TAP, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - on each edge four groups of four ``scan_in`` and four ``scan_out``, one west of each partition column: x =
+       34.2 um in the west strip, 192.5, 350.7 and 509.0 um at column channels 0, 1 and 2
+     - ``scan_in`` and ``scan_out``: chains 0 to 15 (``u_cam0`` to ``u_cam3``) on the north edge, 16 to 31 on the
+       south edge
 
-The supply pins are the M9 straps themselves, 1.6 um wide at a 10 um pitch, VDD and VSS alternating 5 um apart. The
-block expects flip-chip bumps on a grid of 13 columns by 8 rows at a 50 um pitch, the first at (32.26, 27.50) um
-from its lower left corner, with 16 um pads. The bump in column ``c`` and row ``r`` (both from 0) is VDD when
-``c + r`` is even and VSS otherwise, and each pad lands on two straps of its own rail. The block's IR analysis feeds
+The positions are those of run 26's final database, which the floorplan script places (``flow/lcp_top/floorplan.tcl``).
+
+The supply pins are the M9 straps themselves, 1.9 um wide at a 6.0 um pitch for each rail, VDD and VSS alternating
+3.0 um apart. The block expects flip-chip bumps on a grid of 13 columns by 8 rows at a 50 um pitch, the first at
+(36.45, 25.07) um from its lower left corner, with 16 um pads. The bump in column ``c`` and row ``r`` (both from 0) is VDD when
+``c + r`` is even and VSS otherwise, and each pad lands on three straps of its own rail. The block's IR analysis feeds
 the grid at exactly these sites (``signoff/lcp_top.bumps.toml``), so place the block where the chip's bump array
 puts a bump of the right rail on every site. The sites and rails are given for orientation R0. If you mirror the
 block, the sites move with it, and with eight rows a mirror about the x axis puts every VDD bump where a VSS bump
 stood in R0.
 
-The partition alone is 148.392 x 192.510 um and routes its signals up to M6. Its supply pins are 36 M6 straps a rail
+The partition alone is 146.232 x 190.080 um and routes its signals up to M6. Its supply pins are 36 M6 straps a rail
 across its full width at a 5.4 um pitch, which the top joins from its M7 straps.
 
 Clocks
@@ -66,56 +82,55 @@ The table gives that mean arrival, the insertion delay at the ports, at each cor
      - SS (ps)
      - TT (ps)
      - FF (ps)
-     - Spread at SS over the port registers
+     - Largest distance from the mean at SS
    * - top
      - ``clk``
      - 1.0 ns, 10 ns in ``shift`` and ``capture``
-     - 760
-     - 603
-     - 519
-     - 118 ps over 457 registers
+     - 624
+     - 505
+     - 438
+     - 62 ps over 235 registers (the core reset's synchronizer; 50 ps allowed)
    * - top
      - ``ring_clk``
      - 10 ns
-     - 458
-     - 348
-     - 289
-     - 4 ps over 43 registers
+     - 527
+     - 436
+     - 383
+     - 10 ps over 43 registers
    * - top
      - ``tck``
      - 20 ns
-     - 403
-     - 299
-     - 246
-     - 50 ps over 28 registers
+     - 533
+     - 437
+     - 381
+     - 40 ps over 28 registers
    * - partition
      - ``clk``
      - as at the top
-     - 266
-     - 199
-     - 164
-     - 17 ps over 143 registers
+     - 275
+     - 207
+     - 171
+     - 32 ps over 143 registers
    * - partition
      - ``ring_clk``
      - 10 ns
      - 66
      - 49
-     - 40
-     - 3 ps over 43 registers
+     - 41
+     - 2 ps over 43 registers
    * - partition
      - ``tck``
      - 20 ns
-     - 66
-     - 48
-     - 39
+     - 67
+     - 49
+     - 40
      - 1 ps over 74 registers
 
-The top's figures come from the sign-off of the top after one round of detailed routing (run record *Top sign-off run
-and flat timing*), whose route is not clean, and its ``clk`` spread misses the sign-off limit of 50 ps. They will
-change with the next route. The partition's figures come from the sign-off of the second routed partition (run
-record *Second routed partition*), rest on the SRAM's typical-only view and are estimates. The partition's Liberty
-views also carry the spread of its whole tree as clock tree path attributes. For ``clk`` at SS these are 155 ps at
-the earliest sink and 279 ps at the latest.
+The top's figures come from the sign-off of run 26 (``signoff --only timing,layout`` on its routed top, run record
+*Top regions, trunks and global routing*, runs 26 and 27), in the ``func`` mode, and its ``clk`` spread misses the
+sign-off limit of 50 ps at SS on one register. The partition's figures come from the release run of the signed-off
+partition, rest on the SRAM's typical-only view and are estimates. The partition's Liberty views also carry the
+spread of its whole tree as clock tree path attributes.
 
 Resets
 ------
@@ -323,17 +338,15 @@ an estimate.
 Not signed off
 --------------
 
-Neither level has passed sign-off. The open items stand in ``signoff/pending`` with their figures, and that list is
-the one to read. In short:
+The partition, ``lcp_cam``, is signed off (SIGNOFF PASS, and the release bars pass on the same database). The top has
+not passed a whole sign-off run. The open items stand in ``signoff/pending`` with their figures, and that list is the
+one to read. In short, on run 26, the latest routed top:
 
-* The partition misses setup by 8.0 ps and hold by 4.9 ps, and two scan inputs are not buffered. A change order
-  stage for these has not finished a run.
-* The top's route still has 104,193 router violations and 605 shorts, VDD to VSS among them. Its timing, clock,
-  electrical, DRC, LVS and IR figures rest on that route.
-* Flat timing across both levels fails in every mode on the same layout.
-* The top has 29 crossings that are not yet listed, and its equivalence checks can't judge the scan inputs that
-  stitching rewires.
-* One hop in the partition's scan chain 1 is 28.0 um against 25 um.
-* An abort of the memory test while the partitions drain can let a waiting marker retire empty columns (design review
-  row T2).
-* The top's bench kills 25 of 30 mutants against 26.
+* Its route is clean, and sign-off's ``routing``, ``lvs`` and ``ir`` pass, with the other layout checks, but
+  ``slack`` is open: setup -48.3 ps at SS on ``dep_tready``'s paths and hold -18.1 ps at FF on ``pt_tdata``'s.
+* ``clocks``: the core reset's synchronizer, which also drives ``pt_tready``, clocks 62.1 ps before the mean of the
+  ``clk`` port registers at SS (50 ps allowed), and 27 clock pins of merge node 3's gated entries see 64.0 ps of slew
+  at TT (60 ps allowed).
+* ``electrical``: 96 pins over the slew limit at SS, the worst on the long ``scan_out`` nets.
+* Flat timing across both levels fails.
+* ``scan_in`` enters each partition without a lockup latch (design review row V2), repaired as port hold.
