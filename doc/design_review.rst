@@ -181,7 +181,8 @@ outline.
        registers behind delay chains, 10 of 235 (scan segments' last flops among the coefficient registers) at up
        to 88.6 ps; on run 23, with every port register balanced on the global route, 3 of 235 (the core reset
        synchronizer 115.1 ps early); on run 24, balanced against the mean of all registers as sign-off measures it,
-       1 of 235 (the core reset synchronizer, 94.0 ps early at SS), so still open
+       1 of 235 (the core reset synchronizer, 94.0 ps early at SS); on run 26, 1 of 235 (the same synchronizer, 62.1 ps
+       early at SS; TT and FF pass), so still open
    * - V2
      - With the partition segment first, ``scan_in[4K + J]`` reaches ``u_camK`` without a lockup latch. Its input
        delay counts from the top's mean clock arrival, but the partition's chain flops are clocked a partition
