@@ -336,10 +336,10 @@ estimates.
      - top_regions.rst
    * - run 27: run 26 with M3 kept at 20% and M4, M5 and M7 at 10% in global routing
      - lcp_top
-     - detailed routing, final stage
-     - -73.8 (flow's own, on ``scan_out``)
-     - -744.3 (flow's own)
-     - -17.9 (flow's own)
+     - detailed routing, final stage, sign-off ``--only timing``
+     - -42.2
+     - signoff's worst mode: 85 endpoints, -964 in all
+     - -17.9 (119 endpoints)
      - 838 after 30 rounds
      - 0 router violations after 22 rounds
      - 672.9 x 400.1 um die
