@@ -12,8 +12,8 @@ still open.
 Placement and supplies
 ----------------------
 
-The top is 672.894 x 400.140 um (run 26). It routes its signals up to M7 and holds its power mesh on M8 and M9 over its whole
-area, so nothing of the chip may be routed across it.
+The top is 672.894 x 400.140 um (run 26). It routes its signals up to M7 and holds its power mesh on M8 and M9 over
+its whole area, so nothing of the chip may be routed across it.
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +51,11 @@ area, so nothing of the chip may be routed across it.
 
 The positions are those of run 26's final database, which the floorplan script places (``flow/lcp_top/floorplan.tcl``).
 
-The supply pins are the M9 straps themselves, 1.9 um wide at a 6.0 um pitch for each rail, VDD and VSS alternating
-3.0 um apart. The block expects flip-chip bumps on a grid of 13 columns by 8 rows at a 50 um pitch, the first at
-(36.45, 25.07) um from its lower left corner, with 16 um pads. The bump in column ``c`` and row ``r`` (both from 0) is VDD when
-``c + r`` is even and VSS otherwise, and each pad lands on three straps of its own rail. The block's IR analysis feeds
-the grid at exactly these sites (``signoff/lcp_top.bumps.toml``), so place the block where the chip's bump array
+The supply pins are the M9 straps themselves, 1.9 um wide at a 6.0 um pitch for each rail, VDD and VSS alternating 3.0
+um apart. The block expects flip-chip bumps on a grid of 13 columns by 8 rows at a 50 um pitch, the first at (36.45,
+25.07) um from its lower left corner, with 16 um pads. The bump in column ``c`` and row ``r`` (both from 0) is VDD
+when ``c + r`` is even and VSS otherwise, and each pad lands on three straps of its own rail. The block's IR analysis
+feeds the grid at exactly these sites (``signoff/lcp_top.bumps.toml``), so place the block where the chip's bump array
 puts a bump of the right rail on every site. The sites and rails are given for orientation R0. If you mirror the
 block, the sites move with it, and with eight rows a mirror about the x axis puts every VDD bump where a VSS bump
 stood in R0.
@@ -342,8 +342,8 @@ The partition, ``lcp_cam``, is signed off (SIGNOFF PASS, and the release bars pa
 not passed a whole sign-off run. The open items stand in ``signoff/pending`` with their figures, and that list is the
 one to read. In short, on run 26, the latest routed top:
 
-* Its route is clean, and sign-off's ``routing``, ``lvs`` and ``ir`` pass, with the other layout checks, but
-  ``slack`` is open: setup -48.3 ps at SS on ``dep_tready``'s paths and hold -18.1 ps at FF on ``pt_tdata``'s.
+* Its route is clean, and sign-off's ``routing``, ``drc``, ``lvs`` and ``ir`` pass, with the other layout checks,
+  but ``slack`` is open: setup -48.3 ps at SS on ``dep_tready``'s paths and hold -18.1 ps at FF on ``pt_tdata``'s.
 * ``clocks``: the core reset's synchronizer, which also drives ``pt_tready``, clocks 62.1 ps before the mean of the
   ``clk`` port registers at SS (50 ps allowed), and 27 clock pins of merge node 3's gated entries see 64.0 ps of slew
   at TT (60 ps allowed).
