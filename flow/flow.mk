@@ -244,8 +244,8 @@ $(TOP)/groute.odb: $(TOP)/groute.hash
 
 $(eval $(call top_stage,route,groute,$(FLOW_DIR)/common/route_steps.tcl))
 
-# Mend the routed top's last slack, slew and hold misses by a change order, on parasitics extracted in a session of
-# its own. The final stage does not start from it yet (flow/lcp_top/final.tcl).
+# Mend the routed top's last slack, slew, clock and hold misses by a change order, on parasitics extracted in a session
+# of its own, and route the top again
 $(TOP)/eco.hash: $(TOP)/route.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/eco.tcl $(FLOW_DIR)/lcp_top/eco_extract.tcl \
 	$(FLOW_DIR)/lcp_top/clock_split.tcl \
 	$(FLOW_DIR)/common/eco_steps.tcl $(FLOW_DIR)/common/extract.tcl FORCE
@@ -255,7 +255,7 @@ $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/eco_extract.tcl,eco_extract)
 	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/eco.tcl,eco)
 
-$(eval $(call top_stage,final,route,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
+$(eval $(call top_stage,final,eco,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
 
 # Report the clock arrival at the top's registers beside the partitions' ports and its own ports
 $(TOP)/reports/cts_port_clocks.rpt: $(TOP)/cts.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/clock_report.tcl

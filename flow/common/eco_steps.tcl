@@ -212,6 +212,18 @@ if {![info exists eco_groute_options]} {
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt {*}$eco_groute_options
 global_connect
 
+# With eco_route_all, take up every wire and route the whole level again from the guides
+if {[info exists eco_route_all] && $eco_route_all} {
+    set taken 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    puts "flow: wires of all $taken routed nets taken up, to route the level again"
+}
+
 # Route, and where the router finds a pin without an access point (DRT-1231, on nets that the change did not touch),
 # take up that pin's net too and route again
 for {set attempt 1} {1} {incr attempt} {

@@ -1,10 +1,9 @@
 # Top final views
 
 source [file dirname [info script]]/setup.tcl
-# Start from the routed database. The change-order stage (make eco-top) is not in this path: on run 19 it met hold
-# better (-61.4 ps to -9.8 ps at FF) but lost setup (+1.9 ps to -130.4 ps at SS) when it routed 13,510 nets again
-# (runs/top_regions.rst).
-load_stage route
+# Start from the change order's database (flow/lcp_top/eco.tcl), timed on its built tree
+set clock_tree_built 1
+load_stage eco
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
