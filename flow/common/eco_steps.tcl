@@ -31,8 +31,13 @@ buffer_bare_ports eco_port
 # one (RSZ-3006, a clock gate's enable on u_ingress.stage2_load), since no buffer may stand before such a pin.
 set_dont_use [get_lib_cells {*/SDF* */DFF* */DLL* */DHL* */ICG*}]
 
-# Repair slew and capacitance at every corner, then setup at SS, with margins for sign-off's extraction
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+# Repair slew and capacitance at every corner, then setup at SS, with margins for sign-off's extraction. A level may
+# give its own slew repair (eco_repair_design).
+if {[info procs eco_repair_design] ne ""} {
+    eco_repair_design
+} else {
+    repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+}
 
 # Swap threshold flavours first, since a swap keeps every pin's shape and needs no new wiring. Any other change sends
 # the block back through detailed routing, which stopped on pins without access point (DRT-1231) on untouched flops.

@@ -3,10 +3,11 @@
 # Return the half-perimeter of a clock net's sinks (their cells' centers, in database units), the sink pins of its
 # half farther from its buffer when cut in two along the longer side, and the sink count. Returns an empty list for a
 # net that no buffer drives for which the command prefix buffer_test (given the buffer) is true, for a net of fewer
-# than four sinks, or, with leaves_only, for a net with a sink other than a cell's clock pin.
-proc far_half_of_clock_net {net leaves_only buffer_test} {
+# than four sinks, or, with leaves_only, for a net with a sink other than a cell's clock pin. The driver's master must
+# match driver_masters (buffers unless given).
+proc far_half_of_clock_net {net leaves_only buffer_test {driver_masters BUF*}} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || \
+    if {$driver eq "NULL" || ![string match $driver_masters [[[$driver getInst] getMaster] getName]] || \
         ![{*}$buffer_test [$driver getInst]]} {
         return {}
     }

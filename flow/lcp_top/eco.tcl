@@ -109,12 +109,13 @@ proc delay_early_port_registers {} {
     puts "flow: $inserted delay buffers before port registers' clock pins"
 }
 
-# Sign-off's clock slew limit is 60 ps at TT. Give each clock gate whose worst sink slew at TT on the extracted wires
-# stands over eco_gate_slew_ps the first stronger master of eco_gate_masters that brings it under, or the strongest.
-# On run 26 the 8 gates of merge node 3's buffer 2 (ICGx4, 16 registers over about 60 um each) reached 59.4 to 64.0 ps
-# at their far registers in sign-off.
-set eco_gate_slew_ps 54.0
-set eco_gate_masters {ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL}
+# Sign-off's clock slew limit is 60 ps at TT. A clock gate whose worst sink slew at TT on the extracted wires stands
+# over eco_gate_slew_ps takes the SL flavour of its master, which keeps its footprint; if that is not enough, the
+# half of its registers farther from it moves to a second gate of that master, fed from the same clock, enable and
+# test enable, among them. On run 26 the 8 gates of merge node 3's buffer 2 (ICGx4, 16 registers over about 60 um
+# each) reached 59.4 to 64.0 ps at their far registers in sign-off. Run 28 gave them ICGx5, which legalization moved
+# up to 5.4 um, and sign-off still read 62.6 ps on 14 registers there after routing, against 53.9 ps in this stage.
+set eco_gate_slew_ps 50.0
 proc worst_sink_slew_ps {net corner} {
     array set keys [list -corner $corner]
     set scenes [sta::parse_scenes_or_all keys]
@@ -133,10 +134,12 @@ proc worst_sink_slew_ps {net corner} {
 }
 proc strengthen_clock_gates {} {
     set db [ord::get_db]
+    set block [ord::get_db_block]
     set swapped 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set index [lsearch -exact $::eco_gate_masters [[$inst getMaster] getName]]
-        if {$index < 0} {
+    set split 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![string match ICG* $master_name]} {
             continue
         }
         set net [[$inst findITerm GCLK] getNet]
@@ -147,19 +150,344 @@ proc strengthen_clock_gates {} {
         if {$before <= $::eco_gate_slew_ps} {
             continue
         }
-        set slew $before
-        foreach master_name [lrange $::eco_gate_masters [expr {$index + 1}] end] {
-            $inst swapMaster [$db findMaster $master_name]
-            set slew [worst_sink_slew_ps $net tt]
-            if {$slew <= $::eco_gate_slew_ps} {
+        set faster [regsub {_ASAP7_75t_(L|R)$} $master_name _ASAP7_75t_SL]
+        if {$faster ne $master_name && [$db findMaster $faster] ne "NULL"} {
+            $inst swapMaster [$db findMaster $faster]
+            incr swapped
+        }
+        set slew [worst_sink_slew_ps $net tt]
+        set note ""
+        if {$slew > $::eco_gate_slew_ps} {
+            set half [far_half_of_clock_net $net 1 {apply {{inst} {return 1}}} ICG*]
+            if {[llength $half]} {
+                sibling_gate $inst [$inst getName]_far [lindex $half 1]
+                incr split
+                set note [format ", %d of %d registers to a second gate" [llength [lindex $half 1]] [lindex $half 2]]
+            }
+        }
+        puts [format "flow: clock gate %s %s -> %s, worst sink slew at TT %.1f -> %.1f ps%s" [$inst getName] \
+            $master_name [[$inst getMaster] getName] $before $slew $note]
+    }
+    puts "flow: $swapped clock gates to the SL flavour, $split split"
+}
+
+# Create a clock gate of the given gate's master, fed from its clock, enable and test enable, move the given sink
+# pins onto its output and place it at their cells' mean lower-left corner
+proc sibling_gate {gate name sinks} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            [$inst findITerm $pin] connect $net
+        }
+    }
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType [[[$gate findITerm GCLK] getNet] getSigType]
+    [$inst findITerm GCLK] connect $net
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+        lappend xs [[[$sink getInst] getBBox] xMin]
+        lappend ys [[[$sink getInst] getBBox] yMin]
+    }
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    return $inst
+}
+
+# Mend slew by sizing up the driver of each pin over its limit, keeping every net as it is, so that the extracted wires
+# stay true of every net that timing repair reads. repair_design in this session sees no wire on the nets that it
+# makes (no parasitics but the extracted ones, EST-0027): on run 28 it put a BUFx2 beside the driver of a scan_out net
+# that crosses a partition (476.7 ps of wire delay after routing) and left a BUFx3 driving 79.5 fF to two partitions'
+# pt_data[12] (2.1 ns of slew), and the final stage read setup -215.3 ps at SS. The limit is the cell libraries'
+# max_transition at every corner (320 ps; the partition's views give none), less eco_slew_margin_pct; drivers are sized up within their family and flavour, then in the faster flavours, to the first
+# size that brings all their loads under; clock buffers are sized the same way (column 3's east strip leaves read
+# up to 0.348 ns at their inputs on run 26). Sequential cells, other clock cells and partition pins are left alone.
+set eco_slew_limit_ps 320.0
+proc master_family {name} {
+    if {![regexp {^(.+?)x(\d+(?:p\d+)?f?)_ASAP7_75t_(L|R|SL)$} $name -> base size vt]} {
+        return {}
+    }
+    return [list $base $vt]
+}
+proc stronger_masters {master} {
+    set family [master_family [$master getName]]
+    if {![llength $family]} {
+        return {}
+    }
+    lassign $family base vt
+    set order [dict get {R {R L SL} L {L SL} SL {SL}} $vt]
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set other [master_family [$candidate getName]]
+            if {![llength $other] || [lindex $other 0] ne $base || [lindex $other 1] ni $order} {
+                continue
+            }
+            if {[$candidate getWidth] < [$master getWidth] || [$candidate getName] eq [$master getName]} {
+                continue
+            }
+            if {[llength [get_lib_cells -quiet */[$candidate getName]]] == 0} {
+                continue
+            }
+            lappend found [list [lsearch -exact $order [lindex $other 1]] [$candidate getWidth] [$candidate getName]]
+        }
+    }
+    set names {}
+    foreach row [lsort -integer -index 1 [lsort -integer -index 0 $found]] {
+        lappend names [lindex $row 2]
+    }
+    return $names
+}
+proc worst_load_slew_excess {net} {
+    array set keys {-corner ss}
+    set scenes [sta::parse_scenes_or_all keys]
+    set worst -1e9
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set limit [expr {$::eco_slew_limit_ps * (100.0 - $::eco_slew_margin_pct) / 100.0}]
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} {
+                set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
+                if {[string is double -strict $slew]} {
+                    set worst [expr {max($worst, $slew - $limit)}]
+                }
+            }
+        }
+    }
+    return $worst
+}
+# A net of one load that is still over the limit after sizing gets repeaters along its routed wire, one each
+# eco_repeater_spacing_um of route: the scan stage buffers the scan_out nets in straight lines across the
+# partitions, and their routes go round the partitions (run 26: wire14323 to wire14322 runs 340 um round u_cam3's
+# south side, 0.78 ns of slew). The route's points come from the wire, so the repeaters land in the channels that it
+# takes.
+set eco_repeater_spacing_um 120.0
+set eco_repeater_master BUFx6f_ASAP7_75t_L
+
+# Return the routed wire of a net as a graph: a dict from each point to its neighbours and the lengths to them
+proc wire_graph {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set graph [dict create]
+    set last {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+            $::odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : \
+                [$decoder getPoint_ext]}] 0 1]
+            if {[llength $last] && $last ne $point} {
+                set length [expr {abs([lindex $last 0] - [lindex $point 0]) + abs([lindex $last 1] - [lindex $point 1])}]
+                dict lappend graph $last [list $point $length]
+                dict lappend graph $point [list $last $length]
+            }
+            set last $point
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $graph
+}
+
+# Return the point of a graph nearest a pin's shapes
+proc nearest_point {graph iterm} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance {}
+    foreach point [dict keys $graph] {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $point
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Return the points of the shortest way through a graph from one point to another
+proc graph_path {graph from to} {
+    set distance [dict create $from 0]
+    set previous [dict create]
+    set open [list $from]
+    while {[llength $open]} {
+        set best [lindex $open 0]
+        foreach point $open {
+            if {[dict get $distance $point] < [dict get $distance $best]} {
+                set best $point
+            }
+        }
+        set open [lsearch -all -inline -not -exact $open $best]
+        if {$best eq $to} {
+            break
+        }
+        foreach edge [dict get $graph $best] {
+            lassign $edge next length
+            set through [expr {[dict get $distance $best] + $length}]
+            if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+                dict set distance $next $through
+                dict set previous $next $best
+                lappend open $next
+            }
+        }
+    }
+    if {![dict exists $distance $to]} {
+        return {}
+    }
+    set path [list $to]
+    while {[lindex $path 0] ne $from} {
+        set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+    }
+    return $path
+}
+
+# Put repeaters along the route of a net with one driver and one load; returns how many
+proc repeat_along_route {net} {
+    set wire [$net getWire]
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$wire eq "NULL" || $driver eq "NULL" || [llength $loads] != 1 || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set load [lindex $loads 0]
+    set graph [wire_graph $wire]
+    if {[dict size $graph] < 2} {
+        return 0
+    }
+    set path [graph_path $graph [nearest_point $graph $driver] [nearest_point $graph $load]]
+    if {[llength $path] < 2} {
+        return 0
+    }
+    set total 0
+    for {set i 1} {$i < [llength $path]} {incr i} {
+        lassign [lindex $path [expr {$i - 1}]] x0 y0
+        lassign [lindex $path $i] x1 y1
+        incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set count [expr {int(ceil($total / double([ord::microns_to_dbu $::eco_repeater_spacing_um]))) - 1}]
+    if {$count < 1} {
+        return 0
+    }
+
+    # Find the points at equal fractions of the route
+    set points {}
+    set walked 0
+    set i 1
+    for {set k 1} {$k <= $count} {incr k} {
+        set target [expr {$total * $k / ($count + 1)}]
+        while {1} {
+            lassign [lindex $path [expr {$i - 1}]] x0 y0
+            lassign [lindex $path $i] x1 y1
+            set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            if {$walked + $step >= $target} {
+                set f [expr {double($target - $walked) / max($step, 1)}]
+                lappend points [list [expr {round($x0 + $f * ($x1 - $x0))}] [expr {round($y0 + $f * ($y1 - $y0))}]]
+                break
+            }
+            incr walked $step
+            incr i
+        }
+    }
+
+    # Chain the repeaters from the driver to the load
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::eco_repeater_master]
+    set feed $net
+    $load disconnect
+    foreach point $points {
+        set name repeater_[incr ::eco_repeaters]
+        set inst [odb::dbInst_create $block $master $name]
+        set out [odb::dbNet_create $block ${name}_out]
+        $out setSigType SIGNAL
+        [$inst findITerm A] connect $feed
+        [$inst findITerm Y] connect $out
+        $inst setLocation [expr {[lindex $point 0] - [$master getWidth] / 2}] [lindex $point 1]
+        $inst setPlacementStatus PLACED
+        set feed $out
+    }
+    $load connect $feed
+    puts [format "flow: %s, %.1f um of route, %d repeaters" [$net getName] [ord::dbu_to_microns $total] $count]
+    return $count
+}
+set eco_repeaters 0
+
+proc eco_repair_design {} {
+    set db [ord::get_db]
+    set dont_use {}
+    foreach cell [get_lib_cells -quiet $::dont_use_cells] {
+        lappend dont_use [get_name $cell]
+    }
+    set sized 0
+    set left 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [worst_load_slew_excess $net] <= 0} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+            incr left
+            puts "flow: slew on [$net getName] left, its driver is a partition or a port"
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set kept [$inst isDoNotTouch]
+        if {$kept && ![string match BUF* [$master getName]]} {
+            incr left
+            puts "flow: slew on [$net getName] left, its driver is a clock cell other than a buffer"
+            continue
+        }
+        if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+            if {$kept || [repeat_along_route $net] == 0} {
+                incr left
+                puts "flow: slew on [$net getName] left, its driver is a sequential cell"
+            }
+            continue
+        }
+        $inst setDoNotTouch 0
+        set before [worst_load_slew_excess $net]
+        set from [$master getName]
+        # Give a clock buffer the strongest master at once, since each trial on a clock net times the tree again
+        set candidates [stronger_masters $master]
+        if {$kept} {
+            set candidates [lrange $candidates end end]
+        }
+        foreach name $candidates {
+            if {$name in $dont_use} {
+                continue
+            }
+            $inst swapMaster [$db findMaster $name]
+            if {[worst_load_slew_excess $net] <= 0} {
                 break
             }
         }
-        incr swapped
-        puts [format "flow: clock gate %s to %s, worst sink slew at TT %.1f -> %.1f ps" [$inst getName] \
-            [[$inst getMaster] getName] $before $slew]
+        set after [worst_load_slew_excess $net]
+        $inst setDoNotTouch $kept
+        if {$after > 0 && ([$net getSigType] ne "SIGNAL" || [repeat_along_route $net] == 0)} {
+            incr left
+        }
+        incr sized
+        puts [format "flow: %s %s -> %s, worst load slew %+.1f -> %+.1f ps about the limit" [$inst getName] $from \
+            [[$inst getMaster] getName] $before $after]
     }
-    puts "flow: $swapped clock gates strengthened"
+    puts "flow: $sized drivers sized up for slew, $left nets still over"
 }
 
 # Let incremental global routing keep the overflow that the mouths of the center channel already had (run 19: 2,220
