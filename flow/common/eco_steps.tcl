@@ -54,6 +54,9 @@ if {[info procs before_hold_repair] ne ""} {
 if {[catch {repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent 5} message]} {
     puts "flow: hold repair stopped, $message"
 }
+if {[info procs after_eco_repair] ne ""} {
+    after_eco_repair
+}
 if {[info procs after_repair] ne ""} {
     after_repair
 }

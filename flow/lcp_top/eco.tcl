@@ -263,7 +263,8 @@ proc worst_load_slew_excess {net} {
     }
     return $worst
 }
-# A net of one load that is still over the limit after sizing gets repeaters along its routed wire, one each
+# A net of one load that is still over the limit after sizing gets repeaters along its routed wire once timing
+# repair is done (after_eco_repair), one each
 # eco_repeater_spacing_um of route: the scan stage buffers the scan_out nets in straight lines across the
 # partitions, and their routes go round the partitions (run 26: wire14323 to wire14322 runs 340 um round u_cam3's
 # south side, 0.78 ns of slew). The route's points come from the wire, so the repeaters land in the channels that it
@@ -455,9 +456,11 @@ proc eco_repair_design {} {
             continue
         }
         if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
-            if {$kept || [repeat_along_route $net] == 0} {
+            if {$kept} {
                 incr left
-                puts "flow: slew on [$net getName] left, its driver is a sequential cell"
+                puts "flow: slew on [$net getName] left, its driver is a clock cell"
+            } else {
+                lappend ::eco_repeated_nets $net
             }
             continue
         }
@@ -480,14 +483,32 @@ proc eco_repair_design {} {
         }
         set after [worst_load_slew_excess $net]
         $inst setDoNotTouch $kept
-        if {$after > 0 && ([$net getSigType] ne "SIGNAL" || [repeat_along_route $net] == 0)} {
-            incr left
+        if {$after > 0} {
+            if {[$net getSigType] eq "SIGNAL"} {
+                lappend ::eco_repeated_nets $net
+            } else {
+                incr left
+            }
         }
         incr sized
         puts [format "flow: %s %s -> %s, worst load slew %+.1f -> %+.1f ps about the limit" [$inst getName] $from \
             [[$inst getMaster] getName] $before $after]
     }
-    puts "flow: $sized drivers sized up for slew, $left nets still over"
+    puts "flow: $sized drivers sized up for slew, $left nets still over, [llength $::eco_repeated_nets] to repeat"
+}
+set eco_repeated_nets {}
+
+# Put in the repeaters once timing repair is done: the timer read a net that had just taken repeaters with the wires
+# extracted before, and the session stopped (double free, on run 29's first start)
+proc after_eco_repair {} {
+    set left 0
+    foreach net $::eco_repeated_nets {
+        if {[repeat_along_route $net] == 0} {
+            incr left
+            puts "flow: slew on [$net getName] left, no route of one load to repeat along"
+        }
+    }
+    puts "flow: $::eco_repeaters repeaters along routes, $left nets left"
 }
 
 # Let incremental global routing keep the overflow that the mouths of the center channel already had (run 19: 2,220
