@@ -172,7 +172,9 @@ proc strengthen_clock_gates {} {
 }
 
 # Create a clock gate of the given gate's master, fed from its clock, enable and test enable, move the given sink
-# pins onto its output and place it at their cells' mean lower-left corner
+# pins onto its output and place it at their cells' mean lower-left corner. It is not kept from repair: hold repair
+# stops on a net that meets a kept cell (RSZ-3009 on an entry gate's enable, run 29's second start), and repair does
+# not choose clock gates.
 proc sibling_gate {gate name sinks} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [$gate getMaster] $name]
@@ -195,7 +197,6 @@ proc sibling_gate {gate name sinks} {
     }
     $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
     return $inst
 }
 
@@ -297,7 +298,6 @@ proc wire_graph {wire} {
             set last $point
         }
     }
-    odb::delete_dbWireDecoder $decoder
     return $graph
 }
 
