@@ -182,19 +182,23 @@ outline.
        to 88.6 ps; on run 23, with every port register balanced on the global route, 3 of 235 (the core reset
        synchronizer 115.1 ps early); on run 24, balanced against the mean of all registers as sign-off measures it,
        1 of 235 (the core reset synchronizer, 94.0 ps early at SS); on run 26, 1 of 235 (the same synchronizer, 62.1 ps
-       early at SS; TT and FF pass), so still open
+       early at SS; TT and FF pass); on run 29, whose change order delays the synchronizer's clock by two buffers,
+       none: the ``clk`` port registers lie within 45.0 ps of their mean at SS, 38.6 ps at TT and 38.3 ps at FF
+       (signoff ``--only timing``), so closed in the flow
    * - V2
      - With the partition segment first, ``scan_in[4K + J]`` reaches ``u_camK`` without a lockup latch. Its input
        delay counts from the top's mean clock arrival, but the partition's chain flops are clocked a partition
        insertion delay (up to 265 ps at SS) and up to three trunk steps later, so hold at ``u_cam3`` and ``u_cam7``
        needs about 100 ps more at SS and 70 ps at FF than a buffer and 195 um of M7 give.
      - major
-     - Open. The crossing comes from the tester, not from a top segment, so the flow repairs it as port hold, to the
-       same margin as the other ports. A latch in the RTL at each partition scan input is the alternative if the
-       routed top shows the repair too costly.
+     - Fixed in the flow. The crossing comes from the tester, not from a top segment, so the flow repairs it as port
+       hold, to the same margin as the other ports (met on run 29). A latch in the RTL at each partition scan input
+       was the alternative had the repair been too costly.
      - signoff ``slack`` in ``shift`` on run 19's routed top (in a partial run): hold -45.8 ps at FF in shift, whose
        worst paths are the merge nodes' scan inputs; the flow reads -61.4 ps at FF from ``scan_in[0]`` into ``u_cam0``
-       (the partition's 104 ps hold time at its scan input), still open
+       (the partition's 104 ps hold time at its scan input); on run 26, -4.5 ps at FF from ``scan_in[2]`` into
+       ``u_cam0``; on run 29, after the change order's hold repair, the ``scan_in`` ports meet hold at every corner
+       in ``shift`` (worst +7.9 ps at SS and at FF, signoff ``--only timing``)
    * - V3
      - The run bit is written 0 during a drain held by ``dep_tready``, then 1 again while the partitions clear their
        windows. At the end of the clear the partition took the run bit as its own test's, raised ``mbist_done`` and

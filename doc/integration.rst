@@ -340,13 +340,15 @@ Not signed off
 
 The partition, ``lcp_cam``, is signed off (SIGNOFF PASS, and the release bars pass on the same database). The top has
 not passed a whole sign-off run. The open items stand in ``signoff/pending`` with their figures, and that list is the
-one to read. In short, on run 26, the latest routed top:
+one to read. In short, on run 29, the latest routed top (the final stage starts from a change order on the routed
+database; outline, pins and bumps as run 26's):
 
-* Its route is clean, and sign-off's ``routing``, ``drc``, ``lvs`` and ``ir`` pass, with the other layout checks,
-  but ``slack`` is open: setup -48.3 ps at SS on ``dep_tready``'s paths and hold -18.1 ps at FF on ``pt_tdata``'s.
-* ``clocks``: the core reset's synchronizer, which also drives ``pt_tready``, clocks 62.1 ps before the mean of the
-  ``clk`` port registers at SS (50 ps allowed), and 27 clock pins of merge node 3's gated entries see 64.0 ps of slew
-  at TT (60 ps allowed).
-* ``electrical``: 96 pins over the slew limit at SS, the worst on the long ``scan_out`` nets.
-* Flat timing across both levels fails.
-* ``scan_in`` enters each partition without a lockup latch (design review row V2), repaired as port hold.
+* Its route is clean; sign-off's ``lvs``, ``ir`` and the other layout checks pass, and setup is met in every mode,
+  but ``slack`` is open: hold -3.9 ps at FF on 82 endpoints and removal -2.5 ps at FF on the core reset synchronizer
+  in the scan modes. ``drc`` passes on run 26 and was not run on run 29.
+* ``clocks`` passes: the ``clk`` port registers lie within 45.0 ps of their mean at SS, and the worst clock slew is
+  54.4 ps at TT.
+* ``electrical``: 26 pins over the slew limit at SS, worst 0.346 ns.
+* Flat timing across both levels fails on run 26 and was not run on run 29.
+* ``scan_in`` enters each partition without a lockup latch (design review row V2), repaired as port hold; met on
+  run 29.

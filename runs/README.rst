@@ -344,6 +344,28 @@ estimates.
      - 0 router violations after 22 rounds
      - 672.9 x 400.1 um die
      - top_regions.rst
+   * - run 28: run 26's routed database through the change order (port registers' clock delays, gates to SL or
+       ICGx5, ``repair_design``, every net routed again)
+     - lcp_top
+     - change order and detailed routing, final stage, sign-off ``--only timing``
+     - -35.1
+     - signoff's worst mode: 5 endpoints, -75 in all
+     - -17.9 (13 endpoints)
+     - (run 26's)
+     - 0 router violations after 12 rounds
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 29: run 28's change order with driver sizing, repeaters along routes and split gates in place of
+       ``repair_design`` and ``ICGx5``
+     - lcp_top
+     - change order and detailed routing, final stage, sign-off ``--only timing``, ``--only layout``, ``--only lvs``
+     - met
+     - signoff's worst mode: 0 endpoints
+     - -3.9 (82 endpoints)
+     - (run 26's)
+     - 0 router violations after 5 rounds; signoff ``lvs`` passes
+     - 672.9 x 400.1 um die
+     - top_regions.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
-``lcp_top_place.png`` and ``lcp_top_final.png`` (run 26's routed top), copied by ``make runs-pictures``.
+``lcp_top_place.png`` and ``lcp_top_final.png`` (run 29's routed top), copied by ``make runs-pictures``.
