@@ -363,7 +363,7 @@ estimates.
      - signoff's worst mode: 0 endpoints
      - -3.9 (82 endpoints)
      - (run 26's)
-     - 0 router violations after 5 rounds; signoff ``lvs`` passes
+     - 0 router violations after 5 rounds; signoff ``routing`` and ``lvs`` pass
      - 672.9 x 400.1 um die
      - top_regions.rst
 
