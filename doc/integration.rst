@@ -343,7 +343,8 @@ not passed a whole sign-off run. The open items stand in ``signoff/pending`` wit
 one to read. In short, on run 29, the latest routed top (the final stage starts from a change order on the routed
 database; outline, pins and bumps as run 26's):
 
-* Its route is clean; sign-off's ``routing``, ``lvs``, ``ir`` and the other layout checks pass, and setup is met in every mode,
+* Its route is clean; sign-off's ``routing``, ``lvs``, ``ir`` and the other layout checks pass, and setup is met in
+  every mode,
   but ``slack`` is open: hold -3.9 ps at FF on 82 endpoints and removal -2.5 ps at FF on the core reset synchronizer
   in the scan modes. ``drc`` passes on run 26 and was not run on run 29.
 * ``clocks`` passes: the ``clk`` port registers lie within 45.0 ps of their mean at SS, and the worst clock slew is
