@@ -19,10 +19,13 @@ set eco_spef $build_dir/eco_route.spef
 # the partitions' clock pins and the registers fed from partition outputs (before_hold_repair in setup.tcl). A hold
 # buffer sends its nets back through detailed routing.
 # The stage routes every net again (eco_route_all below), which moved slack by up to 7 ps either way on a block, so
-# ask setup and hold to margins that cover that.
+# ask setup and hold to margins that cover that. Run 29 repaired hold to +5.0 ps here and sign-off read -3.9 ps at FF
+# (merge node 3's registers behind the second clock gates) and removal -2.5 ps (the core reset synchronizer behind
+# its clock delay buffers), after the route again; and 14 logic outputs sized to within 5% of the slew limit here read
+# up to 7.1% over it in sign-off (_43187_/Y, 0.343 ns at SS).
 set eco_setup_margin_ps 10
-set eco_slew_margin_pct 5
-set eco_hold_margin_ps 5
+set eco_slew_margin_pct 15
+set eco_hold_margin_ps 10
 
 # Split each clock leaf net that spans more than leaf_span_limit um (half-perimeter of its pins' cells) in two along
 # its longer side, the far half going to a new buffer of the leaf's master, fed beside the leaf's buffer and placed
@@ -30,6 +33,7 @@ set eco_hold_margin_ps 5
 # 4 clock pins over 60 ps at TT on that run's estimated wires were all on that leaf.
 set leaf_span_limit 60.0
 proc before_eco_repair {} {
+    record_extracted_nets
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $::leaf_span_limit]
     set split 0
@@ -52,8 +56,65 @@ proc before_eco_repair {} {
             $sink_count sinks to $name"
     }
     puts "flow: $split clock leaves split"
+    estimate_new_net_loads
     delay_early_port_registers
     strengthen_clock_gates
+    estimate_new_net_loads
+}
+
+# Nets made in this session have no parasitics, since the extraction read is of the routed database, and the timer
+# gives such a net its pins' capacitance alone. On run 29 the clock delay buffers' and the second clock gates' outputs
+# were timed so: hold repaired to +5.0 ps here read -3.9 ps in sign-off on the registers behind those gates, and the
+# synchronizer's removal -2.5 ps. Give each new net the platform's wire capacitance per micron (setRC.tcl: the signal
+# wire, and M5 for clock nets, as the tree stage estimates them) over the half-perimeter of its pins' cells, the least
+# wire that joins them. A net that the change cut keeps its extracted wire, which still reaches the moved pins.
+proc platform_wire_capacitance {kind} {
+    set text [exec cat $::platform_dir/setRC.tcl]
+    set pattern [expr {$kind eq "clock" ? {set_layer_rc +-layer +M5 +-resistance +\S+ +-capacitance +(\S+)} : \
+        {set_wire_rc +-signal +-resistance +\S+ +-capacitance +(\S+)}}]
+    if {![regexp -line $pattern $text -> capacitance]} {
+        error "platform_wire_capacitance: no $kind wire capacitance in $::platform_dir/setRC.tcl"
+    }
+    return $capacitance
+}
+set eco_wire_fF_per_um [dict create SIGNAL [platform_wire_capacitance signal] CLOCK [platform_wire_capacitance clock]]
+set eco_extracted_nets [dict create]
+proc record_extracted_nets {} {
+    foreach net [[ord::get_db_block] getNets] {
+        dict set ::eco_extracted_nets [$net getName] 1
+    }
+}
+proc estimate_new_net_loads {} {
+    set estimated 0
+    set total 0.0
+    foreach net [[ord::get_db_block] getNets] {
+        set type [$net getSigType]
+        if {[dict exists $::eco_extracted_nets [$net getName]] || $type ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set x0 1e18
+        set y0 1e18
+        set x1 -1e18
+        set y1 -1e18
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set x0 [expr {min($x0, $x)}]
+            set y0 [expr {min($y0, $y)}]
+            set x1 [expr {max($x1, $x)}]
+            set y1 [expr {max($y1, $y)}]
+        }
+        if {$x1 < $x0} {
+            continue
+        }
+        set capacitance [expr {[dict get $::eco_wire_fF_per_um $type] * \
+            [ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]]}]
+        set_load $capacitance [get_nets [$net getName]]
+        incr estimated
+        set total [expr {$total + $capacitance}]
+    }
+    puts [format "flow: %d new nets given %.1f fF of estimated wire" $estimated $total]
 }
 
 # Sign-off's port skew holds each clk port register within 50 ps of the mean clock arrival of all registers, at every
@@ -101,10 +162,11 @@ proc delay_early_port_registers {} {
             $delay setPlacementStatus PLACED
             $delay setDoNotTouch 1
             incr inserted
+            estimate_new_net_loads
             set arrival [eco_port_midpoint_ps $pin]
         }
-        puts [format "flow: %s clocked at %.1f ps against a mean of %.1f ps at SS; %d delay buffers bring it to %.1f ps" \
-            [get_full_name $pin] $before $mean $step $arrival]
+        puts [format "flow: %s clocked at %.1f ps against a mean of %.1f ps at SS; %d delay buffers bring it to\
+            %.1f ps" [get_full_name $pin] $before $mean $step $arrival]
     }
     puts "flow: $inserted delay buffers before port registers' clock pins"
 }
@@ -205,9 +267,10 @@ proc sibling_gate {gate name sinks} {
 # makes (no parasitics but the extracted ones, EST-0027): on run 28 it put a BUFx2 beside the driver of a scan_out net
 # that crosses a partition (476.7 ps of wire delay after routing) and left a BUFx3 driving 79.5 fF to two partitions'
 # pt_data[12] (2.1 ns of slew), and the final stage read setup -215.3 ps at SS. The limit is the cell libraries'
-# max_transition at every corner (320 ps; the partition's views give none), less eco_slew_margin_pct; drivers are sized up within their family and flavour, then in the faster flavours, to the first
-# size that brings all their loads under; clock buffers are sized the same way (column 3's east strip leaves read
-# up to 0.348 ns at their inputs on run 26). Sequential cells, other clock cells and partition pins are left alone.
+# max_transition at every corner (320 ps; the partition's views give none), less eco_slew_margin_pct; drivers are
+# sized up within their family and flavour, then in the faster flavours, to the first size that brings their pins
+# under; clock buffers are sized the same way (column 3's east strip leaves read up to 0.348 ns at their inputs on run
+# 26). Sequential cells, other clock cells and partition pins are left alone.
 set eco_slew_limit_ps 320.0
 proc master_family {name} {
     if {![regexp {^(.+?)x(\d+(?:p\d+)?f?)_ASAP7_75t_(L|R|SL)$} $name -> base size vt]} {
@@ -245,10 +308,21 @@ proc stronger_masters {master} {
     return $names
 }
 proc worst_load_slew_excess {net} {
-    array set keys {-corner ss}
+    set worst -1e9
+    foreach corner $::corners {
+        set worst [expr {max($worst, [corner_load_slew_excess $net $corner])}]
+    }
+    return $worst
+}
+# Sign-off reads slew at every corner, and column 3's east strip leaves read worst at FF on run 29 (0.372 ns against
+# 0.339 ns at SS)
+proc corner_load_slew_excess {net corner} {
+    array set keys [list -corner $corner]
     set scenes [sta::parse_scenes_or_all keys]
     set worst -1e9
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    # The driver's own pin as well, which sign-off reads: run 29's _43187_/Y (INVx1) read 0.343 ns at SS on a net to
+    # partition pins only, whose views give no limit
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
         if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
             continue
         }
@@ -291,7 +365,8 @@ proc wire_graph {wire} {
             set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : \
                 [$decoder getPoint_ext]}] 0 1]
             if {[llength $last] && $last ne $point} {
-                set length [expr {abs([lindex $last 0] - [lindex $point 0]) + abs([lindex $last 1] - [lindex $point 1])}]
+                set length [expr {abs([lindex $last 0] - [lindex $point 0]) + \
+                    abs([lindex $last 1] - [lindex $point 1])}]
                 dict lappend graph $last [list $point $length]
                 dict lappend graph $point [list $last $length]
             }
@@ -382,10 +457,12 @@ proc repeat_along_route {net} {
         lassign [lindex $path $i] x1 y1
         incr total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     }
-    set count [expr {int(ceil($total / double([ord::microns_to_dbu $::eco_repeater_spacing_um]))) - 1}]
-    if {$count < 1} {
+    # At least one repeater on a route of a quarter of the spacing or more, since the driver failed on it already: on
+    # run 29 the scan lock-up latch scan_lockup_6_0 (DLLx1) drove 93 um of route to one scan input
+    if {$total < [ord::microns_to_dbu [expr {$::eco_repeater_spacing_um / 4.0}]]} {
         return 0
     }
+    set count [expr {max(1, int(ceil($total / double([ord::microns_to_dbu $::eco_repeater_spacing_um]))) - 1)}]
 
     # Find the points at equal fractions of the route
     set points {}
@@ -459,7 +536,7 @@ proc eco_repair_design {} {
             if {$kept} {
                 incr left
                 puts "flow: slew on [$net getName] left, its driver is a clock cell"
-            } else {
+            } elseif {![isolate_far_loads $net]} {
                 lappend ::eco_repeated_nets $net
             }
             continue
@@ -494,9 +571,67 @@ proc eco_repair_design {} {
         puts [format "flow: %s %s -> %s, worst load slew %+.1f -> %+.1f ps about the limit" [$inst getName] $from \
             [[$inst getMaster] getName] $before $after]
     }
-    puts "flow: $sized drivers sized up for slew, $left nets still over, [llength $::eco_repeated_nets] to repeat"
+    puts "flow: $sized drivers sized up for slew, $::eco_isolated loads of sequential cells isolated, $left nets\
+        still over, [llength $::eco_repeated_nets] to repeat"
+    estimate_new_net_loads
+}
+
+# A register, whose master repair may not change, that drives a net of several loads over the limit gives its loads
+# farther than eco_near_load_um from it to a buffer beside it. On run 29 merge node 0's east_data registers each drove
+# the scan input of a neighbour and an inverter 93 um east (_05890_: 0.337 ns at the register's output, 0.346 ns at the
+# inverter in sign-off at SS), and merge node 3's south_capture[25] a scan repeater 88 um away. Returns whether it
+# did; a net of one load gets repeaters along its route instead (after_eco_repair).
+set eco_near_load_um 15.0
+set eco_isolated 0
+proc isolate_far_loads {net} {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads 0
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set load_box [[$iterm getInst] getBBox]
+        set distance [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2 - $x) + \
+            abs(([$load_box yMin] + [$load_box yMax]) / 2 - $y)}]
+        if {$distance > [ord::microns_to_dbu $::eco_near_load_um]} {
+            lappend far $iterm
+        }
+    }
+    if {$loads < 2 || [llength [$net getBTerms]] || ![llength $far]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::eco_repeater_master]
+    set name isolate_[incr ::eco_isolated]
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType SIGNAL
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setOrient [$inst getOrient]
+    $buffer setPlacementStatus PLACED
+    puts "flow: [$net getName], [llength $far] of $loads loads of [$inst getName] to $name beside it"
+    return 1
 }
 set eco_repeated_nets {}
+
+# Estimate the new nets once more before hold repair, after the setup repair's changes
+rename before_hold_repair level_before_hold_repair
+proc before_hold_repair {} {
+    estimate_new_net_loads
+    level_before_hold_repair
+}
 
 # Put in the repeaters once timing repair is done: the timer read a net that had just taken repeaters with the wires
 # extracted before, and the session stopped (double free, on run 29's first start)
