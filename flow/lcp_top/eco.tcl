@@ -135,6 +135,7 @@ proc eco_port_midpoint_ps {pin} {
     set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     return [expr {[dict get $times clk ss] * 1e12}]
 }
+set eco_delayed_clock_pins {}
 proc delay_early_port_registers {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::eco_port_delay_master]
@@ -148,6 +149,7 @@ proc delay_early_port_registers {} {
         set iterm [sta::sta_to_db_pin $pin]
         set inst [$iterm getInst]
         set before $arrival
+        lappend ::eco_delayed_clock_pins $pin
         for {set step 0} {$step < $::eco_port_delay_limit && $arrival < $mean - $::eco_port_target_ps} {incr step} {
             set name port_clock_delay_$inserted
             set delay [odb::dbInst_create $block $master $name]
@@ -580,7 +582,10 @@ proc eco_repair_design {} {
 # farther than eco_near_load_um from it to a buffer beside it. On run 29 merge node 0's east_data registers each drove
 # the scan input of a neighbour and an inverter 93 um east (_05890_: 0.337 ns at the register's output, 0.346 ns at the
 # inverter in sign-off at SS), and merge node 3's south_capture[25] a scan repeater 88 um away. Returns whether it
-# did; a net of one load gets repeaters along its route instead (after_eco_repair).
+# did; a net of one load gets repeaters along its route instead (after_eco_repair). The register and its near loads
+# move to a new net, and the buffer drives the old one, whose extracted wire still reaches the far loads: with the far
+# loads moved instead (run 30), the register's net kept the extracted wire to them, hold repair timed south_capture[25]
+# into its near inverter as if it were slow, and the final stage read hold -29.6 ps there after the route again.
 set eco_near_load_um 15.0
 set eco_isolated 0
 proc isolate_far_loads {net} {
@@ -610,14 +615,22 @@ proc isolate_far_loads {net} {
     set master [[ord::get_db] findMaster $::eco_repeater_master]
     set name isolate_[incr ::eco_isolated]
     set buffer [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block ${name}_out]
-    $out setSigType SIGNAL
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $out
+    set near_net [odb::dbNet_create $block ${name}_in]
+    $near_net setSigType SIGNAL
+    set near {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $far $iterm] < 0} {
+            lappend near $iterm
+        }
     }
+    $driver disconnect
+    $driver connect $near_net
+    foreach iterm $near {
+        $iterm disconnect
+        $iterm connect $near_net
+    }
+    [$buffer findITerm A] connect $near_net
+    [$buffer findITerm Y] connect $net
     $buffer setLocation [$box xMax] [$box yMin]
     $buffer setOrient [$inst getOrient]
     $buffer setPlacementStatus PLACED
@@ -626,11 +639,28 @@ proc isolate_far_loads {net} {
 }
 set eco_repeated_nets {}
 
-# Estimate the new nets once more before hold repair, after the setup repair's changes
+# Estimate the new nets once more before hold repair, after the setup repair's changes. The registers behind clock
+# delay buffers take the boundary's hold uncertainty as well: the core reset synchronizer's removal check from rst_n,
+# repaired to the hold margin here, read 15.5 ps worse in the final stage on run 29 and 10.7 ps worse on run 30.
 rename before_hold_repair level_before_hold_repair
 proc before_hold_repair {} {
     estimate_new_net_loads
     level_before_hold_repair
+    if {[llength $::eco_delayed_clock_pins]} {
+        set_clock_uncertainty -hold $::boundary_hold_uncertainty_ps $::eco_delayed_clock_pins
+        puts "flow: hold uncertainty $::boundary_hold_uncertainty_ps ps at [llength $::eco_delayed_clock_pins]\
+            registers behind clock delay buffers"
+    }
+}
+
+# Keep hold repair from taking the setup margin: on run 30 a third hold buffer on pt_tvalid left setup -5.3 ps at SS
+# in the final stage into u_ingress.input_word[2]
+rename repair_timing level_repair_timing
+proc repair_timing {args} {
+    if {"-hold" in $args && "-setup_margin" ni $args} {
+        lappend args -setup_margin $::eco_setup_margin_ps
+    }
+    level_repair_timing {*}$args
 }
 
 # Put in the repeaters once timing repair is done: the timer read a net that had just taken repeaters with the wires
