@@ -366,6 +366,17 @@ estimates.
      - 0 router violations after 5 rounds; signoff ``routing`` and ``lvs`` pass
      - 672.9 x 400.1 um die
      - top_regions.rst
+   * - run 30: run 29's change order with new nets' estimated wire, slew at every corner and at drivers, 15% slew
+       and 10 ps hold margins, registers' far loads isolated
+     - lcp_top
+     - change order and detailed routing, final stage, sign-off ``--only timing``, ``--only layout``
+     - -16.9
+     - signoff's worst mode: 6 endpoints, -43 in all
+     - -29.6 (12 endpoints)
+     - (run 26's)
+     - 0 router violations after 18 rounds
+     - 672.9 x 400.1 um die
+     - top_regions.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
 ``lcp_top_place.png`` and ``lcp_top_final.png`` (run 29's routed top), copied by ``make runs-pictures``.
