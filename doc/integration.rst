@@ -340,16 +340,18 @@ Not signed off
 
 The partition, ``lcp_cam``, is signed off (SIGNOFF PASS, and the release bars pass on the same database). The top has
 not passed a whole sign-off run. The open items stand in ``signoff/pending`` with their figures, and that list is the
-one to read. In short, on run 29, the latest routed top (the final stage starts from a change order on the routed
-database; outline, pins and bumps as run 26's):
+one to read. In short, on runs 29 and 30, the latest routed tops (the final stage starts from a change order on the
+routed database; outline, pins and bumps as run 26's):
 
-* Its route is clean; sign-off's ``routing``, ``lvs``, ``ir`` and the other layout checks pass, and setup is met in
-  every mode,
-  but ``slack`` is open: hold -3.9 ps at FF on 82 endpoints and removal -2.5 ps at FF on the core reset synchronizer
-  in the scan modes. ``drc`` passes on run 26 and was not run on run 29.
-* ``clocks`` passes: the ``clk`` port registers lie within 45.0 ps of their mean at SS, and the worst clock slew is
-  54.4 ps at TT.
-* ``electrical``: 26 pins over the slew limit at SS, worst 0.346 ns.
-* Flat timing across both levels fails on run 26 and was not run on run 29.
+* Run 29's route is clean; sign-off's ``routing``, ``lvs``, ``ir``, ``gatesim`` and the other layout checks pass, and
+  setup is met in every mode, but ``slack`` is open: hold -3.9 ps at FF on 82 endpoints and removal -2.5 ps at FF on
+  the core reset synchronizer in the scan modes. Run 30 meets removal but reads hold -29.6 ps at FF and setup -16.9
+  ps at SS, from its load isolation and hold repair. ``drc`` passes on run 26.
+* ``clocks`` passes on both: the ``clk`` port registers lie within 45.0 ps (run 29) and 43.9 ps (run 30) of their
+  mean at SS, and the worst clock slew is 54.4 and 53.6 ps at TT.
+* ``electrical``: 26 pins over the slew limit at SS on run 29, 8 on run 30 (column 3's east strip clock leaves'
+  inputs, worst 0.371 ns at FF, and one inverter).
+* Flat timing across both levels fails on run 29 in every mode, on port paths whose budget the flat session counts
+  from a partition register.
 * ``scan_in`` enters each partition without a lockup latch (design review row V2), repaired as port hold; met on
   run 29.
