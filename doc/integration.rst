@@ -346,7 +346,7 @@ routed database; outline, pins and bumps as run 26's):
 * Run 29's route is clean; sign-off's ``routing``, ``lvs``, ``ir``, ``gatesim`` and the other layout checks pass, and
   setup is met in every mode, but ``slack`` is open: hold -3.9 ps at FF on 82 endpoints and removal -2.5 ps at FF on
   the core reset synchronizer in the scan modes. Run 30 meets removal but reads hold -29.6 ps at FF and setup -16.9
-  ps at SS, from its load isolation and hold repair. ``drc`` passes on run 26.
+  ps at SS, from its load isolation and hold repair. ``drc`` passes on runs 26 and 29.
 * ``clocks`` passes on both: the ``clk`` port registers lie within 45.0 ps (run 29) and 43.9 ps (run 30) of their
   mean at SS, and the worst clock slew is 54.4 and 53.6 ps at TT.
 * ``electrical``: 26 pins over the slew limit at SS on run 29, 8 on run 30 (column 3's east strip clock leaves'
