@@ -340,17 +340,17 @@ Not signed off
 
 The partition, ``lcp_cam``, is signed off (SIGNOFF PASS, and the release bars pass on the same database). The top has
 not passed a whole sign-off run. The open items stand in ``signoff/pending`` with their figures, and that list is the
-one to read. In short, on runs 29 and 30, the latest routed tops (the final stage starts from a change order on the
+one to read. In short, on runs 29 to 31, the latest routed tops (the final stage starts from a change order on the
 routed database; outline, pins and bumps as run 26's):
 
-* Run 29's route is clean; sign-off's ``routing``, ``lvs``, ``ir``, ``gatesim`` and the other layout checks pass, and
-  setup is met in every mode, but ``slack`` is open: hold -3.9 ps at FF on 82 endpoints and removal -2.5 ps at FF on
-  the core reset synchronizer in the scan modes. Run 30 meets removal but reads hold -29.6 ps at FF and setup -16.9
-  ps at SS, from its load isolation and hold repair. ``drc`` passes on runs 26 and 29.
-* ``clocks`` passes on both: the ``clk`` port registers lie within 45.0 ps (run 29) and 43.9 ps (run 30) of their
-  mean at SS, and the worst clock slew is 54.4 and 53.6 ps at TT.
-* ``electrical``: 26 pins over the slew limit at SS on run 29, 8 on run 30 (column 3's east strip clock leaves'
-  inputs, worst 0.371 ns at FF, and one inverter).
+* Run 31 meets setup and removal in every mode, but ``slack`` is open: hold -2.1 ps at FF on 3 scan hops inside
+  merge node 3. Its route is clean and ``lvs`` and the logic group pass; ``layout``, ``drc`` and ``gatesim`` were
+  not run on it. On run 29 ``routing``, ``lvs``, ``drc``, ``ir``, ``gatesim`` and the other layout checks pass (hold
+  -3.9 ps, removal -2.5 ps at FF there).
+* ``clocks`` passes on runs 29 to 31: the ``clk`` port registers lie within 43.5 ps of their mean at SS on run 31,
+  and the worst clock slew is 53.5 ps at TT.
+* ``electrical``: 8 pins over the slew limit at SS on run 31 (column 3's east strip clock leaves' inputs, worst 0.371
+  ns at FF, and one inverter's net); 26 on run 29.
 * Flat timing across both levels fails on run 29 in every mode, on port paths whose budget the flat session counts
   from a partition register.
 * ``scan_in`` enters each partition without a lockup latch (design review row V2), repaired as port hold; met on

@@ -374,9 +374,20 @@ estimates.
      - signoff's worst mode: 6 endpoints, -43 in all
      - -29.6 (12 endpoints)
      - (run 26's)
-     - 0 router violations after 18 rounds
+     - 0 router violations after 18 rounds; signoff ``routing`` passes
+     - 672.9 x 400.1 um die
+     - top_regions.rst
+   * - run 31: run 30 with the register's near loads on a new net, hold repair kept off the setup margin, delayed
+       registers given the boundary's hold uncertainty
+     - lcp_top
+     - change order and detailed routing, final stage, sign-off ``--only timing``, ``--only lvs``, logic group
+     - met
+     - signoff's worst mode: 0 endpoints
+     - -2.1 (3 endpoints)
+     - (run 26's)
+     - 0 router violations after 8 rounds; signoff ``lvs`` passes
      - 672.9 x 400.1 um die
      - top_regions.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
-``lcp_top_place.png`` and ``lcp_top_final.png`` (run 29's routed top), copied by ``make runs-pictures``.
+``lcp_top_place.png`` and ``lcp_top_final.png`` (run 31's routed top), copied by ``make runs-pictures``.
