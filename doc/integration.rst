@@ -344,8 +344,8 @@ one to read. In short, on runs 29 to 31, the latest routed tops (the final stage
 routed database; outline, pins and bumps as run 26's):
 
 * Run 31 meets setup and removal in every mode, but ``slack`` is open: hold -2.1 ps at FF on 3 scan hops inside
-  merge node 3. Its route is clean and ``lvs`` and the logic group pass; ``layout``, ``drc`` and ``gatesim`` were
-  not run on it. On run 29 ``routing``, ``lvs``, ``drc``, ``ir``, ``gatesim`` and the other layout checks pass (hold
+  merge node 3. Its route is clean and ``lvs``, ``gatesim`` and the logic group pass; ``layout`` and ``drc`` were not
+  run on it. On run 29 ``routing``, ``lvs``, ``drc``, ``ir``, ``gatesim`` and the other layout checks pass (hold
   -3.9 ps, removal -2.5 ps at FF there).
 * ``clocks`` passes on runs 29 to 31: the ``clk`` port registers lie within 43.5 ps of their mean at SS on run 31,
   and the worst clock slew is 53.5 ps at TT.
