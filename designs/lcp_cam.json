@@ -56,7 +56,9 @@
       "+test=frames",
       "+test=ring",
       "+test=resets +sram_stuck=a3",
-      "+test=alias +sram_alias=5d5c9a13"
+      "+test=alias +sram_alias=5d5c9a13",
+      "+test=window",
+      "+test=restart +sram_stuck=a3"
     ]
   },
   "spec": "doc/specification.rst",

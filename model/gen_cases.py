@@ -479,7 +479,109 @@ def traffic_case():
     return case
 
 
-CASES = (workload_case, burst64_case, pitch_case, stream_case, dual_case, frames_case, traffic_case)
+def backward_case():
+    """Markers that repeat the last one or fall below it, with points around the window base."""
+    case = Case("backward", seed=18)
+    generator = case.generator
+    camera = Camera()
+
+    def points(columns):
+        for column in columns:
+            assert case.point(camera, column, generator.randrange(lcp.ROWS), generator.randrange(300, 5000))
+
+    # keep every layer and fill no hole, so that each packet shows its points as inserted
+    case.ring_write(0x01, 0xFF)
+    case.ring_write(0x02, 0xFF)
+    case.ring_write(0x03, 0x09)
+    case.load_matrix(camera.matrix)
+
+    # retire columns 0 to 8, then a marker below the last one
+    points(range(0, 13))
+    case.marker(10)
+    case.drain()
+    case.marker(5)
+
+    # columns 4 to 8 have retired and are dropped, 9 and 10 retire at the marker for 12
+    points(range(4, 20))
+    case.idle(200)
+    case.counts()
+    assert case.partition.drop_count == 5
+    case.marker(12)
+    case.marker(lcp.FRAME_END)
+    case.counts()
+    assert len(case.packets) == lcp.COLUMNS
+
+    # second frame, with repeated and falling markers between the points
+    case.marker(0)
+    points(range(0, 6))
+    case.marker(4)
+    case.marker(4)
+    case.marker(2)
+    points((2, 3, 18, 19))
+    case.marker(1)
+    case.marker(0)
+    points(range(3, 19))
+    case.marker(5)
+    case.marker(20)
+    case.marker(7)
+    case.marker(19)
+    points(range(17, 36))
+    case.marker(20)
+    case.marker(36)
+    case.marker(35)
+    points((34, 35, 50, 51))
+    case.marker(lcp.FRAME_END)
+    case.counts()
+    assert len(case.packets) == 2 * lcp.COLUMNS and case.partition.drop_count == 12
+    return case
+
+
+STALE_ROW = 35
+
+
+def restart_case():
+    """Columns 0 to 3 in a cleared window, played after each restart of a memory test."""
+    case = Case("restart", seed=19)
+    camera = Camera()
+    case.load_matrix(camera.matrix)
+    street = Street(case.generator, 8)
+    rows = [row for row in beam_rows(32) if row != STALE_ROW]
+    for column in range(4):
+        lidar_column(case, camera, street, column, rows, 1)
+        case.marker(column + 1)
+    case.marker(5)
+    case.drain()
+    return case
+
+
+def stale_case():
+    """A point and a marker that reach the partition during a stopped memory test and must leave no trace.
+
+    The point is near enough to make its neighbours see-through, and the marker would retire columns 0 and 1
+    early and drop the next points of those columns, so either word changes the restart case's packets.
+    """
+    case = Case("stale", seed=20)
+    camera = Camera()
+    coordinates = camera.point_at(0, STALE_ROW, 150, case.generator)
+    point = lcp.point_word(*coordinates, 0x5A, 0)
+    marker = lcp.marker_word(CAMERA, 3, 0x0BAD)
+    case.words = [point, marker]
+
+    # check that each word alone shows in the packets of the restart case
+    restart = restart_case()
+    for stale in ([point], [marker], [point, marker]):
+        partition = lcp.Partition()
+        partition.matrix = camera.matrix
+        packets = []
+        for word in stale + restart.words:
+            if lcp.word_kind(word) != lcp.KIND_RESERVED:
+                packets.extend(partition.accept(word))
+        assert packets != restart.packets
+    return case
+
+
+CASES = (workload_case, burst64_case, pitch_case, stream_case, dual_case, frames_case, traffic_case, backward_case,
+         restart_case, stale_case)
 
 
 def main():

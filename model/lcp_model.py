@@ -312,9 +312,10 @@ class Partition:
         while self.next_retire <= last:
             packets.append(self.retire(self.next_retire, camera, slice_number))
             self.next_retire += 1
+        # move the window forward only, so that its base stays at the next column to retire
         if column == FRAME_END:
             self.clear_window()
-        else:
+        elif column > self.m_last:
             self.m_last = column
         return packets
 

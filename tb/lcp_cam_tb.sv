@@ -12,6 +12,9 @@ module lcp_cam_tb;
   localparam int INPUT_CREDITS = 16;
   localparam int MERGE_ENTRIES = 8;
   localparam int CLEAR_CYCLES = 256;
+  localparam int MARCH_CYCLES = 10 * 256;
+  localparam int STALL_CYCLES = 20000;
+  localparam int RESTART_STEPS = 10;
   localparam int MAX_ERRORS = 20;
   localparam logic [63:0] EMPTY_WORD = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam real RING_PERIOD = 10.0;
@@ -551,6 +554,7 @@ module lcp_cam_tb;
   // Case player
 
   bit abort_case = 1'b0;
+  bit case_running = 1'b0;
 
   task automatic load_case(input string name);
     string path;
@@ -643,6 +647,7 @@ module lcp_cam_tb;
   task automatic play_case(input string name);
     int count;
     load_case(name);
+    case_running = 1'b1;
     count = int'(in_memory[0]);
     for (int index = 1; index <= count && !abort_case; index++) begin
       automatic logic [63:0] word = in_memory[index];
@@ -655,11 +660,28 @@ module lcp_cam_tb;
     end
     wait_sent();
     wait_packets(expected_packets, 40000);
+    case_running = 1'b0;
     if (!abort_case) begin
       $display("[%0t] case %s: %0d of %0d packets received and checked", $time, name, packets_received,
                expected_packets);
     end
   endtask
+
+  // End the run once a case waits on a partition that neither returns a credit nor sends a word
+  int stall_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!case_running || abort_case || !rst_n || pt_credit || dep_valid ||
+        (send_queue.size() == 0 && packets_received >= expected_packets)) begin
+      stall_cycles <= 0;
+    end else if (stall_cycles < STALL_CYCLES) begin
+      stall_cycles <= stall_cycles + 1;
+    end else begin
+      error($sformatf("watchdog: case %s stalled for %0d cycles, %0d words waiting, %0d of %0d packets", case_name,
+                      STALL_CYCLES, send_queue.size(), packets_received, expected_packets));
+      finish_run();
+    end
+  end
 
   // Play a case and cut it with rst_n after a random number of cycles
   task automatic play_and_abort(input string name, input int earliest, input int latest);
@@ -1134,6 +1156,184 @@ module lcp_cam_tb;
     repeat (300) @(posedge clk);
   endtask
 
+  // Markers that repeat the last one or fall below it
+  task automatic run_window();
+    reset_all();
+    play_case("backward");
+  endtask
+
+  // Memory tests stopped after the March and started again before the clear has ended
+
+  longint mbist_rise_cycle = 0;
+  logic [63:0] stale_words [2];
+
+  task automatic set_mbist_run_at(input logic value, input longint at);
+    while (cycle < at) @(posedge clk);
+    #(0.2 * period_ns);
+    mbist_run = value;
+    if (value) mbist_rise_cycle = cycle;
+  endtask
+
+  // Queue the two words of the stale case so that they reach the partition two cycles later
+  task automatic send_stale_at(input longint at);
+    while (cycle < at) @(posedge clk);
+    #(0.2 * period_ns);
+    send_queue.push_back(stale_words[0]);
+    send_queue.push_back(stale_words[1]);
+  endtask
+
+  // Wait for mbist_done and require a whole March since the last rise and every input credit home
+  task automatic restart_done(input string label, output longint took);
+    int waited = 0;
+    while (!mbist_done && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    took = cycle - mbist_rise_cycle;
+    if (!mbist_done) begin
+      error($sformatf("%s: mbist_done did not rise", label));
+      return;
+    end
+    $display("[%0t] %s: mbist_done %0d cycles after the run bit rose, %0d of %0d input credits home", $time, label,
+             took, pt_credits, INPUT_CREDITS);
+    if (took < longint'(MARCH_CYCLES)) begin
+      error($sformatf("%s: mbist_done %0d cycles after the run bit rose, too early for a March of %0d cycles", label,
+                      took, MARCH_CYCLES));
+    end
+    if (pt_credits != INPUT_CREDITS || send_queue.size() != 0) begin
+      error($sformatf("%s: %0d of %0d input credits home at mbist_done, %0d words not sent", label, pt_credits,
+                      INPUT_CREDITS, send_queue.size()));
+    end
+    if (mbist_fail != (expected_segment() != 0)) error($sformatf("%s: mbist_fail is %b", label, mbist_fail));
+  endtask
+
+  // Drop the run bit and check that the window starts at column 0 without the stale words
+  task automatic restart_check();
+    set_mbist_run(1'b0);
+    repeat (10) @(posedge clk);
+    play_case("restart");
+  endtask
+
+  task automatic run_restart();
+    // Stops and restarts in cycles before the done of a whole test. The window clear of 256 cycles ends the test
+    // and starts a few cycles after the March, so the first three steps stop and start between the two.
+    int stop_before[RESTART_STEPS] = '{266, 261, 264, 258, 250, 200, 128, 64, 24, 12};
+    int restart_before[RESTART_STEPS] = '{263, 258, 250, 200, 150, 20, 88, 14, 12, 4};
+    int only_step = -1;
+    longint start;
+    longint whole;
+    longint took;
+    void'($value$plusargs("restart_step=%d", only_step));
+    load_case("stale");
+    stale_words = '{in_memory[1], in_memory[2]};
+    reset_all();
+    play_case("restart");
+
+    // whole test for reference
+    load_case("stale");
+    start = cycle + 1;
+    set_mbist_run_at(1'b1, start);
+    restart_done("restart: whole test", whole);
+    if (int'(whole) < MARCH_CYCLES + CLEAR_CYCLES) error($sformatf("whole test done after %0d cycles", whole));
+    restart_check();
+
+    // high for 2,590 cycles and low for 230, with two words 10 cycles before the rise
+    if (only_step < 0) begin
+      $display("[%0t] restart: run bit high for 2590 cycles (done of a whole test less %0d), low for 230", $time,
+               whole - 2590);
+      load_case("stale");
+      start = cycle + 1;
+      set_mbist_run_at(1'b1, start);
+      set_mbist_run_at(1'b0, start + 2590);
+      send_stale_at(start + 2590 + 230 - 12);
+      set_mbist_run_at(1'b1, start + 2590 + 230);
+      restart_done("restart: 2590 high, 230 low", took);
+      repeat (4) @(posedge tck);
+      tdr_check(expected_segment());
+      restart_check();
+    end
+
+    // sweep the stop and the restart from the end of the March to the end of the clear
+    for (int step = 0; step < RESTART_STEPS; step++) begin
+      automatic longint stop = whole - longint'(stop_before[step]);
+      automatic longint restart = whole - longint'(restart_before[step]);
+      automatic bit words_while_low = restart - stop >= 8;
+      automatic string label = $sformatf("restart: step %0d, stop at %0d and start at %0d of %0d", step, stop, restart,
+                                         whole);
+      automatic string words_when = words_while_low ? "while low" : "after the start";
+      if (only_step >= 0 && step != only_step) continue;
+      $display("[%0t] %s, two words %s", $time, label, words_when);
+      load_case("stale");
+      start = cycle + 1;
+      set_mbist_run_at(1'b1, start);
+      set_mbist_run_at(1'b0, start + stop);
+
+      // send the words while the run bit is low, or after the start when it is low for only a few cycles
+      if (words_while_low) send_stale_at(start + (stop + restart) / 2 - 2);
+      set_mbist_run_at(1'b1, start + restart);
+      if (!words_while_low) send_stale_at(start + restart + 1);
+      restart_done(label, took);
+      restart_check();
+    end
+
+    if (only_step < 0 || only_step == RESTART_STEPS) restart_during_drain();
+  endtask
+
+  // Drop the run bit while a held packet keeps the drain open and the two stale words, sent after the rise, wait in
+  // the input FIFO. They came before the write of 0, so they must go without a trace.
+  task automatic restart_during_drain();
+    int waited = 0;
+    int held_packets;
+    $display("[%0t] restart: run bit dropped during a held drain, two words in the FIFO", $time);
+    core_reset(CORE_RESET_NS);
+    wait_core_ready();
+    drain_mode = 2;
+    fork
+      play_case("restart");
+      begin
+        while (merge_fill < MERGE_ENTRIES && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        abort_case = 1'b1;
+        send_queue.delete();
+        set_mbist_run(1'b1);
+        repeat (20) @(posedge clk);
+      end
+    join
+    abort_case = 1'b0;
+    held_packets = packets_received;
+    $display("[%0t] restart: run bit raised with packet %0d held at word %0d", $time, held_packets, packet_word);
+    if (packet_word == 0) error("no packet held when the run bit rose");
+
+    // send the words while the drain waits for the held packet
+    send_stale_at(cycle + 1);
+    waited = 0;
+    while ((send_queue.size() != 0 || pt_valid) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) error("the two words were not sent during the drain");
+    repeat (50) @(posedge clk);
+    set_mbist_run(1'b0);
+    repeat (50) @(posedge clk);
+    drain_mode = 0;
+
+    // expect every credit home and the window cleared without the two words
+    waited = 0;
+    while (pt_credits != INPUT_CREDITS && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pt_credits != INPUT_CREDITS) error($sformatf("%0d of %0d input credits home after the drain", pt_credits,
+                                                     INPUT_CREDITS));
+    check_packet_boundary("the dropped run bit");
+    if (packets_received != held_packets) begin
+      error($sformatf("%0d packets after the held one, before new input", packets_received - held_packets));
+    end
+    play_case("restart");
+  endtask
+
   // Main
 
   initial begin
@@ -1151,6 +1351,8 @@ module lcp_cam_tb;
       "ring": run_ring();
       "resets": run_resets();
       "alias": run_alias();
+      "window": run_window();
+      "restart": run_restart();
       "case": run_single();
       default: error($sformatf("unknown test %s", test_name));
     endcase

@@ -119,6 +119,7 @@ module lcp_cam #(
 
   logic        admit_enable;
   logic        discard_start;
+  logic        fifo_flush;
   logic        drain_start;
   logic        draining;
   logic        retire_hold;
@@ -145,6 +146,7 @@ module lcp_cam #(
     .pt_credit     (pt_credit),
     .admit_enable  (admit_enable),
     .discard_start (discard_start),
+    .flush         (fifo_flush),
     .drain_start   (drain_start),
     .draining      (draining),
     .replay_free   (replay_free),
@@ -329,6 +331,7 @@ module lcp_cam #(
     .clear_done      (clear_done),
     .admit_enable    (admit_enable),
     .discard_start   (discard_start),
+    .flush           (fifo_flush),
     .drain_start     (drain_start),
     .draining        (draining),
     .retire_hold     (retire_hold),

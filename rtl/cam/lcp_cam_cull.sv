@@ -52,11 +52,15 @@ module lcp_cam_cull (
   assign window_base   = (last_marker == 8'd0) ? 8'd0 : last_marker - 8'd1;
   assign inside_window = (column >= window_base) && (9'(column) < 9'(window_base) + 9'd16);
 
+  // Move the window only forward. A marker that does not pass the last one retires nothing, and taking its column
+  // would drop the base below the next column to retire, whose points could then never be inserted.
   always_ff @(posedge clk) begin
     if (!reset_n || window_reset) begin
       last_marker <= 8'd0;
-    end else if (marker_in) begin
-      last_marker <= (marker_column_in == 8'd240) ? 8'd0 : marker_column_in;
+    end else if (marker_in && marker_column_in == 8'd240) begin
+      last_marker <= 8'd0;
+    end else if (marker_in && marker_column_in > last_marker) begin
+      last_marker <= marker_column_in;
     end
   end
 

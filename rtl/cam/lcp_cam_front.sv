@@ -10,6 +10,7 @@ module lcp_cam_front (
 
   input  logic        admit_enable,
   input  logic        discard_start,
+  input  logic        flush,
   input  logic        drain_start,
   input  logic        draining,
   input  logic [5:0]  replay_free,
@@ -75,8 +76,8 @@ module lcp_cam_front (
     endcase
   end
 
-  // Count the words that wait in the FIFO when a drain starts. The drain admits only those, and the ones left at its
-  // end are discarded, because a write of 0 to the run bit lets new words in behind them (design review row T2).
+  // Count the words that wait in the FIFO when a drain starts. The drain admits only those, because the words behind
+  // them are discarded with the test or with a write of 0 (design review row T2).
   logic [4:0] held_count;
   logic       held_empty;
   logic       drain_closed;
@@ -94,22 +95,23 @@ module lcp_cam_front (
   assign held_empty   = held_count == 5'd0;
   assign drain_closed = draining & held_empty;
 
-  // Discard the held points and markers when a memory test starts or the drain ends without one, since their columns
-  // go with the window. Matrix words among them still load, and every word returns its credit.
-  logic [4:0] discard_count;
+  // Count the words in the FIFO when the run bit falls, which all came before the write of 0. Discard those, once
+  // any drain has ended, and every word that reaches the head while the test runs, since their columns go with the
+  // window. Matrix words among them still load, and every word returns its credit.
+  logic [4:0] stale_count;
   logic       discarding;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      discard_count <= 5'd0;
+      stale_count <= 5'd0;
     end else if (discard_start) begin
-      discard_count <= held_count;
-    end else if (discarding && head_valid) begin
-      discard_count <= discard_count - 5'd1;
+      stale_count <= occupancy - 5'(head_pop);
+    end else if (head_pop && stale_count != 5'd0) begin
+      stale_count <= stale_count - 5'd1;
     end
   end
 
-  assign discarding = discard_count != 5'd0;
+  assign discarding = (stale_count != 5'd0 && !draining) || flush;
 
   assign head_pop     = head_valid & (discarding | (admit_enable & ~drain_closed & head_allowed));
   assign admit_point  = head_pop & ~discarding & (head_kind == KIND_POINT);

@@ -15,6 +15,7 @@ module lcp_cam_mbist (
   input  logic        clear_done,
   output logic        admit_enable,
   output logic        discard_start,
+  output logic        flush,
   output logic        drain_start,
   output logic        draining,
   output logic        retire_hold,
@@ -52,6 +53,8 @@ module lcp_cam_mbist (
 
   test_state_t test_state;
   logic        run;
+  logic        run_delayed;
+  logic        testing;
   logic [2:0]  guard;
   logic        quiet;
   logic [2:0]  element;
@@ -75,9 +78,11 @@ module lcp_cam_mbist (
   // Capture the run port
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      run <= 1'b0;
+      run         <= 1'b0;
+      run_delayed <= 1'b0;
     end else begin
-      run <= mbist_run;
+      run         <= mbist_run;
+      run_delayed <= run;
     end
   end
 
@@ -98,7 +103,6 @@ module lcp_cam_mbist (
       test_state     <= TEST_IDLE;
       guard          <= 3'd0;
       admit_enable   <= 1'b1;
-      discard_start  <= 1'b0;
       retire_hold    <= 1'b0;
       retire_flush   <= 1'b0;
       window_reset   <= 1'b0;
@@ -107,6 +111,7 @@ module lcp_cam_mbist (
       mbist_done     <= 1'b0;
       mbist_fail     <= 1'b0;
       march_complete <= 1'b0;
+      testing        <= 1'b0;
       element        <= 3'd0;
       phase          <= 1'b0;
       address        <= 8'h00;
@@ -114,12 +119,12 @@ module lcp_cam_mbist (
       retire_flush  <= 1'b0;
       window_reset  <= 1'b0;
       clear_start   <= 1'b0;
-      discard_start <= 1'b0;
 
       case (test_state)
         TEST_IDLE: begin
           guard          <= 3'd0;
           march_complete <= 1'b0;
+          testing        <= 1'b0;
           if (run) begin
             retire_hold <= 1'b1;
             test_state  <= TEST_DRAIN;
@@ -135,11 +140,10 @@ module lcp_cam_mbist (
             admit_enable <= 1'b0;
             guard        <= 3'd0;
             if (run) begin
-              bist_select   <= 1'b1;
-              discard_start <= 1'b1;
-              test_state    <= TEST_SELECT;
+              bist_select <= 1'b1;
+              testing     <= 1'b1;
+              test_state  <= TEST_SELECT;
             end else begin
-              discard_start <= 1'b1;
               retire_flush  <= 1'b1;
               window_reset  <= 1'b1;
               clear_start   <= 1'b1;
@@ -221,6 +225,22 @@ module lcp_cam_mbist (
           end
         end
       endcase
+
+      // Forget a finished March once the run bit falls, so that a new write of 1 gets a test of its own
+      if (!run) begin
+        march_complete <= 1'b0;
+      end
+    end
+  end
+
+  // Mark the words in the FIFO for discard when the run bit falls during a test or drain. Every one of them came before
+  // the write of 0, since the top holds its ingress until it drops the run bit and a new word takes more cycles to
+  // arrive.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      discard_start <= 1'b0;
+    end else begin
+      discard_start <= run_delayed && !run && test_state != TEST_IDLE;
     end
   end
 
@@ -229,6 +249,10 @@ module lcp_cam_mbist (
   assign mbist_active  = test_state != TEST_IDLE;
   assign mbist_running = mbist_active && !mbist_done;
   assign clear_results = test_state == TEST_SELECT;
+
+  // Discard every word that reaches the FIFO head from the test start until the run bit falls, because the top
+  // still delivers its point bus while the partitions test
+  assign flush = testing && run;
 
   // Issue one operation a cycle to all eight banks
   always_ff @(posedge clk) begin
