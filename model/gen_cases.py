@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Bench case generator"""
 
+import copy
 import math
 import os
 import random
@@ -580,8 +581,64 @@ def stale_case():
     return case
 
 
+REPLAY_ENTRIES = 11
+FIFO_ENTRIES = 16
+HELD_POINTS = 16
+LATE_CREDITS = FIFO_ENTRIES - (HELD_POINTS - REPLAY_ENTRIES)
+
+
+def held_drain_case():
+    """A memory test whose run bit falls while a held packet keeps the drain open, with words on both sides.
+
+    Ahead of the idle command, the marker for 2 starts column 0, whose packet the bench holds. The 16 points for
+    column 16 behind it wait for column 0's slot, 11 in the replay queue and 5 in the input FIFO, so the drain
+    starts with words to admit. Behind the command is a new frame, which the bench sends once the run bit has
+    fallen. Its first 11 words take the credits that are left, so they wait in the FIFO until the held packet is
+    released, and must be taken only after the window clear. The bench raises and drops the run bit at the idle
+    command, so the case is never played as a stream.
+    """
+    case = Case("held_drain", seed=21)
+    generator = case.generator
+    camera = Camera()
+    case.load_matrix(camera.matrix)
+    street = Street(generator, 8)
+    for column in range(3):
+        lidar_column(case, camera, street, column, beam_rows(16), 1)
+    case.marker(2)
+    for row in generator.sample(range(lcp.ROWS), HELD_POINTS):
+        assert case.point(camera, lcp.WINDOW, row, generator.randrange(300, 3000))
+    assert len(case.packets) == 1
+    case.idle(0)
+
+    # new frame after the window clear
+    split = len(case.words)
+    old_window = copy.deepcopy(case.partition)
+    case.partition.clear_window()
+    for column in range(4):
+        for row in generator.sample(range(lcp.ROWS), 3):
+            assert case.point(camera, column, row, generator.randrange(300, 3000))
+        case.marker(column + 1)
+    case.marker(5)
+    case.drain()
+    case.counts()
+
+    # check that the words sent before the release hold points and a marker, and that taking them into the old
+    # window loses them
+    early = case.words[split:split + LATE_CREDITS]
+    assert {lcp.word_kind(word) for word in early} == {lcp.KIND_POINT, lcp.KIND_MARKER}
+    for word in early:
+        old_window.accept(word)
+    old_window.clear_window()
+    packets = []
+    for word in case.words[split + LATE_CREDITS:]:
+        if lcp.word_kind(word) != lcp.KIND_RESERVED:
+            packets.extend(old_window.accept(word))
+    assert packets != case.packets[1:]
+    return case
+
+
 CASES = (workload_case, burst64_case, pitch_case, stream_case, dual_case, frames_case, traffic_case, backward_case,
-         restart_case, stale_case)
+         restart_case, stale_case, held_drain_case)
 
 
 def main():

@@ -1277,6 +1277,7 @@ module lcp_cam_tb;
     end
 
     if (only_step < 0 || only_step == RESTART_STEPS) restart_during_drain();
+    if (only_step < 0 || only_step == RESTART_STEPS + 1) restart_with_late_frame();
   endtask
 
   // Drop the run bit while a held packet keeps the drain open and the two stale words, sent after the rise, wait in
@@ -1332,6 +1333,78 @@ module lcp_cam_tb;
       error($sformatf("%0d packets after the held one, before new input", packets_received - held_packets));
     end
     play_case("restart");
+  endtask
+
+  // Queue the words of the loaded case from first up to the next bench command, and return the index of that command
+  function automatic int queue_until_command(input int first);
+    int index = first;
+    while (index <= int'(in_memory[0]) && in_memory[index][63:62] != 2'b11) begin
+      send_queue.push_back(in_memory[index]);
+      index++;
+    end
+    return index;
+  endfunction
+
+  // Start the drain with words in the FIFO, drop the run bit while a held packet keeps it open, and send a new frame
+  // before the release. The new words came after the write of 0, so they must wait and be taken after the clear.
+  task automatic restart_with_late_frame();
+    int waited = 0;
+    int late;
+    int late_words;
+    int early_words;
+    int early_markers = 0;
+    int waiting_words;
+    $display("[%0t] restart: run bit dropped during a held drain with words in the FIFO, new frame sent", $time);
+    core_reset(CORE_RESET_NS);
+    wait_core_ready();
+    drain_mode = 2;
+    load_case("held_drain");
+
+    // hold column 0 and let the points behind it wait for its slot
+    late = queue_until_command(1) + 1;
+    while ((send_queue.size() != 0 || pt_valid || merge_fill < MERGE_ENTRIES) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 4000) error("case held_drain: the words ahead of the run bit were not sent, or no packet held");
+    repeat (100) @(posedge clk);
+    waiting_words = INPUT_CREDITS - pt_credits;
+    $display("[%0t] restart: run bit raised with packet %0d held at word %0d and %0d words in the FIFO", $time,
+             packets_received, packet_word, waiting_words);
+    if (packet_word == 0) error("case held_drain: no packet held when the run bit rose");
+    if (waiting_words == 0) error("case held_drain: no word in the FIFO when the run bit rose");
+    set_mbist_run(1'b1);
+    repeat (50) @(posedge clk);
+    set_mbist_run(1'b0);
+    repeat (20) @(posedge clk);
+
+    // send the new frame while the drain is still open
+    late_words = queue_until_command(late) - late;
+    repeat (200) @(posedge clk);
+    early_words = late_words - send_queue.size();
+    for (int index = late; index < late + early_words; index++) early_markers += in_memory[index][63:62] == 2'b10;
+    $display("[%0t] restart: %0d of %0d new words sent before the release, %0d of them markers", $time, early_words,
+             late_words, early_markers);
+    if (early_markers == 0 || early_markers == early_words) begin
+      error("case held_drain: the words sent before the release are not points and a marker");
+    end
+    if (packet_word == 0) error("case held_drain: the held packet left before the release");
+    drain_mode = 0;
+
+    // expect the new frame in a cleared window, then every credit home
+    case_running = 1'b1;
+    for (int index = late + late_words; index <= int'(in_memory[0]); index++) run_command(in_memory[index]);
+    wait_packets(expected_packets, 20000);
+    case_running = 1'b0;
+    $display("[%0t] case held_drain: %0d of %0d packets received and checked", $time, packets_received,
+             expected_packets);
+    waited = 0;
+    while (pt_credits != INPUT_CREDITS && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pt_credits != INPUT_CREDITS) error($sformatf("%0d of %0d input credits home after the new frame", pt_credits,
+                                                     INPUT_CREDITS));
   endtask
 
   // Main
