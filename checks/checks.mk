@@ -40,11 +40,13 @@ endef
 .PHONY: check-flat-timing check-flat-timing-selftest check-latency check-latency-selftest
 .PHONY: check-slvt-share check-slvt-share-selftest check-utilization check-utilization-selftest
 .PHONY: check-channels check-channels-selftest check-tdo-reading check-tdo-reading-selftest
+.PHONY: check-status-lead check-status-lead-selftest
 
-checks: check-flat-timing check-latency check-slvt-share check-utilization check-channels check-tdo-reading
+checks: check-flat-timing check-latency check-slvt-share check-utilization check-channels check-tdo-reading \
+	check-status-lead
 
 checks-selftest: check-flat-timing-selftest check-latency-selftest check-slvt-share-selftest \
-	check-utilization-selftest check-channels-selftest check-tdo-reading-selftest
+	check-utilization-selftest check-channels-selftest check-tdo-reading-selftest check-status-lead-selftest
 
 # Flat timing of the top with every partition copy, each mode at ss and ff
 check-flat-timing:
@@ -112,3 +114,13 @@ check-tdo-reading-selftest:
 	$(call expect_failure,tdo reading,$(CHECKS_OUT)/selftest/tdo_unconstrained.log,0 paths to tdo,\
 	    $(FLAT_INPUTS) MODES=func CORNERS=ss SDC=tests/cases/checks/tdo_unconstrained.sdc \
 	    WORK_DIR=$(CHECKS_OUT)/selftest/tdo checks/flat_run.sh checks/tdo_reading.tcl TDO_READING)
+
+# Lead and lag of the fail flag around done in MBIST_STATUS against the status crossing's bound, by simulation of the
+# top's memory test control alone
+check-status-lead:
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) checks/status_lead/run.sh
+
+check-status-lead-selftest:
+	$(call expect_failure,status lead,$(CHECKS_OUT)/selftest/status_lead_one_cycle.log,fail leads done by [0-9]+ ps \(clk cycles: 1\)$(CHECKS_COMMA) not more than the bound,\
+	    BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) PATCH=tests/cases/checks/status_lead_one_cycle.patch \
+	    STATUS_LEAD_WORK=$(CHECKS_OUT)/selftest/status_lead checks/status_lead/run.sh)

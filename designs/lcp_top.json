@@ -61,7 +61,9 @@
       "+test=precision",
       "+test=resets",
       "+test=ring",
-      "+test=mbist_fault +sram_stuck=5a"
+      "+test=mbist_fault +sram_stuck=5a",
+      "+test=drain_restart +sram_stuck=93",
+      "+test=mbist_frame_end"
     ]
   },
   "spec": "doc/specification.rst",

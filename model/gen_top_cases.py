@@ -34,6 +34,12 @@ CAMERA_SPACING_DEGREES = 45.0
 # Points of the drain case that fall outside the window
 DRAIN_DROPS = 2
 
+# The point of the restart case that a second test must discard, and the padding that the top holds at its first
+# run bit
+RESTART_ROW = 35
+RESTART_DEPTH = 7111
+RESTART_PADDING = 8
+
 
 def command_word(opcode, argument=0):
     return lcp.KIND_RESERVED << 62 | (opcode & 0x3F) << 56 | (argument & ((1 << 56) - 1))
@@ -492,6 +498,76 @@ def read_drop_count(case, camera):
     case.ring_read(hop, 0x05)
 
 
+def view_point(case, camera, column, row, depth, exact=False):
+    """A point on (column, row) of the camera, at exactly this depth if asked. With every edge register at zero it
+    goes to every camera."""
+    for fraction in ((0.5, 0.5), (0.25, 0.5), (0.75, 0.5), (0.5, 0.25), (0.5, 0.75), (0.25, 0.25), (0.75, 0.75)):
+        coordinates = camera_geometry(camera).point_at(column, row, depth, case.generator, fraction)
+        if coordinates is None:
+            continue
+        word = lcp.point_word(*coordinates, case.generator.randrange(256), 0)
+        if not exact or case.top.partitions[camera].locate(word) == (column, row, depth):
+            case.send(word)
+            return
+    raise AssertionError(f"no point of camera {camera} lands on ({column}, {row}) at depth {depth}")
+
+
+def spare_rows(count, generator):
+    """Rows that short traffic leaves empty, with both neighbours empty too, so that no hole fill reaches them."""
+    beams = set(beam_rows(16))
+    rows = [r for r in range(1, lcp.ROWS - 1) if not beams & {r - 1, r, r + 1}]
+    return generator.sample(rows, count)
+
+
+def frame_end_traffic(case):
+    """The frame end of the memory test timing case, in every camera.
+
+    Columns 0 to 7 get two points a camera and a marker for the next column, then every camera gets the frame end
+    and two points in each of the next frame's columns 0 to 15. Those wait for the slots of columns 224 to 239.
+    """
+    generator = case.generator
+    for frame_columns, markers in ((8, True), (16, False)):
+        for column in range(frame_columns):
+            for camera in range(lcp.CAMERAS):
+                for row in generator.sample(range(lcp.ROWS), 2):
+                    view_point(case, camera, column, row, generator.randrange(300, 3000))
+            if markers:
+                for camera in range(lcp.CAMERAS):
+                    case.marker(camera, column + 1)
+        if markers:
+            for camera in range(lcp.CAMERAS):
+                case.marker(camera, lcp.FRAME_END)
+
+
+def held_frame(case, held_camera):
+    """A packet to hold on dep_tready, a started packet behind it in every other camera, and a full input FIFO.
+
+    The held camera gets two columns and a marker that retires both, then every other camera gets two columns and a
+    marker that retires the first. Last come 27 points for the held column's slot, which fill its replay entries
+    and its input FIFO, so the next word waits in the top for a credit until the held packet has left. Returns the
+    held column.
+    """
+    generator = case.generator
+    base = case.top.partitions[held_camera].next_retire
+    street = Street(generator, base + 20)
+    for column in (base, base + 1):
+        for row in beam_rows(16):
+            view_point(case, held_camera, column, row, street.depth(column, row))
+    case.marker(held_camera, base + 3)
+    for camera in range(lcp.CAMERAS):
+        if camera == held_camera:
+            continue
+        first = case.top.partitions[camera].next_retire
+        street = Street(generator, first + 20)
+        for column in (first, first + 1):
+            for row in beam_rows(16):
+                view_point(case, camera, column, row, street.depth(column, row))
+        case.marker(camera, first + 2)
+    for row in generator.sample(range(lcp.ROWS), 27):
+        view_point(case, held_camera, base + 16, row, generator.randrange(300, 3000))
+    return base
+
+
 # Cases
 
 def ingress_case():
@@ -895,8 +971,62 @@ def ring_case():
     return case
 
 
+def drain_restart_case():
+    """A run bit written 0 and then 1 again after the March has ended, and again while the top drains."""
+    case = TopCase("drain_restart", seed=30)
+    generator = case.generator
+    for camera in range(lcp.CAMERAS):
+        case.load_matrix(camera)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    # Words taken during the window clear of the first test, which the second test must discard
+    rows = spare_rows(15, generator)
+    view_point(case, 0, 0, RESTART_ROW, RESTART_DEPTH, exact=True)
+    for index, row in enumerate(rows):
+        view_point(case, 0, index % 2, row, generator.randrange(300, 3000))
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    short_traffic(case, (0,))
+    case.end_segment()
+    first_column = next(packet for segment, packet in case.packets if segment == 2)
+    assert first_column[0] >> 51 & 0xFF == 0 and first_column[1 + RESTART_ROW] == lcp.EMPTY_WORD
+
+    # A held packet, a started packet in every other camera and a word waiting in the top for a credit
+    held_frame(case, 0)
+    case.padding(RESTART_PADDING)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    # Words that the top takes between the write of 0 and the write of 1, one point in column 0 of each camera and a
+    # marker that would move camera 6's window
+    rows = spare_rows(lcp.CAMERAS, generator)
+    for camera in (6, 0, 1, 2, 3, 4, 5, 7):
+        view_point(case, camera, 0, rows[camera], generator.randrange(300, 600))
+        if camera == 6:
+            case.marker(6, 7)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    # New traffic from column 0 in every camera
+    short_traffic(case, range(lcp.CAMERAS))
+    case.end_segment()
+    return case
+
+
+def mbist_frame_end_case():
+    """A memory test requested right after a frame end, with dep_tready high and then low at random."""
+    case = TopCase("mbist_frame_end", seed=31)
+    for variant in range(2):
+        for camera in range(lcp.CAMERAS):
+            case.load_matrix(camera)
+        case.end_segment()
+        frame_end_traffic(case)
+        case.end_segment(EVENT_WINDOW_CLEAR)
+        camera_columns(case, range(lcp.CAMERAS), 1, beam_rows(8), 1)
+        case.end_segment(EVENT_RESET if variant == 0 else EVENT_NONE)
+    return case
+
+
 CASES = (ingress_case, mbist_case, tap_case, drain_case, drain_abort_case, drain_rerun_case, precision_case, resets_case,
-         ring_case)
+         ring_case, drain_restart_case, mbist_frame_end_case)
 
 
 def main():

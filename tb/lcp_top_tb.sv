@@ -52,6 +52,11 @@ module lcp_top_tb;
   localparam int MBIST_TIMEOUT = 60000;
   localparam int MBIST_LIMIT = 50000;
   localparam int TAP_PAUSE_STEPS = 4;
+  localparam int INPUT_STALL_LIMIT = 20000;
+  localparam int RESTART_ZERO_TCK = 129;
+  localparam int RESTART_INPUT_CYCLES = 204;
+  localparam int RESTART_IDLE_TCK = 5;
+  localparam int FRAME_END_WAIT = 200;
 
   string test_name;
   int unsigned seed = 1;
@@ -367,20 +372,25 @@ module lcp_top_tb;
     if (waited >= timeout_cycles) begin
       error($sformatf("segment %0d: %0d packets still missing after %0d cycles", segment, pending_packets(segment),
                       timeout_cycles));
-      for (int camera = 0; camera < CAMERAS; camera++) begin
-        if (expected_packets[camera].size() > 0) begin
-          $display("  camera %0d: %0d missing from column %0d", camera, expected_packets[camera].size(),
-                   case_out[expected_packets[camera][0] + 1][58:51]);
-        end
-      end
+      show_missing();
     end
   endtask
+
+  function automatic void show_missing();
+    for (int camera = 0; camera < CAMERAS; camera++) begin
+      if (expected_packets[camera].size() > 0) begin
+        $display("  camera %0d: %0d missing from column %0d", camera, expected_packets[camera].size(),
+                 case_out[expected_packets[camera][0] + 1][58:51]);
+      end
+    end
+  endfunction
 
   // Point stream feeder
 
   bit feed_abort = 1'b0;
   bit feed_busy = 1'b0;
   bit feed_padding = 1'b0;
+  bit feed_when_ready = 1'b0;
   int feed_gap_max = 0;
   longint words_accepted = 0;
   bit figure_armed = 1'b0;
@@ -403,9 +413,15 @@ module lcp_top_tb;
     end
   end
 
-  // Present a word, off the edge, and hold it until the monitor has seen it taken
+  // Present a word, off the edge, and hold it until the monitor has seen it taken. With feed_when_ready set, wait
+  // for pt_tready first, so that the word moves on the next edge and the stream can stop between any two words.
   task automatic present_word(logic [63:0] word);
     longint accepted_before = words_accepted;
+    while (feed_when_ready && pt_tready !== 1'b1) begin
+      pt_tvalid = 1'b0;
+      core_edge();
+      if (feed_abort) return;
+    end
     pt_tdata = word;
     pt_tvalid = 1'b1;
     forever begin
@@ -487,6 +503,20 @@ module lcp_top_tb;
     end
     if (feed_busy) error("point stream stalled");
   endtask
+
+  // Stop the run when a presented word waits too long while input_watch is set
+  bit input_watch = 1'b0;
+  int input_stall = 0;
+
+  always @(posedge clk) begin
+    if (input_watch && pt_tvalid && pt_tready !== 1'b1) input_stall++;
+    else input_stall = 0;
+    if (input_stall == INPUT_STALL_LIMIT) begin
+      error($sformatf("the top took no word for %0d cycles, %0d packets received", INPUT_STALL_LIMIT, packets_received));
+      show_missing();
+      finish_run();
+    end
+  end
 
   // Register ring
 
@@ -735,6 +765,34 @@ module lcp_top_tb;
     tap_step(1'b1, 1'b0, out);
     @(negedge tck);
     tap_update_cycle = cycle;
+    #(TAP_DRIVE_NS);
+    tms = 1'b0;
+    @(posedge tck);
+  endtask
+
+  // Shift the run bit into MBIST_CTRL and stop right after the falling edge in Update-DR. With from_update set, the
+  // scan starts from Update-DR through Select-DR-Scan, so that two updates lie 12 tck cycles apart, the fewest the
+  // TAP allows.
+  task automatic mbist_shift_run(bit run, bit from_update);
+    bit out;
+    if (from_update) begin
+      #(TAP_DRIVE_NS);
+      tms = 1'b1;
+      @(posedge tck);
+    end else begin
+      tap_select(IR_MBIST_CTRL);
+      tap_step(1'b1, 1'b0, out);
+    end
+    tap_step(1'b0, 1'b0, out);
+    tap_step(1'b0, 1'b0, out);
+    for (int index = 0; index < 8; index++) tap_step(index == 7, index == 0 ? run : 1'b0, out);
+    tap_step(1'b1, 1'b0, out);
+    @(negedge tck);
+    tap_update_cycle = cycle;
+  endtask
+
+  // Leave Update-DR for Run-Test/Idle
+  task automatic tap_leave_update();
     #(TAP_DRIVE_NS);
     tms = 1'b0;
     @(posedge tck);
@@ -1358,6 +1416,271 @@ module lcp_top_tb;
     $display("[%0t] drain_rerun: every credit back, DROP_COUNT as before the tests", $time);
   endtask
 
+  // Poll MBIST_STATUS after a write of 1 until done. Done must not show before a whole March could have run, and must
+  // come with the fail flag of the stuck bit, which bank 0 of u_cam0 must then report.
+  task automatic restart_wait_done(longint update, int stuck_address, string label);
+    logic [7:0] status;
+    int early = 0;
+    int polls = 0;
+    do begin
+      mbist_status(status);
+      polls++;
+      if (tap_capture_cycle - update < MARCH_CYCLES && (status[2] || status[1:0] == 2'b00)) begin
+        early++;
+        if (early == 1) begin
+          error($sformatf("%s: MBIST_STATUS %b %0d cycles after the write of 1, expected drain or run until a whole March could have run",
+                          label, status, tap_capture_cycle - update));
+        end
+      end
+    end while (!status[2] && cycle - update < MBIST_TIMEOUT);
+    if (status[3:0] != 4'b1100) error($sformatf("%s: MBIST_STATUS %b at the end, expected done with fail", label, status));
+    $display("[%0t] %s: done %0d cycles after the write of 1, %0d status reads", $time, label, tap_capture_cycle - update,
+             polls);
+    tap_select(IR_MBIST_RESULT);
+    tap_in = '0;
+    tap_dr(9);
+    if (tap_out[0] !== 1'b1 || int'(tap_out[8:1]) != stuck_address) begin
+      error($sformatf("%s: u_cam0 bank 0 reports fail %b address %h, expected a fail at %h", label, tap_out[0],
+                      tap_out[8:1], stuck_address));
+    end
+  endtask
+
+  // Case a: the run bit falls after the March has ended and rises again 12 tck cycles later, while the partitions
+  // clear their windows. The 16 words taken in between, among them camera 0's point at column 0, row 35, must go with
+  // a new test.
+  task automatic restart_in_clear(int stuck_address);
+    longint first_update;
+    longint zero_update = 0;
+    longint rerun_update;
+    longint taken_before;
+    bit out;
+
+    mbist_write(1'b1);
+    first_update = tap_update_cycle;
+    repeat (RESTART_ZERO_TCK - 13) tap_step(1'b0, 1'b0, out);
+    taken_before = words_accepted;
+    fork
+      begin
+        mbist_shift_run(1'b0, 1'b0);
+        zero_update = tap_update_cycle;
+        mbist_shift_run(1'b1, 1'b1);
+        tap_leave_update();
+      end
+      begin
+        wait (zero_update != 0);
+        repeat (RESTART_INPUT_CYCLES) @(posedge clk);
+        #(0.25 * period_ns);
+        run_segment(1, 1'b1);
+      end
+    join
+    rerun_update = tap_update_cycle;
+    $display("[%0t] restart in clear: run bit written 0 %0d cycles after the write of 1 and 1 again %0d cycles later",
+             $time, zero_update - first_update, rerun_update - zero_update);
+    if (words_accepted - taken_before != 16 || last_accept_cycle >= rerun_update) begin
+      error($sformatf("restart in clear: %0d words taken, the last %0d cycles after the write of 0, expected 16 before the write of 1",
+                      words_accepted - taken_before, last_accept_cycle - zero_update));
+    end
+    $display("[%0t] restart in clear: 16 words taken from %0d cycles after the write of 0", $time,
+             last_accept_cycle - 15 - zero_update);
+
+    restart_wait_done(rerun_update, stuck_address, "restart in clear");
+    mbist_write(1'b0);
+    void'(abandon_segment(1));
+
+    // Camera 0's packet of column 0 must hold an empty word in row 35
+    input_watch = 1'b1;
+    run_segment(2);
+    wait_packets(2, 20000);
+    input_watch = 1'b0;
+    $display("[%0t] restart in clear: new traffic from column 0 compared, %0d packets received", $time, packets_received);
+  endtask
+
+  // Case b: the run bit is written 1 while points flow to every camera, 0 five tck cycles later while the top still
+  // drains its point bus, and 1 again 12 tck cycles after that update. Camera 0 holds a packet on dep_tready with its
+  // input FIFO full behind it, so a padding word waits in the top for its credit, and every other camera has started
+  // a packet that waits behind the held one. The held packet is released at the write of 0, and the top takes the
+  // next segment's words between the two updates, points in column 0 of every camera and a marker for column 7 of
+  // camera 6. Each of them must go with the second test.
+  task automatic restart_in_drain(int stuck_address);
+    longint first_update;
+    longint zero_update;
+    longint rerun_update;
+    longint taken_before;
+    int stalled = 0;
+    int waited = 0;
+    bit out;
+
+    // Feed the held frame and the late words as one stream
+    feed_busy = 1'b1;
+    fork
+      begin
+        run_segment(3);
+        run_segment(4, 1'b1);
+        feed_busy = 1'b0;
+      end
+    join_none
+    wait (packet_open && packet_camera == 0 && packet_words >= 20);
+    core_edge();
+    dep_tready = 1'b0;
+    while (stalled < 100 && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+      stalled = (feed_padding && pt_tvalid && pt_tready === 1'b0) ? stalled + 1 : 0;
+    end
+    if (stalled < 100) begin
+      error("restart in drain: the stream did not stop at its padding behind camera 0's full FIFO");
+      finish_run();
+    end
+    taken_before = words_accepted;
+    $display("[%0t] restart in drain: dep_tready low at word %0d of camera 0's packet, the top holds padding", $time,
+             packet_words);
+
+    // Write 1, 0 and 1, releasing the held packet at the write of 0
+    mbist_write(1'b1);
+    first_update = tap_update_cycle;
+    repeat (RESTART_IDLE_TCK) tap_step(1'b0, 1'b0, out);
+    mbist_shift_run(1'b0, 1'b0);
+    zero_update = tap_update_cycle;
+    if (words_accepted != taken_before || !feed_padding) error("restart in drain: the top took words before the write of 0");
+    fork
+      begin
+        core_edge();
+        dep_tready = 1'b1;
+      end
+    join_none
+    mbist_shift_run(1'b1, 1'b1);
+    tap_leave_update();
+    rerun_update = tap_update_cycle;
+    $display("[%0t] restart in drain: run bit written 0 %0d cycles after the write of 1 and 1 again %0d cycles later",
+             $time, zero_update - first_update, rerun_update - zero_update);
+
+    // The case holds only if the top took every late word between the two updates
+    if (feed_busy || last_accept_cycle >= rerun_update) begin
+      error("restart in drain: the top had not taken every late word by the second write of 1");
+    end
+    $display("[%0t] restart in drain: %0d words taken between the updates, the last %0d cycles after the write of 0",
+             $time, words_accepted - taken_before, last_accept_cycle - zero_update);
+
+    restart_wait_done(rerun_update, stuck_address, "restart in drain");
+    mbist_write(1'b0);
+    void'(abandon_segment(4));
+    $display("[%0t] restart in drain: %0d packets received before the new traffic", $time, packets_received);
+
+    // Every camera from column 0, with none of the late words
+    input_watch = 1'b1;
+    run_segment(5);
+    wait_packets(5, 20000);
+    input_watch = 1'b0;
+    $display("[%0t] restart in drain: new traffic from column 0 compared in every camera, %0d packets received", $time,
+             packets_received);
+  endtask
+
+  task automatic test_drain_restart();
+    int stuck_address = -1;
+    if (!$value$plusargs("sram_stuck=%h", stuck_address)) error("drain_restart needs +sram_stuck=ADDRESS");
+    power_up();
+    load_case("drain_restart");
+    run_segment(0);
+    restart_in_clear(stuck_address);
+    restart_in_drain(stuck_address);
+  endtask
+
+  // Hold dep_tready low at random, changing it off the edge
+  bit ready_random = 1'b0;
+
+  task automatic start_random_ready();
+    ready_random = 1'b1;
+    fork
+      while (ready_random) begin
+        core_edge();
+        dep_tready = $urandom_range(0, 1) == 1;
+      end
+    join_none
+  endtask
+
+  task automatic stop_random_ready();
+    ready_random = 1'b0;
+    repeat (2) core_edge();
+    dep_tready = 1'b1;
+  endtask
+
+  // The frame end case: a memory test requested 200 cycles after the top has taken the last word that it can, with
+  // the next frame's points waiting in every partition for the slots of the old frame's last columns. The test must
+  // reach the last bit of MBIST_RESULT within the specification's limit.
+  task automatic frame_end_test(int segment, bit random_ready, string figure, output bit passed);
+    logic [7:0] status;
+    longint start;
+    longint taken_before;
+    longint cycles;
+    int lost;
+
+    passed = 1'b0;
+    run_segment(segment);
+    if (random_ready) start_random_ready();
+    taken_before = words_accepted;
+    feed_when_ready = 1'b1;
+    start_segment(segment + 1);
+    wait (words_accepted != taken_before);
+    while (cycle - last_accept_cycle < FRAME_END_WAIT) @(posedge clk);
+    feed_abort = 1'b1;
+    wait (!feed_busy);
+    feed_abort = 1'b0;
+    feed_when_ready = 1'b0;
+    $display("[%0t] frame end: the top took %0d words, %0d packets received", $time, words_accepted - taken_before,
+             packets_received);
+
+    // Reset the TAP, select MBIST_CTRL, write 1, poll until done and read the result
+    tap_idle();
+    tap_select(IR_MBIST_CTRL);
+    mbist_write(1'b1);
+    start = tap_update_cycle;
+    do begin
+      mbist_status(status);
+    end while (!status[2] && cycle - start < MBIST_LIMIT);
+    if (!status[2]) begin
+      error($sformatf("frame end: memory test not done %0d cycles after the run bit, MBIST_STATUS %b", cycle - start,
+                      status));
+    end else begin
+      if (status[3:0] != 4'b0100) error($sformatf("frame end: MBIST_STATUS %b at the end, expected done without fail", status));
+      mbist_check_result(1'b0, 0);
+      cycles = tap_mark_cycle - start;
+      $display("FIGURE %s %0d", figure, cycles);
+      if (cycles >= MBIST_LIMIT) error($sformatf("frame end: last result bit %0d cycles after the run bit", cycles));
+      else passed = 1'b1;
+    end
+    mbist_write(1'b0);
+    if (random_ready) stop_random_ready();
+    if (packet_open) error("frame end: a packet still open after the memory test");
+    lost = abandon_segment(segment + 1);
+    $display("[%0t] frame end: %0d packets received, %0d columns discarded", $time, packets_received, lost);
+  endtask
+
+  // New traffic after the frame end test, which a failed test leaves unplayed
+  task automatic frame_end_function(int segment, bit passed);
+    if (!passed) feed_abort = 1'b1;
+    run_segment(segment);
+    feed_abort = 1'b0;
+    if (passed) wait_packets(segment, 20000);
+    void'(abandon_segment(segment));
+    $display("[%0t] frame end: new traffic after the test, %0d packets received", $time, packets_received);
+  endtask
+
+  task automatic test_mbist_frame_end();
+    bit passed;
+    power_up();
+    load_case("mbist_frame_end");
+    frame_end_test(0, 1'b0, "mbist_frame_end_cycles", passed);
+    frame_end_function(2, passed);
+
+    // Reset, then the same with dep_tready low at random
+    core_reset_assert();
+    #(CORE_RESET_NS);
+    core_reset_release();
+    repeat (CLEAR_CYCLES + 50) @(posedge clk);
+    frame_end_test(3, 1'b1, "mbist_frame_end_random_cycles", passed);
+    frame_end_function(5, passed);
+  endtask
+
   task automatic test_precision();
     power_up();
     load_case("precision");
@@ -1787,6 +2110,8 @@ module lcp_top_tb;
       "drain": test_drain();
       "drain_abort": test_drain_abort();
       "drain_rerun": test_drain_rerun();
+      "drain_restart": test_drain_restart();
+      "mbist_frame_end": test_mbist_frame_end();
       "precision": test_precision();
       "resets": test_resets();
       "ring": test_ring();

@@ -21,12 +21,18 @@ module lcp_top_mbist (
     CONTROL_RUN
   } control_state_t;
 
+  // Cycles by which fail leads done and trails it in MBIST_STATUS. The bits cross into tck apart, bounded at 1 ns each,
+  // so the lead must exceed 1 ns and a tck period of 20 ns.
+  localparam int FAIL_LEAD = 32;
+
   control_state_t control_state;
   logic           run;
   logic [7:0]     done_captured;
   logic [7:0]     fail_captured;
   logic           all_done;
-  logic           all_done_delayed;
+  logic [5:0]     settle;
+  logic           settled;
+  logic           fail_held;
   logic [2:0]     idle_count;
 
   // Bring the run bit into clk
@@ -48,7 +54,7 @@ module lcp_top_mbist (
     end
   end
 
-  // Stop the ingress, drain the point bus, then start the partitions
+  // Stop the ingress and start the partitions, which discard what the point bus still delivers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       control_state <= CONTROL_IDLE;
@@ -61,17 +67,17 @@ module lcp_top_mbist (
           idle_count <= 3'd0;
           if (run) begin
             ingress_stop  <= 1'b1;
+            mbist_run     <= 8'hFF;
             control_state <= CONTROL_DRAIN;
           end
         end
 
-        // Require eight idle cycles, more than a word needs from the ingress
-        // register to the last bus stage. Start the partitions even when the
-        // run bit has been cleared, so that every drain ends with a clear.
+        // Hold the partitions' run bit until the bus has been idle for eight cycles, more than a word needs from the
+        // ingress register to the last bus stage, even when the run bit has been cleared. A partition discards every
+        // word that it has not admitted by the time its test starts or its run bit falls.
         CONTROL_DRAIN: begin
           idle_count <= bus_idle ? idle_count + 3'd1 : 3'd0;
           if (bus_idle && idle_count == 3'd7) begin
-            mbist_run     <= 8'hFF;
             control_state <= CONTROL_RUN;
           end
         end
@@ -87,19 +93,38 @@ module lcp_top_mbist (
     end
   end
 
-  // Report status with the fail flag settled a cycle ahead of done
+  // Count the fail flag's lead over done, up while every partition is done and down after
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      all_done         <= 1'b0;
-      all_done_delayed <= 1'b0;
-      mbist_status     <= 4'd0;
+      all_done  <= 1'b0;
+      settle    <= 6'd0;
+      fail_held <= 1'b0;
     end else begin
-      all_done         <= control_state == CONTROL_RUN && &done_captured;
-      all_done_delayed <= all_done;
-      mbist_status[0]  <= control_state == CONTROL_DRAIN;
-      mbist_status[1]  <= control_state == CONTROL_RUN && !all_done_delayed;
-      mbist_status[2]  <= all_done_delayed && all_done;
-      mbist_status[3]  <= all_done && |fail_captured;
+      all_done <= control_state == CONTROL_RUN && &done_captured;
+      if (all_done && !settled) begin
+        settle <= settle + 6'd1;
+      end else if (!all_done && settle != 6'd0) begin
+        settle <= settle - 6'd1;
+      end
+      if (all_done && |fail_captured) begin
+        fail_held <= 1'b1;
+      end else if (!all_done && settle == 6'd0) begin
+        fail_held <= 1'b0;
+      end
+    end
+  end
+
+  assign settled = settle == 6'(FAIL_LEAD);
+
+  // Report status
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mbist_status <= 4'd0;
+    end else begin
+      mbist_status[0] <= control_state == CONTROL_DRAIN;
+      mbist_status[1] <= control_state != CONTROL_IDLE && !(all_done && settled);
+      mbist_status[2] <= all_done && settled;
+      mbist_status[3] <= fail_held;
     end
   end
 
