@@ -280,13 +280,14 @@ $(TOP)/reports/final_routed.png: $(TOP)/final.odb $(FLOW_DIR)/lcp_top/routed_pic
 	$(OPENROAD) -threads $(THREADS) -gui -no_init -exit $(FLOW_DIR)/lcp_top/routed_picture.tcl 2>&1 \
 	| tee $(TOP)/logs/final_routed_picture.log
 
-# Write the top's views for chip integration, one corner a session
+# Write the top's views for chip integration, one corner a session, without the ports' driving cell
+TOP_VIEW_SDC := constraints/lcp_top/views.sdc
 $(TOP)/abstract.hash: $(TOP)/final.odb $(TOP)/final.spef $(TOP_SETUP) $(FLOW_DIR)/common/abstract.tcl FORCE
 	$(hash_inputs)
 
 $(TOP)/lcp_top.lef: $(TOP)/abstract.hash
-	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ss,FLOW_CORNERS=ss FLOW_DIR=$(FLOW_DIR))
-	$(call run_openroad,lcp_top,$(TOP_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ff,FLOW_CORNERS=ff FLOW_DIR=$(FLOW_DIR))
+	$(call run_openroad,lcp_top,$(TOP_VIEW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ss,FLOW_CORNERS=ss FLOW_DIR=$(FLOW_DIR))
+	$(call run_openroad,lcp_top,$(TOP_VIEW_SDC),$(FLOW_DIR)/common/abstract.tcl,abstract_ff,FLOW_CORNERS=ff FLOW_DIR=$(FLOW_DIR))
 
 $(TOP)/lcp_top_ss.lib $(TOP)/lcp_top_ff.lib: $(TOP)/lcp_top.lef
 

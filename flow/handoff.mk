@@ -66,7 +66,7 @@ $(CAM)/lcp_cam_%.lib: $(CAM)/final.odb $(CAM)/final.spef $(FLOW_DIR)/common/abst
 	$(call session,lcp_cam,constraints/lcp_cam/views.sdc,$(FLOW_DIR)/common/abstract.tcl,abstract_$*,FLOW_CORNERS=$*)
 
 $(TOP)/lcp_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(CAM)/lcp_cam_%.lib $(FLOW_DIR)/common/abstract.tcl
-	$(call session,lcp_top,constraints/lcp_top/func.sdc,$(FLOW_DIR)/common/abstract.tcl,abstract_$*,FLOW_CORNERS=$*)
+	$(call session,lcp_top,constraints/lcp_top/views.sdc,$(FLOW_DIR)/common/abstract.tcl,abstract_$*,FLOW_CORNERS=$*)
 
 # Copies of the final files, and views written from them. ASAP7 has one extraction rule set, so every corner takes
 # the same parasitics.

@@ -2,8 +2,11 @@
 
 source /opt/signoff/sdc.tcl
 
-# Drive and load every port alike
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive and load every port alike. The timing views are written without the driving cell, which
+# write_timing_model would count into every arc and into the clocks' insertion delays.
+if {![info exists port_drive] || $port_drive} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 2.0 [all_outputs]
 
 # Point stream
