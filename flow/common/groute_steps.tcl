@@ -27,7 +27,11 @@ set_propagated_clock [all_clocks]
 if {![info exists groute_repair] || $groute_repair} {
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design
+    if {[info exists groute_slew_margin_pct]} {
+        repair_design -slew_margin $groute_slew_margin_pct -cap_margin $groute_slew_margin_pct
+    } else {
+        repair_design
+    }
     repair_timing -setup -setup_margin 0 -repair_tns 100
     if {[info procs before_hold_repair] ne ""} {
         before_hold_repair
