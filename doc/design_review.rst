@@ -161,8 +161,9 @@ outline.
        a variant of the top bench's drain run with the abort during the drain.
      - minor
      - Fixed. The partition counts the words in its FIFO when its drain starts and admits only those during the drain.
-       A drain that ends without a test discards the ones still waiting, as a test start does, then clears the
-       window. Words that the top lets in after the write wait behind them and are taken after the clear.
+       A drain that ends without a test discards the words that were in the FIFO when the run bit fell and that the
+       drain did not admit, then clears the window. Words that the top lets in after the write wait behind them and
+       are taken after the clear.
      - top bench, ``+test=drain_abort``
 
    * - V1
@@ -204,8 +205,8 @@ outline.
        windows. At the end of the clear the partition took the run bit as its own test's, raised ``mbist_done`` and
        reported the fail flags of an earlier test, with no March run.
      - major
-     - Fixed. The partition records that its March ran to the end in this pass, and otherwise goes back to idle, where
-       a run bit at 1 starts a new drain and test.
+     - Fixed. The partition records that its March ran to the end and forgets it whenever the run bit is 0, and
+       otherwise goes back to idle, where a run bit at 1 starts a new drain and test.
      - top bench, ``+test=drain_rerun``
    * - V4
      - Eastward paths between trunk taps (bus stage K-1 to K, merge node K-1 to K, ``mbist_run`` to column 3) see

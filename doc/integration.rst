@@ -231,13 +231,17 @@ Test access
 Scan
 ~~~~
 
-Drive ``test_mode`` and ``scan_en`` high and clock ``clk`` and ``ring_clk`` in phase at 100 MHz to shift, then
-lower ``scan_en`` for capture. There are 32 chains, from ``scan_in[N]`` to ``scan_out[N]``, of 2,595 or 2,596 flops
-each with 36 lockup latches in all (run record *Top sign-off run and flat timing*). Every scan flop inverts the
-shifted bit, and the lockup latches do not, so a chain of ``L`` flops delivers a bit on ``scan_out`` after ``L``
-shift clocks, inverted when ``L`` is odd. The TAP and its test data registers are not on the chains.
+Drive ``test_mode`` and ``scan_en`` high and clock ``clk`` and ``ring_clk`` in phase at 100 MHz to shift, then lower
+``scan_en`` for capture. There are 32 chains, from ``scan_in[N]`` to ``scan_out[N]``, of 2,599 or 2,600 flops each
+(2,343 in the partition and 256 or 257 at the top), with 33 lockup latches at the top and one in each partition (the
+top of the present RTL at its scan stage, run record *Fourth routed partition*). Every scan flop inverts the shifted
+bit, and the lockup latches do not, so a chain of ``L`` flops delivers a bit on ``scan_out`` after ``L`` shift clocks,
+inverted when ``L`` is odd. The TAP and its test data registers are not on the chains.
 
-The chain definition file lists each chain and its elements in shift order, one line each, with ``#`` comments.
+The chain definition file is traced from the level's final database. After a title line and ``#`` comment lines that
+name the fields, each chain has a ``chain`` line, its ``segment`` lines, and a ``flop`` or ``latch`` line for each
+element in shift order. A segment is a run of neighbouring flops of one level or partition chain on one clock and
+edge. Positions count from the scan-in port, and inversions from the scan-in port to the element's output.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +249,20 @@ The chain definition file lists each chain and its elements in shift order, one 
    * - Line
      - Fields
    * - ``chain``
-     - index, scan-in port, scan-out port, flop count, lockup latch count
-   * - ``element`` (flop or latch)
-     - chain index, position, ``flop`` or ``latch``, instance, clock, x and y in um
-   * - ``element`` (partition)
-     - chain index, position, ``partition``, partition instance, partition chain
+     - index, scan-in port, scan-out port, then ``length``, ``latches`` and ``inversions``, each followed by its count
+   * - ``segment``
+     - chain, segment index, level (``lcp_top`` or ``lcp_cam``) or partition chain (``u_camK/J``), clock, edge
+       (``rise``), first and last flop position
+   * - ``flop``
+     - chain, position, instance, inversions
+   * - ``latch``
+     - chain, latch index, instance, clock, open phase (``low``), position of the flop before it, inversions, x and y
+       in um in the level that holds the latch
 
-At the top, the last element of chain ``4K + J`` is partition chain ``J`` of ``u_camK``, which the partition's own
-file defines.
+At the top, chain ``4K + J`` starts at ``scan_in[4K + J]`` with partition chain ``J`` of ``u_camK``, then passes the
+lockup latch at that partition's pin and the top segment (Interface, Scan). The top's file lists the
+partition's flops and latches under their names in the top (``u_camK/...``), and the ``latches`` count of a chain
+includes the partition's latches.
 
 TAP and memory test
 ~~~~~~~~~~~~~~~~~~~

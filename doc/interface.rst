@@ -254,7 +254,8 @@ The top sends a point to camera ``K`` when camera ``K`` is enabled and both of i
 8-bit signed coefficients of the top's ring registers and the point's ``x`` and ``y``. A point that goes to no camera
 is dropped and counted. A matrix word or a marker goes to the camera in its camera field, if enabled. A word leaves the
 ingress only when every destination partition has a credit for its input FIFO, so the order of words is kept at each
-partition. The top accepts one word a cycle while every destination has credit.
+partition. The top accepts one word a cycle while every destination has credit. A write to ``CAMERA_ENABLE`` or to
+an edge coefficient takes effect at one word of the stream, after the top takes the request and before it answers.
 
 Counting the edge that accepts a word as edge 0, the word waits in the port register at the west edge, is copied
 beside the half-plane products on edge 1 and is launched toward the partitions on edge 4, if every destination has a
@@ -298,12 +299,14 @@ word holds four 16-bit layers in units of 2 cm, nearest first: layer 0 in ``[15:
 Inserting depth ``d`` puts it behind every layer that is less than or equal to it, moves the layers behind it back by
 one and drops the last one. A depth that is behind all four layers changes nothing.
 
-Window judgement: the partition keeps ``m_last``, the column of the last marker that arrived before the point (0
-after ``rst_n``, after MBIST and after a marker for column 240). With ``b = max(m_last - 1, 0)``, a point of column
-``c < b`` or ``c >= b + 16`` is dropped and counted (``DROP_COUNT``). Every other point is accepted and is inserted
-exactly once, even when its slot still holds an older column that waits to be retired. Such a point waits in the
-replay queue, and while the queue is full no point enters the projection pipeline, so input slows down instead of
-dropping.
+Window judgement: the partition keeps ``m_last``, the highest column of the markers of the frame that arrived before
+the point (0 after ``rst_n``, after MBIST and after a marker for column 240). A marker that does not move past
+``m_last`` leaves it unchanged. With ``b = max(m_last - 1, 0)``, which is the next column to retire, a point of
+column ``c < b`` or ``c >= b + 16`` is dropped and counted (``DROP_COUNT``). Every other point is accepted and is
+inserted exactly once, even when its slot still holds an older column that waits to be retired. Such a point waits
+in the replay queue, and while the queue is full no point enters the projection pipeline, so input slows down
+instead of dropping. A point of column ``b`` can arrive while column ``b - 1``, whose filter reads it, is already
+retiring, so that retire may or may not see the point. The point itself is always inserted into its own column.
 
 Frames
 ~~~~~~
@@ -342,7 +345,10 @@ nothing. Markers for columns 241 to 255 are reserved, and retire through column 
 
 Each column takes the camera and slice of the marker that made it ready. Up to 16 such markers can wait for their
 columns to retire, which is always enough while every column receives points. If a seventeenth arrives (only a run
-of markers without points can do that), its columns take the camera and slice of the newest marker waiting.
+of markers without points can do that), its columns take the camera and slice of the newest marker waiting. A
+marker waits from the moment it takes effect until the last column that it made ready starts to retire. A marker
+that makes no column ready does not wait, and one with the camera and slice of the newest waiting marker joins it
+and takes no place of its own.
 
 For each pixel of the column the partition computes the output word from the raw words of the column and its two
 neighbours (before any filtering):
@@ -541,10 +547,10 @@ The top keeps a credit count for each partition's 16-entry input FIFO and sends 
 credit. After ``rst_n`` the count is zero. The partition pulses ``pt_credit`` once for each free entry: 16 pulses
 once its window is cleared, then one each time an entry leaves the FIFO.
 
-The partition keeps a count of credits for its merge buffer at the top (8 entries) and sends a word on
-``dep_valid`` only with a credit. The count is zero after ``rst_n``. The top holds ``dep_credit`` high for 8 cycles
-from the fourth cycle after its own reset release, then pulses it once each time an entry leaves the merge buffer. A partition
-counts credit pulses from the first cycle after its own reset release.
+The partition keeps a count of credits for its merge buffer at the top (8 entries) and sends a word on ``dep_valid``
+only with a credit. The count is zero after ``rst_n``. The top holds ``dep_credit`` high for 8 cycles from the fourth
+cycle after its own reset release, then pulses it once each time an entry leaves the merge buffer. A partition counts
+credit pulses from the first cycle after its own reset release.
 
 Register ring
 -------------
@@ -674,8 +680,14 @@ Partition registers (hops 1 to 8)
      - 0x00
      - read and write, no effect
 
-A read of any other address answers status 2 and data 0. Registers return to their reset values on ``rst_n``, not
-on ``ring_rst_n``.
+A write to ``FG_THRESHOLD`` or ``FILL_MIN`` applies from the next pixel that the retire engine computes, so a column
+that retires meanwhile can mix the old and new values, and ``FG_THRESHOLD`` its half-written value between its two
+byte writes.
+
+At either level, a read or write of any other address answers status 2, and a write to a read-only register answers
+status 0. Neither changes a register. The two bytes of ``UNROUTED_COUNT``, ``DROP_COUNT`` and ``CULL_COUNT`` are
+read by separate accesses and are not latched together, so read a counter at rest. Registers return to their reset
+values on ``rst_n``, not on ``ring_rst_n``.
 
 TAP
 ---
@@ -786,21 +798,24 @@ MBIST_STATUS
      - the top holds ``pt_tready`` low and drains its point bus
    * - ``[1]``
      - running
-     - the partitions have been started and not all of them are done, their own drain included
+     - the partitions have been started and done is not yet set
    * - ``[2]``
      - done
      - every partition has run March C- and cleared its window
    * - ``[3]``
      - fail
-     - some SRAM failed. It rises one ``clk`` cycle before done and stays with it.
+     - some SRAM failed. It rises 31 ``clk`` cycles before done and falls more than 31 cycles after it.
    * - ``[7:4]``
      -
      - 0
 
 The status is made in the ``clk`` domain, and each bit passes its own two-flop synchronizer into ``tck`` before
-Capture-DR samples it, so a capture shows the state of about two ``tck`` periods earlier. Because fail rises ahead
-of done, a capture that shows done also shows its fail flag. All four bits return to 0 after the run bit is
-written 0.
+Capture-DR samples it, so a capture shows the state of about two ``tck`` periods earlier. Bits that change on the
+same ``clk`` edge can be captured apart, so a capture during such a change can show any mix of their old and new
+values: 0001 or 0010 as the test starts (draining and running rise together), and 1110 or 1000 as done rises and
+running falls. The lead and lag of fail around done exceed the 1 ns bound on each bit's crossing plus a ``tck``
+period, so a capture that shows done also shows its fail flag. All four bits return to 0 after the run bit is written
+0 and any drain of the top has ended.
 
 MBIST_RESULT
 ~~~~~~~~~~~~
@@ -889,17 +904,19 @@ cleared when the next test starts and by ``rst_n``.
 TDO timing
 ~~~~~~~~~~
 
-TDO changes on the falling edge of ``tck``. It carries the register's bit in Shift-IR and Shift-DR and is driven low
-in every other state, because the top has no TDO enable. The 10 ns budget on ``tdo`` is read as half the period on
-each side: the TAP has until the next rising edge, and the tester strobes within the following 10 ns. The
-constraints give ``tdo`` its 10 ns against the falling edge one period after launch.
+TDO carries the register's bit in Shift-IR and Shift-DR and is driven low in every other state, because the top has no
+TDO enable. It changes only on a falling edge of ``tck``, so after ``trst_n`` it is low from the first falling edge. The
+10 ns budget on ``tdo`` is read as half the period on each side: the TAP has until the next rising edge, and the tester
+strobes within the following 10 ns. The constraints give ``tdo`` its 10 ns against the falling edge one period after
+launch.
 
 Running the memory test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The table gives the ``tck`` cycles that start a memory test, wait for it and read the results. Every step ends in
-Run-Test/Idle, and every step after the first starts there. TMS and TDI are listed one bit a ``tck`` cycle, first bit first, with ``x`` for
-a TDI bit that is not used. Both are sampled on the rising edge, and TDO is valid from the falling edge before it.
+Run-Test/Idle, and every step after the first starts there. TMS and TDI are listed one bit a ``tck`` cycle, first bit
+first, with ``x`` for a TDI bit that is not used. Both are sampled on the rising edge, and TDO is valid from the falling
+edge before it.
 
 .. list-table::
    :header-rows: 1
@@ -957,28 +974,33 @@ MBIST
 
 Writing 1 to the run bit of ``MBIST_CTRL`` starts a memory test of all 64 SRAMs:
 
-1. Drain. The top stops accepting input (``pt_tready`` low) and delivers the words already on the point bus. Each
-   partition then inserts every point in flight and finishes any packet that it has started. Columns not yet retired
-   are discarded. ``MBIST_STATUS`` shows draining while the top drains its point bus, and running from the moment
-   the partitions are started, which includes their own drain.
+1. Drain. The top stops accepting input (``pt_tready`` low), starts the partitions at once and delivers the words
+   still on its point bus. Each partition inserts every point in flight and finishes any packet that it has
+   started. Columns not yet retired are discarded. ``MBIST_STATUS`` shows draining until the point bus has been
+   idle for 8 cycles, and running from the start.
 2. Run. Each partition runs March C- on its eight SRAMs in parallel, with all-zero and all-one words, 10 operations an
    address, about 2,600 cycles. The collar select changes only while both of its sides hold ``ce_in`` low for two
    cycles before and after.
 3. Clear. Each partition clears its window and raises ``mbist_done``. ``MBIST_STATUS`` shows done and the fail flag.
 
-Points that are still waiting for a slot held by an unretired column when the drain ends are discarded with that
-column. A word at the head of a partition's input FIFO that waits for a free replay or marker entry does not hold up
-the drain, since retire starts no column until the test ends. When the test starts, the partition discards the points
-and markers still in its FIFO and returns their credits. Matrix words among them are loaded. Writing 0 to the run bit
-returns the design to functional operation, with ``m_last`` at 0 and the credits as they were. ``trst_n`` or a write
-of 0 during a test stops the engines at once, and the partitions clear their windows before they accept points again.
-A write of 0 while the partitions still drain ends the drain without a test. Each partition admits only the words that
-were in its FIFO when it saw the run bit, discards those still waiting when its drain ends (matrix words among them
-still load, and every discarded word returns its credit), clears its window and then takes the words that arrived
-after the write, with ``m_last`` at 0. A write of 1 that follows before a partition has finished this clear starts a
-new drain and a full test once the clear ends, and ``mbist_done`` rises only after a March that ran to its end. From
-the Update-DR of the run bit to the last bit of ``MBIST_RESULT`` at ``tdo`` takes about 15,000 core cycles with
-``dep_tready`` high, against the specification's limit of 50,000.
+A partition's drain admits only the words that were in its input FIFO when it saw the run bit. Points that are
+still waiting for a slot held by an unretired column when the drain ends are discarded with that column. A word at
+the head of the FIFO that waits for a free replay or marker entry does not hold up the drain, since retire starts no
+column until the test ends. From the start of its test until it sees the run bit fall, the partition discards every
+point and marker that reaches the head of its FIFO and returns its credit, so the words that the point bus still
+delivers go with the window. Matrix words among them are loaded. Writing 0 to the run bit returns the design to
+functional operation, with ``m_last`` at 0 and the credits as they were. ``trst_n`` or a write of 0 during a test
+stops the engines at once, and the partitions clear their windows before they accept points again.
+
+A write of 0 while the top still drains its point bus lets that drain finish, with draining set and ``pt_tready`` low
+until the bus has been idle for 8 cycles. The partitions' run bit falls only then. A partition that sees the run bit
+fall during its own drain ends the drain without a test. It discards the words that were in its FIFO when the run bit
+fell and that its drain did not admit (matrix words among them still load, and every discarded word returns its
+credit), clears its window and then takes the words that arrived after the write, with ``m_last`` at 0. A write of 1
+that follows before a partition has finished this clear starts a new drain and a full test once the clear ends. A run
+bit of 0 at any time after a March has ended cancels that March's result, so ``mbist_done`` rises only after a March
+that ran to its end since the last write of 1. From the Update-DR of the run bit to the last bit of ``MBIST_RESULT``
+at ``tdo`` takes about 15,000 core cycles with ``dep_tready`` high, against the specification's limit of 50,000.
 
 Scan
 ----
