@@ -33,6 +33,11 @@ if {![info exists groute_repair] || $groute_repair} {
         repair_design
     }
     repair_timing -setup -setup_margin 0 -repair_tns 100
+
+    # Repair slew again where setup repair took buffers out
+    if {[info exists groute_slew_margin_pct]} {
+        repair_design -slew_margin $groute_slew_margin_pct -cap_margin $groute_slew_margin_pct
+    }
     if {[info procs before_hold_repair] ne ""} {
         before_hold_repair
     }
