@@ -33,11 +33,6 @@ if {![info exists groute_repair] || $groute_repair} {
         repair_design
     }
     repair_timing -setup -setup_margin 0 -repair_tns 100
-
-    # Repair slew again where setup repair took buffers out
-    if {[info exists groute_slew_margin_pct]} {
-        repair_design -slew_margin $groute_slew_margin_pct -cap_margin $groute_slew_margin_pct
-    }
     if {[info procs before_hold_repair] ne ""} {
         before_hold_repair
     }
@@ -46,6 +41,15 @@ if {![info exists groute_repair] || $groute_repair} {
     }
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/groute_congestion_repair.rpt
+
+    # Repair slew once more on the final global route, which can take a longer path than the repair saw
+    if {[info exists groute_slew_margin_pct]} {
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+        repair_design -slew_margin $groute_slew_margin_pct -cap_margin $groute_slew_margin_pct
+        detailed_placement
+        global_route -end_incremental
+    }
 }
 global_connect
 

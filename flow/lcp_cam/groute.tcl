@@ -6,7 +6,7 @@ load_stage cts
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use $dont_use_cells
 
-# Repair slew with a 15% margin, before and after setup repair. The change order can only swap thresholds without
+# Repair slew with a 15% margin, and again on the final global route. The change order can only swap thresholds without
 # routing the block again (detailed routing stops on pins without access point, DRT-1231), and a 93-load net at 323 ps
 # here read 370 ps after detailed routing against the 320 ps limit.
 set groute_slew_margin_pct 15
