@@ -388,6 +388,46 @@ estimates.
      - 0 router violations after 8 rounds; signoff ``lvs`` passes
      - 672.9 x 400.1 um die
      - top_regions.rst
+   * - fourth partition, RTL of b9d4e81, first attempt
+     - lcp_cam
+     - detailed routing; change order stopped in detailed routing (DRT-1231, three times)
+     - +0.9 (flow's extraction)
+     - 0
+     - -1.7 with the ports' extra 10 ps
+     - 0
+     - 0 router violations before the change order
+     - 146.232 x 190.080 um die
+     - fourth_partition.rst
+   * - fourth partition, slew repaired with a 15% margin on the final global route (1 threshold swap)
+     - lcp_cam
+     - full sign-off, 27 checks pass, ``ir`` fails
+     - +10.7
+     - 0
+     - +6.5
+     - 0
+     - signoff ``drc`` and ``lvs`` pass
+     - 146.232 x 190.080 um die, 52.7%
+     - fourth_partition.rst
+   * - top of the RTL of 1582405 on the partition's clock-tree views
+     - lcp_top
+     - global route
+     - -185.2 (``scan_out`` under the flow's budget)
+     - -2,039.7
+     - +1.8
+     - not read
+     - not routed
+     - 672.9 x 400.1 um die
+     - fourth_partition.rst
+   * - top of the RTL of 1582405 on the fourth partition's final views
+     - lcp_top
+     - global route and its hold session (808 hold buffers)
+     - -200.2 (``scan_out`` under the flow's budget)
+     - -2,954.3
+     - +1.4
+     - 791
+     - not routed
+     - 672.9 x 400.1 um die
+     - fourth_partition.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
 ``lcp_top_place.png`` and ``lcp_top_final.png`` (run 31's routed top), copied by ``make runs-pictures``.
