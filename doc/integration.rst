@@ -128,8 +128,8 @@ The table gives that mean arrival, the insertion delay at the ports, at each cor
 
 The top's figures come from the sign-off of run 26 (``signoff --only timing,layout`` on its routed top, run record
 *Top regions, trunks and global routing*, runs 26 and 27), in the ``func`` mode, and its ``clk`` spread misses the
-sign-off limit of 50 ps at SS on one register. The partition's figures come from the release run of the signed-off
-partition, rest on the SRAM's typical-only view and are estimates. The partition's Liberty views also carry the
+sign-off limit of 50 ps at SS on one register. The partition's figures come from the release run of its third pass
+(RTL of 2e2b0c5), rest on the SRAM's typical-only view and are estimates. The partition's Liberty views also carry the
 spread of its whole tree as clock tree path attributes.
 
 Resets
@@ -280,9 +280,9 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels under ``build/handoff/LEVEL``, and ``make handoff-cam`` those of
-the partition alone. The top's views have not been written yet, since the top has no routed database. The
-partition's 16 files were written by ``make handoff-cam`` from its third routed pass after the change order, the
-database that passes sign-off (``runs/third_partition.rst``).
+the partition alone. The top's views have not been written yet, since the top of the present RTL has not been
+routed. The partition's 15 files were written by ``make handoff-cam`` from its fourth routed pass after the change
+order, whose sign-off fails ``ir`` only (``runs/fourth_partition.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +348,11 @@ an estimate.
 Not signed off
 --------------
 
-The partition, ``lcp_cam``, is signed off (SIGNOFF PASS, and the release bars pass on the same database). The top has
-not passed a whole sign-off run. The open items stand in ``signoff/pending`` with their figures, and that list is the
-one to read. In short, on runs 29 to 31, the latest routed tops (the final stage starts from a change order on the
-routed database; outline, pins and bumps as run 26's):
+Neither level is signed off on the present RTL. The partition's fourth pass passes every sign-off check but ``ir``
+(VDD 0.50% and VSS 0.56% against 0.4%, at one clock buffer beside an SRAM halo), and the top of the present RTL has
+not been routed. The open items stand in ``signoff/pending`` with their figures, and that list is the one to read.
+In short, on runs 29 to 31, the latest routed tops, all on the RTL of commit 2e2b0c5 (the final stage starts from a
+change order on the routed database; outline, pins and bumps as run 26's):
 
 * Run 31 meets setup and removal in every mode, but ``slack`` is open: hold -2.1 ps at FF on 3 scan hops inside
   merge node 3. Its route is clean and ``lvs``, ``gatesim`` and the logic group pass; ``layout`` and ``drc`` were not
