@@ -663,6 +663,33 @@ def mbist_case():
     return case
 
 
+def mbist_abort_case():
+    """A memory test stopped midway through the March, with a new frame for every camera right behind the write of 0.
+
+    The case follows the mbist case in the same run, which enables only cameras 0 and 4 and leaves their windows
+    at column 3. So it enables every camera and loads every matrix, and the aborted test clears every window. Each
+    camera has a wide wedge, which sends each point to its own camera and one neighbour, so all eight input FIFOs
+    fill while the partitions clear their windows.
+    """
+    case = TopCase("mbist_abort", seed=32)
+    case.ring_write(0, 0x01, 0xFF)
+    for camera in range(lcp.CAMERAS):
+        for edge, (a, b) in enumerate(edge_coefficients(camera, 40, 40)):
+            case.ring_write(0, 0x10 + 4 * camera + 2 * edge, a & 0xFF)
+            case.ring_write(0, 0x11 + 4 * camera + 2 * edge, b & 0xFF)
+        case.load_matrix(camera)
+    case.end_segment(EVENT_WINDOW_CLEAR)
+
+    # Send three columns to every camera from column 0, each point to two cameras
+    first = len(case.words)
+    short_traffic(case, range(lcp.CAMERAS))
+    for word in case.words[first:]:
+        if lcp.word_kind(word) == lcp.KIND_POINT:
+            assert bin(case.top.route(word)).count("1") == 2
+    case.end_segment()
+    return case
+
+
 def tap_case():
     """Function before and after each aborted memory test."""
     case = TopCase("tap", seed=23)
@@ -1025,8 +1052,8 @@ def mbist_frame_end_case():
     return case
 
 
-CASES = (ingress_case, mbist_case, tap_case, drain_case, drain_abort_case, drain_rerun_case, precision_case, resets_case,
-         ring_case, drain_restart_case, mbist_frame_end_case)
+CASES = (ingress_case, mbist_case, mbist_abort_case, tap_case, drain_case, drain_abort_case, drain_rerun_case,
+         precision_case, resets_case, ring_case, drain_restart_case, mbist_frame_end_case)
 
 
 def main():

@@ -996,6 +996,75 @@ module lcp_top_tb;
     run_segment(4);
     wait_packets(4, 20000);
     $display("[%0t] mbist: function after the second test", $time);
+
+    // Stop a third test midway through the March, with a new frame waiting at the port
+    mbist_abort_march();
+  endtask
+
+  // Write 0 midway through the March with a new frame for every camera waiting at pt_tdata. The top takes the frame
+  // as soon as its run bit falls, so the words reach the partitions while they stop and clear their windows, and
+  // each partition must keep every one of them.
+  task automatic mbist_abort_march();
+    logic [7:0] status;
+    longint first_update;
+    longint zero_update;
+    longint first_taken = -1;
+    longint taken_before;
+    int shift_cycles;
+    bit out;
+
+    load_case("mbist_abort");
+    run_segment(0);
+
+    // Request the test, then present the new frame, which the top must hold until the run bit falls
+    mbist_write(1'b1);
+    first_update = tap_update_cycle;
+    mbist_status(status);
+    if (status[3:0] != 4'b0010) begin
+      error($sformatf("MBIST_STATUS %b %0d cycles after the write of 1, expected running", status,
+                      tap_capture_cycle - first_update));
+    end
+    tap_select(IR_MBIST_CTRL);
+    taken_before = words_accepted;
+    start_segment(1);
+
+    // Write 0 half a March after the write of 1, and watch the first new words through the window clear
+    shift_cycles = int'(13.0 * TCK_PERIOD / period_ns);
+    while (cycle + shift_cycles < first_update + MARCH_CYCLES / 2) tap_step(1'b0, 1'b0, out);
+    mbist_shift_run(1'b0, 1'b0);
+    zero_update = tap_update_cycle;
+    if (words_accepted != taken_before) begin
+      error($sformatf("the top took %0d words during the memory test", words_accepted - taken_before));
+    end
+    fork
+      tap_leave_update();
+      while (cycle - zero_update < CLEAR_CYCLES) begin
+        core_edge();
+        if (first_taken < 0 && words_accepted != taken_before) first_taken = last_accept_cycle;
+      end
+    join
+
+    // The case holds only if the words reach the partitions well before their clear ends
+    if (first_taken < 0) begin
+      error($sformatf("the top took no new word within %0d cycles of the write of 0", CLEAR_CYCLES));
+    end else if (first_taken - zero_update > CLEAR_CYCLES / 2) begin
+      error($sformatf("the top took the first new word %0d cycles after the write of 0, not within %0d",
+                      first_taken - zero_update, CLEAR_CYCLES / 2));
+    end
+    $display("[%0t] mbist: run bit written 0 %0d cycles after the write of 1, first new word taken %0d cycles later",
+             $time, zero_update - first_update, first_taken - zero_update);
+    $display("[%0t] mbist: %0d new words taken within %0d cycles of the write of 0", $time,
+             words_accepted - taken_before, CLEAR_CYCLES);
+
+    // Every camera's new columns must match the model on a cleared window
+    input_watch = 1'b1;
+    wait_feeder(20000);
+    wait_packets(1, 20000);
+    input_watch = 1'b0;
+    mbist_status(status);
+    if (status[1:0] != 2'b00) error($sformatf("MBIST_STATUS %b after the new frame, expected the engines stopped", status));
+    $display("[%0t] mbist: new frame after the abort compared in every camera, %0d packets received, MBIST_STATUS %b",
+             $time, packets_received, status);
   endtask
 
   task automatic test_mbist_fault();
