@@ -71,7 +71,11 @@ Flow figures
      - 1 threshold swap; final setup +10.7 ps, hold +6.5 ps
 
 The project's checks on the final database: ``check-scan-chains`` (2,343 flops in each of the four chains, worst hop
-14.9 um, one lockup latch), ``check-utilization`` (52.7%) and ``check-slvt-share`` (12.1%), all PASS.
+14.9 um, one lockup latch), ``check-utilization`` (52.7%) and ``check-slvt-share`` (12.1%), all PASS. The partition
+half of ``check-scan-shift`` on the final netlist and the chain definitions that ``make handoff-cam`` traced from it
+probed 9,372 flops, none misplaced (SCAN SHIFT PASS). ``make check-reset-x`` found 0 of the partition's 7 control
+outputs unknown after reset, and failed as a whole because the top has no final netlist. ``make check-latency`` on the
+RTL: 22 cycles (top 8, partition 14) against 24, PASS.
 
 Top at its scan stage
 ---------------------
