@@ -20,6 +20,74 @@ set port_hold_extra_ps 10
 set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_extra_ps \
     [get_ports {pt_valid pt_data[*] dep_credit mbist_run scan_in[*]}]
 
+# Mend hold misses with threshold swaps before hold repair. A swap keeps the wiring, and a hold buffer sends the block
+# back through detailed routing, which on the fifth pass stopped on a pin without access point (DRT-1231) at a line
+# buffer flop that the change did not touch, in each of three passes over the whole block. The one miss there was
+# mbist_run into u_mbist.run at -2.6 ps under the ports' extra, through an L-flavour input buffer. Each cell on a
+# failing path, from the start, takes the slowest flavour (R) while every setup path through it keeps the setup
+# margin at SS, until the endpoint meets hold.
+proc hold_swap_target {master} {
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $master] || ![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} target]} {
+        return ""
+    }
+    foreach pattern $::dont_use_cells {
+        if {[string match $pattern $target]} {
+            return ""
+        }
+    }
+    set lib_cells [get_lib_cells -quiet */$target]
+    if {[llength $lib_cells] == 0} {
+        return ""
+    }
+    return [lindex $lib_cells 0]
+}
+proc endpoint_hold_slack {pin} {
+    set path_ends [find_timing_paths -path_delay min -corner ff -to $pin]
+    if {[llength $path_ends] == 0} {
+        return ""
+    }
+    return [get_property [lindex $path_ends 0] slack]
+}
+proc before_hold_repair {} {
+    set swaps 0
+    set path_ends [find_timing_paths -path_delay min -corner ff -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max $::eco_hold_margin_ps]
+    foreach path_end $path_ends {
+        set points [get_property $path_end points]
+        set endpoint [get_property [lindex $points end] pin]
+        foreach point $points {
+            set slack [endpoint_hold_slack $endpoint]
+            if {$slack eq "" || $slack >= $::eco_hold_margin_ps} {
+                break
+            }
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            set target [hold_swap_target $master]
+            if {$target eq ""} {
+                continue
+            }
+            replace_cell $cell $target
+            set setup_ends [find_timing_paths -path_delay max -corner ss -through $pin]
+            set setup_slack [expr {[llength $setup_ends] ? [get_property [lindex $setup_ends 0] slack] : 1e9}]
+            if {$setup_slack < $::eco_setup_margin_ps} {
+                replace_cell $cell [lindex [get_lib_cells */$master] 0]
+                continue
+            }
+            incr swaps
+            puts [format "flow: %s %s -> %s for hold at %s, setup through it %.1f ps" [get_full_name $cell] $master \
+                [get_name $target] [get_full_name $endpoint] $setup_slack]
+        }
+        set slack [endpoint_hold_slack $endpoint]
+        if {$slack ne ""} {
+            puts [format "flow: hold at %s %.1f ps after swaps" [get_full_name $endpoint] $slack]
+        }
+    }
+    puts "flow: $swaps threshold swaps for hold"
+}
+
 # Route on a fixed thread count, so that the change order repeats exactly
 set_thread_count 8
 source $flow_dir/common/eco_steps.tcl
