@@ -233,8 +233,9 @@ Scan
 
 Drive ``test_mode`` and ``scan_en`` high and clock ``clk`` and ``ring_clk`` in phase at 100 MHz to shift, then lower
 ``scan_en`` for capture. There are 32 chains, from ``scan_in[N]`` to ``scan_out[N]``, of 2,599 or 2,600 flops each
-(2,343 in the partition and 256 or 257 at the top), with 33 lockup latches at the top and one in each partition (the
-top of the present RTL at its scan stage, run record *Fourth routed partition*). Every scan flop inverts the shifted
+(2,343 in the partition and 256 or 257 at the top), with 33 lockup latches at the top and three in each partition
+(run 32's routed top and the fifth partition pass, run records *Top of the present RTL, run 32* and *Fifth routed
+partition*; stitching places the partition's latches, so their count can change with its placement). Every scan flop inverts the shifted
 bit, and the lockup latches do not, so a chain of ``L`` flops delivers a bit on ``scan_out`` after ``L`` shift clocks,
 inverted when ``L`` is odd. The TAP and its test data registers are not on the chains.
 
@@ -280,9 +281,9 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels under ``build/handoff/LEVEL``, and ``make handoff-cam`` those of
-the partition alone. The top's views have not been written yet, since the top of the present RTL has not been
-routed. The partition's 15 files were written by ``make handoff-cam`` from its fourth routed pass after the change
-order, whose sign-off fails ``ir`` only (``runs/fourth_partition.rst``).
+the partition alone. The partition's 15 files were written by ``make handoff-cam`` from its fifth routed pass after
+the change order, which gives SIGNOFF PASS (``runs/fifth_partition.rst``). The top's views have not been written:
+the one routed top of the present RTL (run 32) is not signed off and was built on the fourth pass's views.
 
 .. list-table::
    :header-rows: 1
@@ -348,21 +349,22 @@ an estimate.
 Not signed off
 --------------
 
-Neither level is signed off on the present RTL. The partition's fourth pass passes every sign-off check but ``ir``
-(VDD 0.50% and VSS 0.56% against 0.4%, at one clock buffer beside an SRAM halo), and the top of the present RTL has
-not been routed. The open items stand in ``signoff/pending`` with their figures, and that list is the one to read.
-In short, on runs 29 to 31, the latest routed tops, all on the RTL of commit 2e2b0c5 (the final stage starts from a
-change order on the routed database; outline, pins and bumps as run 26's):
+The partition is signed off on the present RTL (fifth pass, SIGNOFF PASS); the top is not. The open items stand in
+``signoff/pending`` with their figures, and that list is the one to read. In short, on run 32, the one routed top of
+the present RTL (on the fourth partition pass's views; the final stage starts from a change order on the routed
+database; outline, pins and bumps as run 26's):
 
-* Run 31 meets setup and removal in every mode, but ``slack`` is open: hold -2.1 ps at FF on 3 scan hops inside
-  merge node 3. Its route is clean and ``lvs``, ``gatesim`` and the logic group pass; ``layout`` and ``drc`` were not
-  run on it. On run 29 ``routing``, ``lvs``, ``drc``, ``ir``, ``gatesim`` and the other layout checks pass (hold
-  -3.9 ps, removal -2.5 ps at FF there).
-* ``clocks`` passes on runs 29 to 31: the ``clk`` port registers lie within 43.5 ps of their mean at SS on run 31,
-  and the worst clock slew is 53.5 ps at TT.
-* ``electrical``: 8 pins over the slew limit at SS on run 31 (column 3's east strip clock leaves' inputs, worst 0.371
-  ns at FF, and one inverter's net); 26 on run 29.
-* Flat timing across both levels fails on run 29 in every mode, on port paths whose budget the flat session counts
-  from a partition register.
+* ``slack``: setup -103.2 ps at SS in ``func`` and ``mbist`` on ``pt_tvalid`` into the ingress skid registers,
+  through two hold buffers of the change order; hold -9.0 ps at FF on scan hops in merge node 3. Run 31 on the RTL
+  of 2e2b0c5 met setup and read hold -2.1 ps at FF.
+* ``clocks``: port skew passes; clock slew 65.1 ps at TT at one clock pin behind a second clock gate in merge node 3
+  (limit 60).
+* ``electrical``: 18 pins over the slew limit at SS (column 3's east strip clock leaves' inputs, worst 0.400 ns at
+  FF); 8 on run 31.
+* Its route is clean; ``lvs``, the logic group and the constraint checks pass. ``drc`` and the function group were
+  not run on it.
+* Flat timing across both levels, with the fifth partition pass's netlist and sign-off's extraction of both levels,
+  fails in 6 of 8 sessions: setup -175.4 ps at SS in ``func`` and ``mbist`` on the same ``pt_tvalid`` paths, and
+  hold -9.0 ps at FF in every mode on the same scan hops.
 * ``scan_in`` enters each partition without a lockup latch (design review row V2), repaired as port hold; met on
   run 29.

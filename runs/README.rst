@@ -428,6 +428,27 @@ estimates.
      - not routed
      - 672.9 x 400.1 um die
      - fourth_partition.rst
+   * - fifth partition, rail-end keep-outs beside the SRAMs, hold mended by threshold swaps (7 swaps)
+     - lcp_cam
+     - full sign-off, SIGNOFF PASS
+     - +12.5
+     - 0
+     - +2.6
+     - 0
+     - signoff ``drc`` and ``lvs`` pass
+     - 146.232 x 190.080 um die, 52.7%
+     - fifth_partition.rst
+   * - run 32, top of the RTL of 1582405 on the fourth partition's views, change order and its routing
+     - lcp_top
+     - final and GDS, sign-off in parts
+     - -103.2 (``pt_tvalid`` through the change order's hold buffers)
+     - -2,125 (47 endpoints, sign-off's sum)
+     - -9.0
+     - 791 on the global route, resolved by detailed routing
+     - 0 router violations, signoff ``lvs`` passes, ``drc`` not run
+     - 672.9 x 400.1 um die
+     - top_run32.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
-``lcp_top_place.png`` and ``lcp_top_final.png`` (run 31's routed top), copied by ``make runs-pictures``.
+``lcp_top_place.png`` and ``lcp_top_final.png`` (run 32's routed top), copied by ``make runs-pictures``, and
+``lcp_cam_final.png`` (the fifth partition pass).

@@ -117,4 +117,8 @@ The first sign-off run of this pass read the same figures and failed ``ir`` only
 nothing fails.
 
 Project checks on the final database: ``check-scan-chains`` (2,343 flops in each of the four chains, worst hop
-15.3 um, 3 lockup latches), ``check-utilization`` (52.7%) and ``check-slvt-share`` (12.1%), all PASS.
+15.3 um, 3 lockup latches), ``check-utilization`` (52.7%) and ``check-slvt-share`` (12.1%), all PASS. ``make
+handoff-cam`` wrote the 15 hand-off files from this pass. The partition half of ``check-scan-shift`` on the final
+netlist and the chain definitions traced from it probed 9,372 flops, none misplaced. ``make check-reset-x`` found 0
+of the partition's 7 control outputs unknown after reset, and ``make check-mbist-sim`` passed with eight copies of
+this pass's netlist under run 32's top (``runs/top_run32.rst``).
