@@ -2,8 +2,10 @@ Fifth routed partition
 ======================
 
 The partition was laid out again from placement (``make final-cam gds-cam abstract-cam``, 8 threads) on the RTL of
-commit b9d4e81, the same netlist as the fourth pass (``runs/fourth_partition.rst``), with the flow of commit 135ceef.
-Synthesis, floorplan and power grid were not run again: their inputs' content is unchanged. Timing figures rest on
+commit b9d4e81, the same netlist as the fourth pass (``runs/fourth_partition.rst``), with the flow of commit 135ceef
+(the next flow commit rewrites only comments of ``flow/lcp_cam/place.tcl`` and ``flow/lcp_cam/eco.tcl``, so a rebuild
+runs the pass again from placement; it was not run again). Synthesis, floorplan and power grid were not run again:
+their inputs' content is unchanged. Timing figures rest on
 the SRAM's typical-only view and are estimates.
 
 Rail-end keep-outs

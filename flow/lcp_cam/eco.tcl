@@ -20,12 +20,10 @@ set port_hold_extra_ps 10
 set_input_delay {*}[at_mean_arrival clk] -min -$port_hold_extra_ps \
     [get_ports {pt_valid pt_data[*] dep_credit mbist_run scan_in[*]}]
 
-# Mend hold misses with threshold swaps before hold repair. A swap keeps the wiring, and a hold buffer sends the block
-# back through detailed routing, which on the fifth pass stopped on a pin without access point (DRT-1231) at a line
-# buffer flop that the change did not touch, in each of three passes over the whole block. The one miss there was
-# mbist_run into u_mbist.run at -2.6 ps under the ports' extra, through an L-flavour input buffer. Each cell on a
-# failing path, from the start, takes the slowest flavour (R) while every setup path through it keeps the setup
-# margin at SS, until the endpoint meets hold.
+# Mend hold misses with threshold swaps before hold repair. A swap keeps the wiring, while a hold buffer sends the block
+# back through detailed routing, which stops on pins without access point (DRT-1231) at line buffer flops that the
+# change did not touch. Each cell on a failing path, from the start, takes the slowest flavour (R) while every setup
+# path through it keeps the setup margin at SS, until the endpoint meets hold.
 proc hold_swap_target {master} {
     if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $master] || ![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} target]} {
         return ""

@@ -8,11 +8,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_dont_use $dont_use_cells
 
 # Keep cells off the rail ends beside the SRAMs. A row cut by an SRAM halo ends up to 2.6 um past its last M2 to M5
-# via, where the M5 straps fall inside the halo; a cell there draws its current along the whole overhang, and the
-# fourth pass's static drop of 0.56% (limit 0.4%) stood at a clock buffer 1.9 um past that via. A cell at the end of an
-# overhang of length L drops as much as one midway between two straps 4L apart, so with straps 2.7 um apart each
-# row end beside an SRAM is blocked beyond 0.7 um past the outer edge of its last VDD and VSS straps. The core's own
-# edges are left open: the east edge overhangs 1.7 um, and the fourth pass read 0.68 mV there.
+# via, since the M5 straps that fall inside the halo meet no rail, and a cell there draws its current along the whole
+# overhang. A cell at the end of an overhang of length L drops as much as one midway between two straps 4L apart, so
+# with straps 2.7 um apart each row end beside an SRAM is blocked beyond 0.7 um past the outer edge of its last VDD and
+# VSS straps. The core's own edges are left open: they overhang at most 1.7 um, and their cells draw little.
 set block [ord::get_db_block]
 set overhang_limit [ord::microns_to_dbu 0.7]
 set core [$block getCoreArea]
