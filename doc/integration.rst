@@ -361,8 +361,8 @@ database; outline, pins and bumps as run 26's):
   (limit 60).
 * ``electrical``: 18 pins over the slew limit at SS (column 3's east strip clock leaves' inputs, worst 0.400 ns at
   FF); 8 on run 31.
-* Its route is clean; ``lvs``, the logic group and the constraint checks pass. ``drc`` and the function group were
-  not run on it.
+* Its route is clean; ``drc``, ``lvs``, ``gatesim``, the logic group and the constraint checks pass. The function
+  group, whose checks are of the RTL, passes in CI and was not run on it.
 * Flat timing across both levels, with the fifth partition pass's netlist and sign-off's extraction of both levels,
   fails in 6 of 8 sessions: setup -175.4 ps at SS in ``func`` and ``mbist`` on the same ``pt_tvalid`` paths, and
   hold -9.0 ps at FF in every mode on the same scan hops.

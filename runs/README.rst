@@ -445,7 +445,7 @@ estimates.
      - -2,125 (47 endpoints, sign-off's sum)
      - -9.0
      - 791 on the global route, resolved by detailed routing
-     - 0 router violations, signoff ``lvs`` passes, ``drc`` not run
+     - 0 router violations, signoff ``drc`` and ``lvs`` pass
      - 672.9 x 400.1 um die
      - top_run32.rst
 

@@ -39,9 +39,9 @@ Flow
 Sign-off in parts
 -----------------
 
-Each part ran with its own ``--out`` beside other runs. ``drc`` and the function group (``lock``, ``design``,
-``bench``, ``coverage``, ``mutants``) were not run on run 32; the function group's bench runs are of the RTL and
-passed in CI on commit e8782ca.
+Each part ran with its own ``--out`` beside other runs. The function group (``lock``, ``design``, ``bench``,
+``coverage``, ``mutants``) was not run on run 32; its checks are of the RTL and passed in CI on commit 0588f0c (top
+mutants 26 of 30 and 18 of 20).
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,8 @@ passed in CI on commit e8782ca.
        in ``func`` and ``mbist`` (47 endpoints, ``pt_tvalid`` into ``u_ingress.skid_word``), met in the scan modes;
        hold -9.0 ps at FF in every mode (43 endpoints, the worst a scan hop in merge node 3's buffer 0 from entry 3
        to entry 2, ``word[33]``) and -0.7 ps at TT. ``clocks`` fails: clock slew 65.1 ps at TT (limit 60) at one
-       clock pin, ``g_merge[3].u_merge.g_buffer[0].g_entry[0].g_used.word[27]``, behind a second clock gate. ``electrical``:
+       clock pin, ``g_merge[3].u_merge.g_buffer[0].g_entry[0].g_used.word[27]``, behind a clock gate that the change
+       order gave the SL flavour and a second gate (its own estimate: 71.7 to 67.1 ps). ``electrical``:
        18 pins over the slew limit at SS, 19 at TT, 24 at FF, the worst 0.364 ns at SS and 0.400 ns at FF at column 3's
        east strip leaf buffers' inputs
    * - ``--only lvs -j 2`` (10 minutes)
@@ -66,6 +67,9 @@ passed in CI on commit e8782ca.
        0 shorts) pass
    * - ``--only gatesim -j 10`` (8 minutes)
      - ``gatesim`` passes (24 of 24)
+   * - ``--only drc -j 13`` (37 minutes, alone on the machine)
+     - ``drc`` passes (3 of 3): the deck ran on 558 of the die's 2,788 windows as the command draws them, and
+       732,973 markers lie in 18 rules that the command does not judge
 
 Project checks
 --------------
