@@ -95,10 +95,10 @@ views):
   hops, as in sign-off); every mode reads hold -9.0 ps at FF; ``shift`` and ``capture`` meet setup (+795.2 ps at SS)
   and hold at SS (+2.5 ps).
 
-The setup miss is the change order's hold repair on the ``pt_tvalid`` path: the sign-off path runs through two hold
-buffers, the second a BUFx2 (``hold20204``) that drives 23 loads and 24.1 fF with a 189 ps slew, and the port's
-input budget counts from a merge node 0 register at 671 ps. Run 31 met setup on that path on the RTL of 2e2b0c5.
-The likely cause, not traced further: hold repair times the nets that it makes itself with their pins' load alone,
-since the change order's estimate of new nets (``estimate_new_net_loads``) runs before hold repair. Not mended: a change order that gives hold repair's
-own nets a wire estimate, and a tree stage that splits column 3's east strip clock net, both need the change order
-and its routing again (about 1 h 40 min) and a sign-off run.
+The setup miss runs through the change order's hold buffers on the ``pt_tvalid`` path: two of them, the second a
+BUFx2 (``hold20204``) that drives 23 loads and 24.1 fF with a 189 ps slew, and the port's input budget counts from a
+merge node 0 register at 671 ps. Run 31 met setup on that path on the RTL of 2e2b0c5. The likely cause, not traced
+further: hold repair times the nets that it makes itself with their pins' load alone, since the change order's
+estimate of new nets (``estimate_new_net_loads``) runs before hold repair. Not mended: a change order that gives hold
+repair's own nets a wire estimate, and a tree stage that splits column 3's east strip clock net, both need the change
+order and its routing again (about 40 minutes on run 32) and a sign-off run.
