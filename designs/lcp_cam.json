@@ -58,7 +58,8 @@
       "+test=resets +sram_stuck=a3",
       "+test=alias +sram_alias=5d5c9a13",
       "+test=window",
-      "+test=restart +sram_stuck=a3"
+      "+test=restart +sram_stuck=a3",
+      "+test=fall_edge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -637,8 +637,38 @@ def held_drain_case():
     return case
 
 
+def fall_edge_case():
+    """Eight points and two markers that the bench sends from the edge after the partition samples its run bit low.
+
+    The matrix words ahead of the idle command load before the memory test. The words behind it reach the partition
+    on consecutive edges from the one after its run bit falls, during the March or during a held drain, so they all
+    came after the write of 0 and must be taken into the cleared window. The first point alone changes the packets.
+    """
+    case = Case("fall_edge", seed=22)
+    generator = case.generator
+    camera = Camera()
+    case.load_matrix(camera.matrix)
+    case.idle(0)
+    split = len(case.words)
+    for column in (2, 0, 3, 1, 2, 0, 3, 1):
+        assert case.point(camera, column, generator.randrange(lcp.ROWS), generator.randrange(300, 3000))
+    case.marker(5)
+    case.marker(240)
+    case.drain()
+
+    # check that losing the first point shows in the packets
+    partition = lcp.Partition()
+    partition.matrix = camera.matrix
+    packets = []
+    for word in case.words[split + 1:]:
+        if lcp.word_kind(word) != lcp.KIND_RESERVED:
+            packets.extend(partition.accept(word))
+    assert packets != case.packets
+    return case
+
+
 CASES = (workload_case, burst64_case, pitch_case, stream_case, dual_case, frames_case, traffic_case, backward_case,
-         restart_case, stale_case, held_drain_case)
+         restart_case, stale_case, held_drain_case, fall_edge_case)
 
 
 def main():

@@ -1407,6 +1407,116 @@ module lcp_cam_tb;
                                                      INPUT_CREDITS));
   endtask
 
+  // Words that reach the partition from the edge after it samples its run bit low, in a stop during the March and in
+  // a stop during a held drain. All of them came after the write of 0, so every one must be taken into the cleared
+  // window (case fall_edge).
+  logic [63:0] fall_words [$];
+
+  // Keep the words of the loaded case from first up to the next bench command, and return the index of that command
+  function automatic int keep_until_command(input int first);
+    int index = first;
+    fall_words.delete();
+    while (index <= int'(in_memory[0]) && in_memory[index][63:62] != 2'b11) begin
+      fall_words.push_back(in_memory[index]);
+      index++;
+    end
+    return index;
+  endfunction
+
+  // Drive the run bit low just after an edge and queue the kept words. The next edge, E, samples the run bit low,
+  // and the port driver puts the first word on pt_valid at E, so the partition samples it at E+1.
+  task automatic drop_run_and_send(input string label);
+    set_mbist_run(1'b0);
+    foreach (fall_words[k]) send_queue.push_back(fall_words[k]);
+    @(posedge clk);
+    @(posedge clk);
+    if (pt_valid !== 1'b1 || pt_data !== fall_words[0]) begin
+      error($sformatf("%s: the first word is not on the point port at the edge after the run bit fell", label));
+    end
+    $display("[%0t] %s: run bit sampled low, %0d words sent from the next edge with %0d credits", $time, label,
+             fall_words.size(), pt_credits + 1);
+  endtask
+
+  // Expect the kept words' packets in a cleared window, then every input credit home
+  task automatic fall_edge_expect(input string label, input int drain_index);
+    int waited = 0;
+    case_running = 1'b1;
+    for (int index = drain_index; index <= int'(in_memory[0]); index++) run_command(in_memory[index]);
+    case_running = 1'b0;
+    $display("[%0t] case fall_edge (%s): %0d of %0d packets received and checked", $time, label, packets_received,
+             expected_packets);
+    while (pt_credits != INPUT_CREDITS && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (pt_credits != INPUT_CREDITS) begin
+      error($sformatf("%s: %0d of %0d input credits home after the case", label, pt_credits, INPUT_CREDITS));
+    end
+  endtask
+
+  task automatic run_fall_edge();
+    int drain_index;
+    int waited = 0;
+    int held_packets;
+
+    // stop during the March: matrix loaded, FIFO empty, every credit home
+    reset_all();
+    load_case("fall_edge");
+    drain_index = queue_until_command(1) + 1;
+    wait_sent();
+    repeat (20) @(posedge clk);
+    drain_index = keep_until_command(drain_index);
+    if (pt_credits != INPUT_CREDITS) error($sformatf("%0d of %0d input credits home before the test", pt_credits,
+                                                     INPUT_CREDITS));
+    $display("[%0t] fall_edge: run bit high for 700 cycles, during the March", $time);
+    set_mbist_run(1'b1);
+    repeat (700) @(posedge clk);
+    drop_run_and_send("fall_edge: stop in the March");
+    fall_edge_expect("stop in the March", drain_index);
+
+    // stop during a drain that a held packet keeps open
+    $display("[%0t] fall_edge: run bit high for 200 cycles, during a held drain", $time);
+    core_reset(CORE_RESET_NS);
+    wait_core_ready();
+    drain_mode = 2;
+    fork
+      play_case("restart");
+      begin
+        while (merge_fill < MERGE_ENTRIES && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        abort_case = 1'b1;
+        send_queue.delete();
+        repeat (100) @(posedge clk);
+      end
+    join
+    abort_case = 1'b0;
+    held_packets = packets_received;
+    $display("[%0t] fall_edge: run bit raised with packet %0d held at word %0d, %0d of %0d input credits home", $time,
+             held_packets, packet_word, pt_credits, INPUT_CREDITS);
+    if (packet_word == 0) error("fall_edge: no packet held when the run bit rose");
+    if (pt_credits != INPUT_CREDITS) error("fall_edge: words in the FIFO when the run bit rose");
+    set_mbist_run(1'b1);
+    repeat (200) @(posedge clk);
+    drop_run_and_send("fall_edge: stop in a held drain");
+    wait_sent();
+    repeat (20) @(posedge clk);
+    if (packet_word == 0 || packets_received != held_packets) error("fall_edge: the held packet left before the release");
+    drain_mode = 0;
+
+    // let the held packet finish against its own case, then expect the kept words' packets
+    waited = 0;
+    while (packet_word != 0 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packet_word != 0) error("fall_edge: the held packet did not finish");
+    load_case("fall_edge");
+    drain_index = keep_until_command(keep_until_command(1) + 1);
+    fall_edge_expect("stop in a held drain", drain_index);
+  endtask
+
   // Main
 
   initial begin
@@ -1426,6 +1536,7 @@ module lcp_cam_tb;
       "alias": run_alias();
       "window": run_window();
       "restart": run_restart();
+      "fall_edge": run_fall_edge();
       "case": run_single();
       default: error($sformatf("unknown test %s", test_name));
     endcase

@@ -233,16 +233,10 @@ module lcp_cam_mbist (
     end
   end
 
-  // Mark the words in the FIFO for discard when the run bit falls during a test or drain. Every one of them came before
-  // the write of 0, since the top holds its ingress until it drops the run bit and a new word takes more cycles to
-  // arrive.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      discard_start <= 1'b0;
-    end else begin
-      discard_start <= run_delayed && !run && test_state != TEST_IDLE;
-    end
-  end
+  // Mark the words in the FIFO for discard in the cycle after the edge that samples the run bit low during a test or
+  // drain, so that the front counts the words written up to that edge. A word written on the next edge came after
+  // the write of 0 and is taken once the window is cleared.
+  assign discard_start = run_delayed && !run && test_state != TEST_IDLE;
 
   assign drain_start   = test_state == TEST_IDLE && run;
   assign draining      = test_state == TEST_DRAIN;
