@@ -176,6 +176,45 @@ sta::set_gated_clk_checks_enabled 1
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$sram_name]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram_name]
 
+# Count the port budgets from the top's register nearest the mean clock arrival of the top's registers alone, as
+# sign-off measures it on the top with the partitions as blocks (constraints/lcp_top/ports.sdc). Over every register
+# of both levels the mean lies later, since the partitions' registers sit below their own trees. On run 32 at SS it
+# was 693.8 ps over all 82,859 registers against 623.2 ps over the top's 8,195, and setup from pt_tvalid read
+# -175.4 ps here against sign-off's -103.2 ps.
+proc flat_port_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        give_up $::check_name "no propagated arrival of $clock for the port budgets"
+    }
+    if {[dict size $means] != 1} {
+        give_up $::check_name "the port budgets of $clock see [dict size $means] corners, not one"
+    }
+    set corner [lindex [dict keys $means] 0]
+    set top {}
+    dict for {pin corners} $pins {
+        set pin_name [get_full_name $pin]
+        if {![regexp {^u_cam[0-7]/} $pin_name]} {
+            lappend top [list $pin_name $pin [dict get $corners $corner]]
+        }
+    }
+    if {![llength $top]} {
+        give_up $::check_name "no register of the top is clocked by $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $top {lindex $item 2}]] / [llength $top]}]
+    set best {}
+    foreach item [lsort -index 0 $top] {
+        set offset [expr {abs([lindex $item 2] - $mean)}]
+        if {![llength $best] || $offset < [lindex $best 0]} {
+            set best [list $offset {*}$item]
+        }
+    }
+    lassign $best offset pin_name pin arrival
+    progress [format "port budgets of %s count from %s at %.1f ps, the mean of the top's %d registers %.1f ps, of\
+        all %d registers %.1f ps" $name $pin_name [expr {$arrival * 1e12}] [llength $top] [expr {$mean * 1e12}] \
+        [dict size $pins] [expr {[dict get $means $corner] * 1e12}]]
+    return [list -clock $name -reference_pin $pin]
+}
+
 # Read the mode's constraints from the root, with the clocks propagated through the built trees
 set clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {

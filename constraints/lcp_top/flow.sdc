@@ -21,6 +21,6 @@ source constraints/lcp_top/resets.sdc
 
 # Budget no delay outside the resets' pins, as the function mode bounds them at one core period from the pin. With
 # ring_clk timed against clk, an outside delay of 500 ps left the trunk of ring_rst_n half a period to column 3.
-set outside [at_mean_arrival clk]
+set outside [port_reference clk]
 set_input_delay {*}$outside -max 0 [get_ports {rst_n ring_rst_n}]
 

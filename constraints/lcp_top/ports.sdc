@@ -9,8 +9,19 @@ if {![info exists port_drive] || $port_drive} {
 }
 set_load 2.0 [all_outputs]
 
+# Count the budgets from the register nearest the mean clock arrival of the top's registers, as sign-off measures it
+# with the partitions as blocks. The flat timing check reads the partitions' netlists too, and gives its own choice
+# among the top's registers in flat_port_reference (checks/flat_load.tcl), since the partitions' registers would
+# move the mean.
+proc port_reference {clock} {
+    if {[info procs ::flat_port_reference] ne ""} {
+        return [::flat_port_reference $clock]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # Point stream
-set outside [at_mean_arrival clk]
+set outside [port_reference clk]
 set_input_delay {*}$outside -max 450 [get_ports {pt_tdata[*] pt_tvalid}]
 set_input_delay {*}$outside -min 0 [get_ports {pt_tdata[*] pt_tvalid}]
 set_output_delay {*}$outside -max 450 [get_ports pt_tready]
@@ -29,14 +40,14 @@ set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Register ring
-set outside [at_mean_arrival ring_clk]
+set outside [port_reference ring_clk]
 set_input_delay {*}$outside -max 5000 [get_ports {ring_in_data[*] ring_in_valid ring_in_sop}]
 set_input_delay {*}$outside -min 0 [get_ports {ring_in_data[*] ring_in_valid ring_in_sop}]
 set_output_delay {*}$outside -max 5000 [get_ports {ring_out_data[*] ring_out_valid ring_out_sop}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_data[*] ring_out_valid ring_out_sop}]
 
 # TAP, with trst_n timed for recovery and removal
-set outside [at_mean_arrival tck]
+set outside [port_reference tck]
 set_input_delay {*}$outside -max 10000 [get_ports {tms tdi trst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {tms tdi trst_n}]
 

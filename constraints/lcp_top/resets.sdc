@@ -7,11 +7,11 @@ if {$reset_mode eq "async"} {
     set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 } elseif {$reset_mode eq "flow"} {
     # Time the resets from the core clock at both edges, so that removal at the synchronizers is repaired too
-    set outside [at_mean_arrival clk]
+    set outside [port_reference clk]
     set_input_delay {*}$outside -max 500 [get_ports {rst_n ring_rst_n}]
     set_input_delay {*}$outside -min 0 [get_ports {rst_n ring_rst_n}]
 } else {
-    set outside [at_mean_arrival clk]
+    set outside [port_reference clk]
     set_input_delay {*}$outside -max 4000 [get_ports {rst_n ring_rst_n}]
     set_input_delay {*}$outside -min 0 [get_ports {rst_n ring_rst_n}]
 }
