@@ -40,13 +40,14 @@ endef
 .PHONY: check-flat-timing check-flat-timing-selftest check-latency check-latency-selftest
 .PHONY: check-slvt-share check-slvt-share-selftest check-utilization check-utilization-selftest
 .PHONY: check-channels check-channels-selftest check-tdo-reading check-tdo-reading-selftest
-.PHONY: check-status-lead check-status-lead-selftest
+.PHONY: check-status-lead check-status-lead-selftest check-views check-views-selftest
 
 checks: check-flat-timing check-latency check-slvt-share check-utilization check-channels check-tdo-reading \
-	check-status-lead
+	check-status-lead check-views
 
 checks-selftest: check-flat-timing-selftest check-latency-selftest check-slvt-share-selftest \
-	check-utilization-selftest check-channels-selftest check-tdo-reading-selftest check-status-lead-selftest
+	check-utilization-selftest check-channels-selftest check-tdo-reading-selftest check-status-lead-selftest \
+	check-views-selftest
 
 # Flat timing of the top with every partition copy, each mode at ss and ff
 check-flat-timing:
@@ -124,3 +125,17 @@ check-status-lead-selftest:
 	$(call expect_failure,status lead,$(CHECKS_OUT)/selftest/status_lead_one_cycle.log,fail leads done by [0-9]+ ps \(clk cycles: 1\)$(CHECKS_COMMA) not more than the bound,\
 	    BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) PATCH=tests/cases/checks/status_lead_one_cycle.patch \
 	    STATUS_LEAD_WORK=$(CHECKS_OUT)/selftest/status_lead checks/status_lead/run.sh)
+
+# Hand-off timing views of both levels against views written again from the final databases without and with the
+# ports' driving cell
+check-views:
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) checks/views/run.sh
+
+check-views-selftest:
+	@mkdir -p $(CHECKS_OUT)/selftest/views_handoff/lcp_cam
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) LEVELS=lcp_cam CORNERS=ss VIEWS_WORK=$(CHECKS_OUT)/selftest/views \
+	    checks/views/run.sh
+	cp $(CHECKS_OUT)/selftest/views/lcp_cam/driven_ss.lib $(CHECKS_OUT)/selftest/views_handoff/lcp_cam/lcp_cam_ss.lib
+	$(call expect_failure,views,$(CHECKS_OUT)/selftest/views.log,differs from the view without a driver,\
+	    python3 checks/views/compare.py --level lcp_cam --corners ss --handoff $(CHECKS_OUT)/selftest/views_handoff \
+	    --written $(CHECKS_OUT)/selftest/views/lcp_cam)
