@@ -49,3 +49,97 @@ proc far_half_of_clock_net {net leaves_only buffer_test {driver_masters BUF*}} {
     }
     return [list [expr {($x1 - $x0) + ($y1 - $y0)}] $items [llength $sinks]]
 }
+
+# Return the worst slew in ps at the input pins of a net at one corner
+proc worst_sink_slew_ps {net corner} {
+    array set keys [list -corner $corner]
+    set scenes [sta::parse_scenes_or_all keys]
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} {
+                set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
+                if {[string is double -strict $slew]} {
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+        }
+    }
+    return $worst
+}
+
+# A clock gate whose worst sink slew at TT stands over limit_ps takes the SL flavour of its master, which keeps its
+# footprint; if that is not enough, the half of its registers farther from it moves to a second gate of that master,
+# fed from the same clock, enable and test enable, among them. Needs the TT corner loaded.
+proc strengthen_clock_gates {limit_ps} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set swapped 0
+    set split 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![string match ICG* $master_name]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set before [worst_sink_slew_ps $net tt]
+        if {$before <= $limit_ps} {
+            continue
+        }
+        set faster [regsub {_ASAP7_75t_(L|R)$} $master_name _ASAP7_75t_SL]
+        if {$faster ne $master_name && [$db findMaster $faster] ne "NULL"} {
+            $inst swapMaster [$db findMaster $faster]
+            incr swapped
+        }
+        set slew [worst_sink_slew_ps $net tt]
+        set note ""
+        if {$slew > $limit_ps} {
+            set half [far_half_of_clock_net $net 1 {apply {{inst} {return 1}}} ICG*]
+            if {[llength $half]} {
+                set name [$inst getName]_far
+                set count 0
+                while {[$block findInst $name] ne "NULL"} {
+                    set name [$inst getName]_far[incr count]
+                }
+                sibling_gate $inst $name [lindex $half 1]
+                incr split
+                set note [format ", %d of %d registers to a second gate" [llength [lindex $half 1]] [lindex $half 2]]
+            }
+        }
+        puts [format "flow: clock gate %s %s -> %s, worst sink slew at TT %.1f -> %.1f ps%s" [$inst getName] \
+            $master_name [[$inst getMaster] getName] $before $slew $note]
+    }
+    puts "flow: $swapped clock gates to the SL flavour, $split split"
+}
+
+# Create a clock gate of the given gate's master, fed from its clock, enable and test enable, move the given sink
+# pins onto its output and place it at their cells' mean lower-left corner. It is not kept from repair: hold repair
+# stops on a net that meets a kept cell (RSZ-3009 on an entry gate's enable, run 29's second start), and repair does
+# not choose clock gates.
+proc sibling_gate {gate name sinks} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+            [$inst findITerm $pin] connect $net
+        }
+    }
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType [[[$gate findITerm GCLK] getNet] getSigType]
+    [$inst findITerm GCLK] connect $net
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $net
+        lappend xs [[[$sink getInst] getBBox] xMin]
+        lappend ys [[[$sink getInst] getBBox] yMin]
+    }
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}

@@ -1,5 +1,9 @@
 # Top clock tree
 
+# Time the typical corner as well, where sign-off holds clock slew to 60 ps and where run 32 missed hold by 0.7 ps
+if {![info exists ::env(FLOW_CORNERS)]} {
+    set ::env(FLOW_CORNERS) {ss ff tt}
+}
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/trunks.tcl
 source [file dirname [info script]]/clock_split.tcl
@@ -82,6 +86,9 @@ proc after_gates_hung {} {
 
     separate_port_registers
     split_spread_clock_nets
+    estimate_parasitics -placement
+    strengthen_clock_gates $::cts_gate_slew_ps
+    split_slow_clock_nets
 
     # Repair the split gates' enables, which placement repaired when each fed one gate, with a margin for the routed
     # wires, and split nets of more than max_fanout loads. On run 19 the ingress's stage-2 enable reached 46 gates
@@ -156,6 +163,64 @@ proc split_spread_clock_nets {} {
         }
     }
     puts "flow: $split clock nets split to at most $::clock_span_limit um"
+}
+
+# Strengthen or split here, on estimated wires, each clock gate whose registers read over cts_gate_slew_ps at TT, so
+# that routing and the hold repair of global routing see the second gates. On run 32 the change order did it on the
+# extracted wires (20 gates of merge node 3 split, at 55.0 to 61.6 ps at TT); sign-off then read 65.1 ps at TT at a
+# register behind one of them, and hold -9.0 ps at FF on 43 scan hops between the registers of the split gates,
+# whose new clock nets were first routed in the change order.
+set cts_gate_slew_ps 45.0
+
+# Split each clock net above the leaves whose sinks read over clock_net_slew_ps at SS on estimated wires in two, the
+# half of its sinks farther from its buffer going to a new buffer of the same master, fed beside it and placed among
+# them. On run 32 the net under clkbuf_1_1__f_clk_tap_3_regs fed 30 leaf buffers (the leaves, their port register and
+# gate buffers) over 138 um of column 3's east strip; this stage read up to 346.7 ps at their inputs at SS, the change
+# order's strongest driver left it 123.7 ps over the limit of 320 ps, and sign-off read 18 pins over at SS, 19 at TT
+# and 24 at FF. Run 25 split every net above the leaves that spread over 60 um (53 nets), and its routing overflow
+# and hold misses grew, so only nets that break the limit are split.
+set clock_net_slew_ps 250.0
+proc split_slow_clock_nets {} {
+    set block [ord::get_db_block]
+    set split 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach net [$block getNets] {
+            set feeds_buffer 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set feeds_buffer 1
+                    break
+                }
+            }
+            if {!$feeds_buffer} {
+                continue
+            }
+            set half [far_half_of_clock_net $net 0 {apply {{inst} {string match clkbuf_* [$inst getName]}}}]
+            if {![llength $half]} {
+                continue
+            }
+            set slew [worst_sink_slew_ps $net ss]
+            if {$slew > $::clock_net_slew_ps} {
+                lappend slow [list $net $slew $half]
+            }
+        }
+        if {![llength $slow]} {
+            break
+        }
+        foreach item $slow {
+            lassign $item net slew half
+            lassign $half span items sink_count
+            set buffer [[$net getFirstOutput] getInst]
+            set name [$buffer getName]_slew$pass
+            sibling_buffer $buffer $name $items
+            incr split
+            puts [format "flow: %s (%.1f ps at SS, %.1f um) split, %d of %d sinks to %s" [$net getName] $slew \
+                [ord::dbu_to_microns $span] [llength $items] $sink_count $name]
+        }
+    }
+    puts "flow: $split clock nets above the leaves split for slew"
 }
 
 # Group a gate's registers in strips 20 um wide, since bands across the die put registers of one gate in every column

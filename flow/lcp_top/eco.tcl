@@ -58,7 +58,7 @@ proc before_eco_repair {} {
     puts "flow: $split clock leaves split"
     estimate_new_net_loads
     delay_early_port_registers
-    strengthen_clock_gates
+    strengthen_clock_gates $::eco_gate_slew_ps
     estimate_new_net_loads
 }
 
@@ -173,96 +173,13 @@ proc delay_early_port_registers {} {
     puts "flow: $inserted delay buffers before port registers' clock pins"
 }
 
-# Sign-off's clock slew limit is 60 ps at TT. A clock gate whose worst sink slew at TT on the extracted wires stands
-# over eco_gate_slew_ps takes the SL flavour of its master, which keeps its footprint; if that is not enough, the
-# half of its registers farther from it moves to a second gate of that master, fed from the same clock, enable and
-# test enable, among them. On run 26 the 8 gates of merge node 3's buffer 2 (ICGx4, 16 registers over about 60 um
-# each) reached 59.4 to 64.0 ps at their far registers in sign-off. Run 28 gave them ICGx5, which legalization moved
-# up to 5.4 um, and sign-off still read 62.6 ps on 14 registers there after routing, against 53.9 ps in this stage.
+# Sign-off's clock slew limit is 60 ps at TT. The tree stage strengthens or splits the clock gates whose registers
+# read over its limit on estimated wires (flow/lcp_top/cts.tcl); this stage does the same for those that still read
+# over eco_gate_slew_ps at TT on the extracted wires (strengthen_clock_gates in flow/lcp_top/clock_split.tcl). On run
+# 26 the 8 gates of merge node 3's buffer 2 (ICGx4, 16 registers over about 60 um each) reached 59.4 to 64.0 ps at
+# their far registers in sign-off. Run 28 gave them ICGx5, which legalization moved up to 5.4 um, and sign-off still
+# read 62.6 ps on 14 registers there after routing, against 53.9 ps in this stage.
 set eco_gate_slew_ps 50.0
-proc worst_sink_slew_ps {net corner} {
-    array set keys [list -corner $corner]
-    set scenes [sta::parse_scenes_or_all keys]
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-        foreach vertex [$pin vertices] {
-            foreach rf {rise fall} {
-                set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
-                if {[string is double -strict $slew]} {
-                    set worst [expr {max($worst, $slew)}]
-                }
-            }
-        }
-    }
-    return $worst
-}
-proc strengthen_clock_gates {} {
-    set db [ord::get_db]
-    set block [ord::get_db_block]
-    set swapped 0
-    set split 0
-    foreach inst [$block getInsts] {
-        set master_name [[$inst getMaster] getName]
-        if {![string match ICG* $master_name]} {
-            continue
-        }
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        set before [worst_sink_slew_ps $net tt]
-        if {$before <= $::eco_gate_slew_ps} {
-            continue
-        }
-        set faster [regsub {_ASAP7_75t_(L|R)$} $master_name _ASAP7_75t_SL]
-        if {$faster ne $master_name && [$db findMaster $faster] ne "NULL"} {
-            $inst swapMaster [$db findMaster $faster]
-            incr swapped
-        }
-        set slew [worst_sink_slew_ps $net tt]
-        set note ""
-        if {$slew > $::eco_gate_slew_ps} {
-            set half [far_half_of_clock_net $net 1 {apply {{inst} {return 1}}} ICG*]
-            if {[llength $half]} {
-                sibling_gate $inst [$inst getName]_far [lindex $half 1]
-                incr split
-                set note [format ", %d of %d registers to a second gate" [llength [lindex $half 1]] [lindex $half 2]]
-            }
-        }
-        puts [format "flow: clock gate %s %s -> %s, worst sink slew at TT %.1f -> %.1f ps%s" [$inst getName] \
-            $master_name [[$inst getMaster] getName] $before $slew $note]
-    }
-    puts "flow: $swapped clock gates to the SL flavour, $split split"
-}
-
-# Create a clock gate of the given gate's master, fed from its clock, enable and test enable, move the given sink
-# pins onto its output and place it at their cells' mean lower-left corner. It is not kept from repair: hold repair
-# stops on a net that meets a kept cell (RSZ-3009 on an entry gate's enable, run 29's second start), and repair does
-# not choose clock gates.
-proc sibling_gate {gate name sinks} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK ENA SE} {
-        set net [[$gate findITerm $pin] getNet]
-        if {$net ne "NULL"} {
-            [$inst findITerm $pin] connect $net
-        }
-    }
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType [[[$gate findITerm GCLK] getNet] getSigType]
-    [$inst findITerm GCLK] connect $net
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        $sink disconnect
-        $sink connect $net
-        lappend xs [[[$sink getInst] getBBox] xMin]
-        lappend ys [[[$sink getInst] getBBox] yMin]
-    }
-    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
 
 # Mend slew by sizing up the driver of each pin over its limit, keeping every net as it is, so that the extracted wires
 # stay true of every net that timing repair reads. repair_design in this session sees no wire on the nets that it
@@ -654,13 +571,35 @@ proc before_hold_repair {} {
 }
 
 # Keep hold repair from taking the setup margin: on run 30 a third hold buffer on pt_tvalid left setup -5.3 ps at SS
-# in the final stage into u_ingress.input_word[2]
+# in the final stage into u_ingress.input_word[2]. Hold repair times the nets that it makes with their pins' load
+# alone, since this session's parasitics are the extracted ones: on run 32 it put hold20204 (BUFx2) after the AND of
+# pt_tvalid that feeds the ingress's skid register enables, driving 23 loads, which read 24.1 fF and 189.3 ps of slew
+# on the routed wires, and the final stage read setup -69.9 ps at SS into u_ingress.skid_word[27] (sign-off -103.2 ps),
+# where the change order's start had read no miss on that path. So each round of hold repair is followed by the wire
+# estimate of the new nets and, while setup misses its margin at SS, by setup repair that only sizes cells, and hold
+# is repaired again on those estimates, for at most eco_hold_rounds rounds.
+set eco_hold_rounds 3
 rename repair_timing level_repair_timing
 proc repair_timing {args} {
-    if {"-hold" in $args && "-setup_margin" ni $args} {
+    if {"-hold" ni $args} {
+        level_repair_timing {*}$args
+        return
+    }
+    if {"-setup_margin" ni $args} {
         lappend args -setup_margin $::eco_setup_margin_ps
     }
-    level_repair_timing {*}$args
+    for {set round 1} {$round <= $::eco_hold_rounds} {incr round} {
+        level_repair_timing {*}$args
+        estimate_new_net_loads
+        set setup [sta::worst_slack -corner ss -max]
+        puts [format "flow: hold round %d, worst setup slack at ss %.1f ps, worst hold slack at ff %.1f ps" $round \
+            $setup [sta::worst_slack -corner ff -min]]
+        if {$setup >= $::eco_setup_margin_ps || $round == $::eco_hold_rounds} {
+            break
+        }
+        level_repair_timing -setup -setup_margin $::eco_setup_margin_ps -repair_tns 100 -skip_last_gasp \
+            -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    }
 }
 
 # Put in the repeaters once timing repair is done: the timer read a net that had just taken repeaters with the wires
