@@ -86,6 +86,7 @@ proc after_gates_hung {} {
 
     separate_port_registers
     split_spread_clock_nets
+    split_spread_gates
     estimate_parasitics -placement
     strengthen_clock_gates $::cts_gate_slew_ps
     split_slow_clock_nets
@@ -163,6 +164,83 @@ proc split_spread_clock_nets {} {
         }
     }
     puts "flow: $split clock nets split to at most $::clock_span_limit um"
+}
+
+# Split each clock gate whose registers spread over more than gate_span_limit um (half-perimeter of their cells) at
+# the widest gap between them along the longer side, the registers beyond the gap from the gate going to a second gate
+# of its master, until none does. In a run on the fifth partition pass's views, the groups of merge node 3's buffer 0
+# entry gates put 8 of a gate's 16 registers about 90 um east of the rest, and halving them by count left the far
+# half over 90 um (u_cell_split0_far, 77.8 ps of clock slew at TT on the routed wires).
+set gate_span_limit 40.0
+proc split_spread_gates {} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $::gate_span_limit]
+    set split 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm GCLK] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set box [[$iterm getInst] getBBox]
+                    lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+                }
+            }
+            if {[llength $sinks] < 2} {
+                continue
+            }
+            set xs [lmap sink $sinks {lindex $sink 0}]
+            set ys [lmap sink $sinks {lindex $sink 1}]
+            set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$width + $height <= $limit} {
+                continue
+            }
+
+            # Cut at the widest gap, and move the side farther from the gate
+            set axis [expr {$width >= $height ? 0 : 1}]
+            set sorted [lsort -integer -index $axis $sinks]
+            set cut 0
+            set widest -1
+            for {set k 0} {$k < [llength $sorted] - 1} {incr k} {
+                set gap [expr {[lindex $sorted [expr {$k + 1}] $axis] - [lindex $sorted $k $axis]}]
+                if {$gap > $widest} {
+                    set widest $gap
+                    set cut $k
+                }
+            }
+            set low [lrange $sorted 0 $cut]
+            set high [lrange $sorted [expr {$cut + 1}] end]
+            set box [$inst getBBox]
+            set position [expr {$axis == 0 ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+            set low_mean [expr {[tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]] / [llength $low]}]
+            set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]] / [llength $high]}]
+            set far [expr {abs($low_mean - $position) > abs($high_mean - $position) ? $low : $high}]
+            set name [$inst getName]_gap$pass
+            set count 0
+            while {[$block findInst $name] ne "NULL"} {
+                set name [$inst getName]_gap${pass}_[incr count]
+            }
+            sibling_gate $inst $name [lmap sink $far {lindex $sink 2}]
+            incr split
+            incr changed
+            puts [format "flow: clock gate %s (%.1f um) split at a gap of %.1f um, %d of %d registers to %s" \
+                [$inst getName] [ord::dbu_to_microns [expr {$width + $height}]] [ord::dbu_to_microns $widest] \
+                [llength $far] [llength $sinks] $name]
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    puts "flow: $split clock gates split at the widest gap between their registers"
 }
 
 # Strengthen or split here, on estimated wires, each clock gate whose registers read over cts_gate_slew_ps at TT, so
