@@ -10,9 +10,10 @@ set_dont_use $dont_use_cells
 
 # Place globally inside the regions, driven by timing. The timing passes keep none of their buffers, which would
 # belong to no region. Run 15 diverged (GPL-0307) at iteration 250, as a small bus stage region finished, with no
-# snapshot to return to, and the placer's message asks for a smaller max_phi_coef than its default of 1.05.
+# snapshot to return to, and the placer's message asks for a smaller max_phi_coef than its default of 1.05. At 1.03
+# the sixth partition pass's views diverged the same way at iteration 440 (bus2 at an overflow of 0.070).
 global_placement -density 0.60 -overflow 0.05 -timing_driven -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1 \
-    -max_phi_coef 1.03
+    -max_phi_coef 1.02
 save_stage global_place
 
 # Write each cell's region, then lift the fences. Global placement has put every cell in its region, and the
