@@ -8,7 +8,9 @@
 
 // A scan flop also keeps the value that it takes at the probe edges, which the run script passes as plusargs, and
 // prints them after the last one. The edges are counted in the model because Verilator allows no delays inside the
-// partition's separately built block.
+// partition's separately built block. An edge at time 0 is ignored, because no shift edge comes before 5 ns. That block
+// first evaluates with the random value of its own clock port, before the bench's clock reaches it, and a gated clock
+// inside it can then rise at time 0.
 `define SCAN_FLOP(name, edge) \
 module name (output reg QN, input D, input SE, input SI, input CLK); \
   bit started = 1'b0; \
@@ -18,22 +20,26 @@ module name (output reg QN, input D, input SE, input SI, input CLK); \
   bit [31:0] probe_index; \
   bit [31:0] probe; \
   always @(edge CLK) begin \
-    QN <= ~(SE ? SI : D); \
     if (!started) begin \
-      started = 1'b1; \
-      probe_index = '0; \
-      probe = '0; \
-      if (!$value$plusargs("probe_start=%d", until_probe)) until_probe = '0; \
-      if (!$value$plusargs("probe_period=%d", probe_period)) probe_period = '0; \
-      if (!$value$plusargs("probe_count=%d", probe_count)) probe_count = '0; \
+      if ($time != 0) begin \
+        started = 1'b1; \
+        probe_index = '0; \
+        probe = '0; \
+        if (!$value$plusargs("probe_start=%d", until_probe)) until_probe = '0; \
+        if (!$value$plusargs("probe_period=%d", probe_period)) probe_period = '0; \
+        if (!$value$plusargs("probe_count=%d", probe_count)) probe_count = '0; \
+      end \
     end \
-    if (until_probe == 32'd1) begin \
-      probe[probe_index[4:0]] = ~(SE ? SI : D); \
-      probe_index = probe_index + 32'd1; \
-      until_probe = probe_index == probe_count ? '0 : probe_period; \
-      if (probe_index == probe_count) $display("probe %m %0d", probe); \
-    end else if (until_probe != '0) begin \
-      until_probe = until_probe - 32'd1; \
+    if (started) begin \
+      QN <= ~(SE ? SI : D); \
+      if (until_probe == 32'd1) begin \
+        probe[probe_index[4:0]] = ~(SE ? SI : D); \
+        probe_index = probe_index + 32'd1; \
+        until_probe = probe_index == probe_count ? '0 : probe_period; \
+        if (probe_index == probe_count) $display("probe %m %0d", probe); \
+      end else if (until_probe != '0) begin \
+        until_probe = until_probe - 32'd1; \
+      end \
     end \
   end \
 endmodule

@@ -3,13 +3,14 @@
 
 # Usage: tests/cases/scan/selftest.sh chains|shift. LEVEL (lcp_cam by default), DATABASE, CHAINS, NETLIST,
 # DEFINITIONS and PARTITION_NETLIST override the level's build files, and THREADS sets the build jobs. The runs on
-# corrupted definitions reuse the shift check's build in SHIFT_WORK.
+# corrupted definitions reuse the shift check's build in SHIFT_WORK, and SELFTEST_WORK holds the corrupted copies and
+# their logs.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 part=${1:-}
 level=${LEVEL:-lcp_cam}
 chains=${CHAINS:-build/$level/scan_chains.txt}
-out=build/check_scan/selftest_$level
+out=${SELFTEST_WORK:-build/check_scan/selftest_$level}
 mkdir -p "$out"
 status=0
 
