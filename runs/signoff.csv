@@ -7,19 +7,19 @@ lcp_cam,bench_pitch2_points_per_kcycle,879
 lcp_cam,bench_pitch4_points_per_kcycle,877
 lcp_cam,bench_pitch8_points_per_kcycle,890
 lcp_cam,bench_stream_points_per_kcycle,974
-lcp_cam,cell_area_um2,8689.99
+lcp_cam,cell_area_um2,8667.72
 lcp_cam,core_area_um2,27433.7
 lcp_cam,die_area_um2,27795.8
-lcp_cam,excepted_endpoints,740
+lcp_cam,excepted_endpoints,732
 lcp_cam,exceptions,17
-lcp_cam,hold_slack_ns,0.002634
+lcp_cam,hold_slack_ns,0.005041
 lcp_cam,max_delays_ns,1
 lcp_cam,period_ns,1
-lcp_cam,power_mw,50.7213
-lcp_cam,setup_slack_ns,0.012508
-lcp_cam,synth_cells,54422
-lcp_cam,timed_endpoints,78303
-lcp_cam,wire_length_um,366708
+lcp_cam,power_mw,50.6422
+lcp_cam,setup_slack_ns,0.017898
+lcp_cam,synth_cells,54148
+lcp_cam,timed_endpoints,78287
+lcp_cam,wire_length_um,368573
 lcp_top,bench_ingress_points_per_kcycle,1000
 lcp_top,bench_mbist_cycles,15110
 lcp_top,cell_area_um2,7474.51
