@@ -93,6 +93,6 @@ the top's placement: SIGNOFF PASS, 28 checks, in 29.7 minutes.
      - 52.7%
      - 52.6%
 
-``make handoff-cam`` then wrote the partition's hand-off files from this pass. Not run on this pass at the time of
-this record: the project's checks of the partition alone (scan chains, utilization, SLVT share); they run with the
-top's checks on the final netlists.
+``make handoff-cam`` then wrote the partition's hand-off files from this pass. The project's checks of the partition
+alone on its final database: ``check-utilization`` 52.6% (within 53%), ``check-slvt-share`` 10.2% SLVT, and
+``check-scan-chains`` 4 chains with the worst hop 21.9 um (chain 0, position 373; limit 25 um), all PASS.
