@@ -59,6 +59,7 @@ proc before_eco_repair {} {
     estimate_new_net_loads
     delay_early_port_registers
     strengthen_clock_gates $::eco_gate_slew_ps
+    strengthen_clock_buffers $::eco_gate_slew_ps
     estimate_new_net_loads
 }
 
@@ -180,6 +181,89 @@ proc delay_early_port_registers {} {
 # their far registers in sign-off. Run 28 gave them ICGx5, which legalization moved up to 5.4 um, and sign-off still
 # read 62.6 ps on 14 registers there after routing, against 53.9 ps in this stage.
 set eco_gate_slew_ps 50.0
+
+# Sign-off holds every clock pin to 60 ps at TT, the registers on leaf buffers too. In a run on the fifth partition
+# pass's views, the second gates that this stage hung beside four entry gates of merge node 3 loaded their leaf net, and
+# sign-off read 72.2 ps at TT at g_merge[3].u_merge.write_pointer[0] on it. A clock buffer kept from repair whose sinks
+# read over limit_ps at TT takes the strongest master of its family; if that is not enough, the half of its sinks
+# farther from it moves to a new buffer of that master, fed beside it.
+proc worst_clock_pin_slew_ps {net corner} {
+    array set keys [list -corner $corner]
+    set scenes [sta::parse_scenes_or_all keys]
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} {
+            continue
+        }
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} {
+                set slew [$vertex slew_scenes_string $rf $scenes max 0 3]
+                if {[string is double -strict $slew]} {
+                    set worst [expr {max($worst, $slew)}]
+                }
+            }
+        }
+    }
+    return $worst
+}
+proc strengthen_clock_buffers {limit_ps} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set sized 0
+    set split 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]] || ![$inst isDoNotTouch]} {
+            continue
+        }
+        set before [worst_clock_pin_slew_ps $net tt]
+        if {$before <= $limit_ps} {
+            continue
+        }
+        set from [$master getName]
+        set strongest {}
+        foreach name [stronger_masters $master] {
+            set usable 1
+            foreach pattern $::dont_use_cells {
+                if {[string match $pattern $name]} {
+                    set usable 0
+                }
+            }
+            if {$usable} {
+                set strongest $name
+            }
+        }
+        if {$strongest ne ""} {
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster $strongest]
+            $inst setDoNotTouch 1
+            incr sized
+        }
+        set slew [worst_clock_pin_slew_ps $net tt]
+        set note ""
+        if {$slew > $limit_ps} {
+            set half [far_half_of_clock_net $net 0 {apply {{inst} {return 1}}}]
+            if {[llength $half]} {
+                set name [$inst getName]_tt
+                set count 0
+                while {[$block findInst $name] ne "NULL"} {
+                    set name [$inst getName]_tt[incr count]
+                }
+                [sibling_buffer $inst $name [lindex $half 1]] setDoNotTouch 1
+                incr split
+                set note [format ", %d of %d sinks to %s" [llength [lindex $half 1]] [lindex $half 2] $name]
+            }
+        }
+        puts [format "flow: clock buffer %s %s -> %s, worst sink slew at TT %.1f -> %.1f ps%s" [$inst getName] $from \
+            [[$inst getMaster] getName] $before $slew $note]
+    }
+    puts "flow: $sized clock buffers sized up and $split split for slew at TT"
+}
 
 # Mend slew by sizing up the driver of each pin over its limit, keeping every net as it is, so that the extracted wires
 # stay true of every net that timing repair reads. repair_design in this session sees no wire on the nets that it
