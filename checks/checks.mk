@@ -137,5 +137,5 @@ check-views-selftest:
 	    checks/views/run.sh
 	cp $(CHECKS_OUT)/selftest/views/lcp_cam/driven_ss.lib $(CHECKS_OUT)/selftest/views_handoff/lcp_cam/lcp_cam_ss.lib
 	$(call expect_failure,views,$(CHECKS_OUT)/selftest/views.log,differs from the view without a driver,\
-	    python3 checks/views/compare.py --level lcp_cam --corners ss --handoff $(CHECKS_OUT)/selftest/views_handoff \
+	    python3 checks/views/compare.py --level lcp_cam --corners ss --handoff $(CHECKS_OUT)/selftest/views_handoff/lcp_cam \
 	    --written $(CHECKS_OUT)/selftest/views/lcp_cam)
