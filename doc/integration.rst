@@ -86,51 +86,49 @@ The table gives that mean arrival, the insertion delay at the ports, at each cor
    * - top
      - ``clk``
      - 1.0 ns, 10 ns in ``shift`` and ``capture``
-     - 624
+     - 625
      - 505
-     - 438
-     - 62 ps over 235 registers (the core reset's synchronizer; 50 ps allowed)
+     - 436
+     - 39 ps over 232 registers
    * - top
      - ``ring_clk``
      - 10 ns
-     - 527
-     - 436
-     - 383
-     - 10 ps over 43 registers
+     - 505
+     - 417
+     - 365
+     - 5 ps over 43 registers
    * - top
      - ``tck``
      - 20 ns
-     - 533
-     - 437
-     - 381
-     - 40 ps over 28 registers
+     - 556
+     - 458
+     - 400
+     - 42 ps over 28 registers
    * - partition
      - ``clk``
      - as at the top
-     - 275
+     - 274
      - 207
      - 171
-     - 32 ps over 143 registers
+     - 26 ps over 143 registers
    * - partition
      - ``ring_clk``
      - 10 ns
-     - 66
-     - 49
-     - 41
-     - 2 ps over 43 registers
+     - 54
+     - 40
+     - 32
+     - 1 ps over 43 registers
    * - partition
      - ``tck``
      - 20 ns
-     - 67
-     - 49
-     - 40
+     - 65
+     - 48
+     - 39
      - 1 ps over 74 registers
 
-The top's figures come from the sign-off of run 26 (``signoff --only timing,layout`` on its routed top, run record
-*Top regions, trunks and global routing*, runs 26 and 27), in the ``func`` mode, and its ``clk`` spread misses the
-sign-off limit of 50 ps at SS on one register. The partition's figures come from the release run of its third pass
-(RTL of 2e2b0c5), rest on the SRAM's typical-only view and are estimates. The partition's Liberty views also carry the
-spread of its whole tree as clock tree path attributes.
+The top's figures come from the sign-off run of run 34 and the partition's from that of its sixth pass, both in the
+``func`` mode. They rest on the SRAM's typical-only view and are estimates. The partition's Liberty views also carry
+the spread of its whole tree as clock tree path attributes.
 
 Resets
 ------
@@ -232,10 +230,11 @@ Scan
 ~~~~
 
 Drive ``test_mode`` and ``scan_en`` high and clock ``clk`` and ``ring_clk`` in phase at 100 MHz to shift, then lower
-``scan_en`` for capture. There are 32 chains, from ``scan_in[N]`` to ``scan_out[N]``, of 2,599 or 2,600 flops each
-(2,343 in the partition and 256 or 257 at the top), with 33 lockup latches at the top and three in each partition
-(run 32's routed top and the fifth partition pass, run records *Top of the present RTL, run 32* and *Fifth routed
-partition*; stitching places the partition's latches, so their count can change with its placement). Every scan flop inverts the shifted
+``scan_en`` for capture. There are 32 chains, from ``scan_in[N]`` to ``scan_out[N]``, of 2,598 to 2,600 flops each
+(2,343 in the partition and 255 to 257 at the top), with 33 lockup latches at the top and one in each partition (run
+34's routed top and the sixth partition pass, run records *Top on the sixth partition pass, runs 33 and 34* and
+*Sixth routed partition*; stitching places the partition's latches, so their count can change with its placement).
+Every scan flop inverts the shifted
 bit, and the lockup latches do not, so a chain of ``L`` flops delivers a bit on ``scan_out`` after ``L`` shift clocks,
 inverted when ``L`` is odd. The TAP and its test data registers are not on the chains.
 
@@ -281,9 +280,13 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels under ``build/handoff/LEVEL``, and ``make handoff-cam`` those of
-the partition alone. The partition's 15 files were written by ``make handoff-cam`` from its fifth routed pass after
-the change order, which gives SIGNOFF PASS (``runs/fifth_partition.rst``). The top's views have not been written:
-the one routed top of the present RTL (run 32) is not signed off and was built on the fourth pass's views.
+the partition alone. The partition's 15 files were written from its sixth routed pass, which gives SIGNOFF PASS
+(``runs/sixth_partition.rst``), and the top's 15 from run 34 (``runs/top_run34.rst``), which is not signed off (see
+below). The top's timing views are written from ``constraints/lcp_top/views.sdc``, which leaves out the ports'
+driving cell, and ``make check-views`` confirms for both levels that no port arc and no clock insertion attribute of
+``clk``, ``ring_clk`` or ``tck`` carries a driver's delay (PASS on run 34 and the sixth pass: every table of each
+hand-off view equals the view written again without a driver, and a driver would add 30 to 35 ps to ``clk``'s
+insertion at SS).
 
 .. list-table::
    :header-rows: 1
@@ -349,22 +352,17 @@ an estimate.
 Not signed off
 --------------
 
-The partition is signed off on the present RTL (fifth pass, SIGNOFF PASS); the top is not. The open items stand in
-``signoff/pending`` with their figures, and that list is the one to read. In short, on run 32, the one routed top of
-the present RTL (on the fourth partition pass's views; the final stage starts from a change order on the routed
-database; outline, pins and bumps as run 26's):
+The partition is signed off on the present RTL (sixth pass, SIGNOFF PASS); the top is not. The open items stand in
+``signoff/pending`` with their figures and causes, and that list is the one to read. In short, on run 34, the routed
+top on the sixth pass's views (its final stage starts from a change order on the routed database; outline, pins and
+bumps as run 26's):
 
-* ``slack``: setup -103.2 ps at SS in ``func`` and ``mbist`` on ``pt_tvalid`` into the ingress skid registers,
-  through two hold buffers of the change order; hold -9.0 ps at FF on scan hops in merge node 3. Run 31 on the RTL
-  of 2e2b0c5 met setup and read hold -2.1 ps at FF.
-* ``clocks``: port skew passes; clock slew 65.1 ps at TT at one clock pin behind a second clock gate in merge node 3
-  (limit 60).
-* ``electrical``: 18 pins over the slew limit at SS (column 3's east strip clock leaves' inputs, worst 0.400 ns at
-  FF); 8 on run 31.
-* Its route is clean; ``drc``, ``lvs``, ``gatesim``, the logic group and the constraint checks pass. The function
-  group, whose checks are of the RTL, passes in CI and was not run on it.
-* Flat timing across both levels, with the fifth partition pass's netlist and sign-off's extraction of both levels,
-  fails in 6 of 8 sessions: setup -175.4 ps at SS in ``func`` and ``mbist`` on the same ``pt_tvalid`` paths, and
-  hold -9.0 ps at FF in every mode on the same scan hops.
-* ``scan_in`` enters each partition without a lockup latch (design review row V2), repaired as port hold; met on
-  run 29.
+* ``slack``: hold -39.9 ps at FF on 271 endpoints (-27.5 ps at TT, -7.4 ps at SS), in every mode, on scan hops
+  between entry registers of merge node 3's buffers; setup -4.8 ps at SS in ``func`` and ``mbist`` on 20 reset
+  paths from the core reset synchronizer into the coefficient registers.
+* Every other check of the whole sign-off run passes, among them ``clocks``, ``electrical``, ``drc``, ``lvs``,
+  ``ir`` and ``routing``.
+* Flat timing across both levels fails on the same paths. The scan shift, memory test and reset simulations of the
+  final netlists pass.
+* ``scan_in`` enters each partition without a lockup latch (design review row V2), which the flow repairs as port
+  hold.

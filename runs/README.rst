@@ -448,7 +448,38 @@ estimates.
      - 0 router violations, signoff ``drc`` and ``lvs`` pass
      - 672.9 x 400.1 um die
      - top_run32.rst
+   * - sixth partition, RTL of 3af567c (word on the edge after the run bit falls), every net routed again by the
+       change order
+     - lcp_cam
+     - full sign-off, SIGNOFF PASS
+     - +17.9
+     - 0
+     - +5.0
+     - 0
+     - signoff ``drc`` and ``lvs`` pass
+     - 146.232 x 190.080 um die, 52.6%
+     - sixth_partition.rst
+   * - run 33, top on the fifth partition's views, tree-stage gate splits and change order rounds
+     - lcp_top
+     - final, sign-off ``--only timing``
+     - setup met
+     - 0
+     - -4.3
+     - not read
+     - 0 router violations
+     - 672.9 x 400.1 um die
+     - top_run34.rst
+   * - run 34, top on the sixth partition's views, gap cut of clock gates, clock buffer pass of the change order
+     - lcp_top
+     - final and GDS, one whole sign-off run, SIGNOFF OPEN (``slack``)
+     - -4.8
+     - -49.6 (20 endpoints)
+     - -39.9
+     - 1,020 on the global route, resolved by detailed routing
+     - 0 router violations, signoff ``drc`` and ``lvs`` pass
+     - 672.9 x 400.1 um die
+     - top_run34.rst
 
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
-``lcp_top_place.png`` and ``lcp_top_final.png`` (run 32's routed top), copied by ``make runs-pictures``, and
-``lcp_cam_final.png`` (the fifth partition pass).
+``lcp_top_place.png`` and ``lcp_top_final.png`` (run 34's routed top), copied by ``make runs-pictures``, and
+``lcp_cam_final.png`` (the sixth partition pass).
