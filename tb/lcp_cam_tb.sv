@@ -1280,12 +1280,10 @@ module lcp_cam_tb;
     if (only_step < 0 || only_step == RESTART_STEPS + 1) restart_with_late_frame();
   endtask
 
-  // Drop the run bit while a held packet keeps the drain open and the two stale words, sent after the rise, wait in
-  // the input FIFO. They came before the write of 0, so they must go without a trace.
-  task automatic restart_during_drain();
+  // Play the restart case from reset with output credits withheld, and cut it once the merge buffer is full, so that
+  // a packet is held. Optionally raise the run bit then, and wait the given cycles.
+  task automatic hold_restart_packet(input bit raise_run, input int settle_cycles);
     int waited = 0;
-    int held_packets;
-    $display("[%0t] restart: run bit dropped during a held drain, two words in the FIFO", $time);
     core_reset(CORE_RESET_NS);
     wait_core_ready();
     drain_mode = 2;
@@ -1298,11 +1296,20 @@ module lcp_cam_tb;
         end
         abort_case = 1'b1;
         send_queue.delete();
-        set_mbist_run(1'b1);
-        repeat (20) @(posedge clk);
+        if (raise_run) set_mbist_run(1'b1);
+        repeat (settle_cycles) @(posedge clk);
       end
     join
     abort_case = 1'b0;
+  endtask
+
+  // Drop the run bit while a held packet keeps the drain open and the two stale words, sent after the rise, wait in
+  // the input FIFO. They came before the write of 0, so they must go without a trace.
+  task automatic restart_during_drain();
+    int waited = 0;
+    int held_packets;
+    $display("[%0t] restart: run bit dropped during a held drain, two words in the FIFO", $time);
+    hold_restart_packet(1'b1, 20);
     held_packets = packets_received;
     $display("[%0t] restart: run bit raised with packet %0d held at word %0d", $time, held_packets, packet_word);
     if (packet_word == 0) error("no packet held when the run bit rose");
@@ -1476,22 +1483,7 @@ module lcp_cam_tb;
 
     // stop during a drain that a held packet keeps open
     $display("[%0t] fall_edge: run bit high for 200 cycles, during a held drain", $time);
-    core_reset(CORE_RESET_NS);
-    wait_core_ready();
-    drain_mode = 2;
-    fork
-      play_case("restart");
-      begin
-        while (merge_fill < MERGE_ENTRIES && waited < 20000) begin
-          @(posedge clk);
-          waited++;
-        end
-        abort_case = 1'b1;
-        send_queue.delete();
-        repeat (100) @(posedge clk);
-      end
-    join
-    abort_case = 1'b0;
+    hold_restart_packet(1'b0, 100);
     held_packets = packets_received;
     $display("[%0t] fall_edge: run bit raised with packet %0d held at word %0d, %0d of %0d input credits home", $time,
              held_packets, packet_word, pt_credits, INPUT_CREDITS);
