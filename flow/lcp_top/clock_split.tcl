@@ -115,10 +115,71 @@ proc strengthen_clock_gates {limit_ps} {
     puts "flow: $swapped clock gates to the SL flavour, $split split"
 }
 
-# Create a clock gate of the given gate's master, fed from its clock, enable and test enable, move the given sink
-# pins onto its output and place it at their cells' mean lower-left corner. It is not kept from repair: hold repair
-# stops on a net that meets a kept cell (RSZ-3009 on an entry gate's enable, run 29's second start), and repair does
-# not choose clock gates.
+# Return the net above a clock net's tree buffers (clkbuf_*): the tap net that the tree builder built them from
+proc clock_tap_net {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "clock_tap_net: no tap net within 32 buffers above [$net getName]"
+}
+
+# Return the leaf net of the register nearest to a gate (Manhattan distance between lower-left corners) among the
+# registers on tree leaves below the gate's own tap net, as the tree stage hangs gates (flow/common/cts_steps.tcl).
+# Leaves of the port registers (*_ports), which global routing delays, and registers behind delay buffers or gates
+# are left out. Returns NULL where no such register is found.
+proc nearest_register_leaf {gate} {
+    set tap [clock_tap_net [[$gate findITerm CLK] getNet]]
+    lassign [list [[$gate getBBox] xMin] [[$gate getBBox] yMin]] gate_x gate_y
+    set nearest NULL
+    set nearest_distance 1e30
+    foreach register [[ord::get_db_block] getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$register getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$register findITerm CLK]
+        if {$clock_pin eq "NULL" || [set net [$clock_pin getNet]] eq "NULL"} {
+            continue
+        }
+        set box [$register getBBox]
+        set distance [expr {abs([$box xMin] - $gate_x) + abs([$box yMin] - $gate_y)}]
+        if {$distance >= $nearest_distance} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set leaf [$driver getInst]
+        if {![string match clkbuf_* [$leaf getName]] || [string match *_ports [$leaf getName]] || \
+            ![string match BUF* [[$leaf getMaster] getName]]} {
+            continue
+        }
+        if {![info exists taps([$net getName])]} {
+            set taps([$net getName]) [clock_tap_net $net]
+        }
+        if {$taps([$net getName]) ne $tap} {
+            continue
+        }
+        set nearest_distance $distance
+        set nearest $net
+    }
+    return $nearest
+}
+
+# Create a clock gate of the given gate's master, fed from its enable and test enable, move the given sink pins onto
+# its output, place it at their cells' mean lower-left corner and hang it on the leaf net of its nearest register
+# (nearest_register_leaf), or on the given gate's clock net where there is none. On run 34 each second gate hung on
+# the leaf of the gate that it was cut from, and one leaf so reached gates 88 um away (169.7 ps of clock slew at TT
+# on the routed wires). It is not kept from repair: hold repair stops on a net that meets a kept cell (RSZ-3009 on an
+# entry gate's enable, run 29's second start), and repair does not choose clock gates.
 proc sibling_gate {gate name sinks} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [$gate getMaster] $name]
@@ -141,5 +202,11 @@ proc sibling_gate {gate name sinks} {
     }
     $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $inst setPlacementStatus PLACED
+    set leaf [nearest_register_leaf $inst]
+    if {$leaf ne "NULL" && $leaf ne [[$inst findITerm CLK] getNet]} {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $leaf
+    }
+    puts "flow: clock gate $name hangs on [[[$inst findITerm CLK] getNet] getName]"
     return $inst
 }

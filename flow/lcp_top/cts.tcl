@@ -53,6 +53,10 @@ proc before_hold_repair {} {
     puts "flow: hold at [llength $inputs] input and [llength $outputs] output ports left to global routing"
 }
 proc after_gates_hung {} {
+    # Cut spread gates first, so that the second gates, hung on the leaves of their nearest registers, leave crowded
+    # leaves with the other gates below
+    split_spread_gates
+
     set block [ord::get_db_block]
     set moved 0
     set buffers 0
@@ -86,7 +90,6 @@ proc after_gates_hung {} {
 
     separate_port_registers
     split_spread_clock_nets
-    split_spread_gates
     estimate_parasitics -placement
     strengthen_clock_gates $::cts_gate_slew_ps
     split_slow_clock_nets
@@ -168,7 +171,8 @@ proc split_spread_clock_nets {} {
 
 # Split each clock gate whose registers spread over more than gate_span_limit um (half-perimeter of their cells) at
 # the widest gap between them along the longer side, the registers beyond the gap from the gate going to a second gate
-# of its master, until none does. In a run on the fifth partition pass's views, the groups of merge node 3's buffer 0
+# of its master, hung on the leaf of its nearest register (sibling_gate in flow/lcp_top/clock_split.tcl), until none
+# does. In a run on the fifth partition pass's views, the groups of merge node 3's buffer 0
 # entry gates put 8 of a gate's 16 registers about 90 um east of the rest, and halving them by count left the far
 # half over 90 um (u_cell_split0_far, 77.8 ps of clock slew at TT on the routed wires).
 set gate_span_limit 40.0

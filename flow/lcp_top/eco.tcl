@@ -56,66 +56,79 @@ proc before_eco_repair {} {
             $sink_count sinks to $name"
     }
     puts "flow: $split clock leaves split"
-    estimate_new_net_loads
+    estimate_changed_nets
     delay_early_port_registers
     strengthen_clock_gates $::eco_gate_slew_ps
     strengthen_clock_buffers $::eco_gate_slew_ps
-    estimate_new_net_loads
+    estimate_changed_nets
 }
 
-# Nets made in this session have no parasitics, since the extraction read is of the routed database, and the timer
-# gives such a net its pins' capacitance alone. On run 29 the clock delay buffers' and the second clock gates' outputs
-# were timed so: hold repaired to +5.0 ps here read -3.9 ps in sign-off on the registers behind those gates, and the
-# synchronizer's removal -2.5 ps. Give each new net the platform's wire capacitance per micron (setRC.tcl: the signal
-# wire, and M5 for clock nets, as the tree stage estimates them) over the half-perimeter of its pins' cells, the least
-# wire that joins them. A net that the change cut keeps its extracted wire, which still reaches the moved pins.
-proc platform_wire_capacitance {kind} {
-    set text [exec cat $::platform_dir/setRC.tcl]
-    set pattern [expr {$kind eq "clock" ? {set_layer_rc +-layer +M5 +-resistance +\S+ +-capacitance +(\S+)} : \
-        {set_wire_rc +-signal +-resistance +\S+ +-capacitance +(\S+)}}]
-    if {![regexp -line $pattern $text -> capacitance]} {
-        error "platform_wire_capacitance: no $kind wire capacitance in $::platform_dir/setRC.tcl"
+# The session's parasitics are the routed database's extraction, which knows nothing of what the change order
+# changes. A net that it makes has no parasitics, and the timer gives it its pins' capacitance alone; a net whose
+# pins it changes keeps the extracted network, which still reaches the pins taken off and leaves out the pins put on.
+# On run 34 the change order split clkbuf_leaf_1_clk_tap_3_regs and fed the new buffer from the leaf's input net; that
+# net kept its extracted wire without the new pin, so hold repair saw the new buffer's registers clocked early, and
+# sign-off read hold -39.9 ps at FF between the registers of the two halves. So every net that the change order makes
+# or whose pins it changes is given the placement estimate of its wire (a Steiner tree over its pins, with the wire
+# resistance and capacitance that the tree stage estimates with), and the session's parasitics source becomes the
+# placement estimate, so that timing repair estimates each net it changes in the same way; the other nets keep the
+# extracted ones. The estimator is readied by one estimate of every net, and the extraction is then read again.
+proc net_pin_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
-    return $capacitance
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [join [lsort $pins] " "]
 }
-set eco_wire_fF_per_um [dict create SIGNAL [platform_wire_capacitance signal] CLOCK [platform_wire_capacitance clock]]
 set eco_extracted_nets [dict create]
 proc record_extracted_nets {} {
     foreach net [[ord::get_db_block] getNets] {
-        dict set ::eco_extracted_nets [$net getName] 1
+        dict set ::eco_extracted_nets [$net getName] [net_pin_signature $net]
     }
+    puts "flow: [dict size $::eco_extracted_nets] extracted nets recorded"
+    reset_eco_parasitics
 }
-proc estimate_new_net_loads {} {
-    set estimated 0
-    set total 0.0
-    foreach net [[ord::get_db_block] getNets] {
-        set type [$net getSigType]
-        if {[dict exists $::eco_extracted_nets [$net getName]] || $type ni {SIGNAL CLOCK}} {
-            continue
-        }
-        set x0 1e18
-        set y0 1e18
-        set x1 -1e18
-        set y1 -1e18
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set x0 [expr {min($x0, $x)}]
-            set y0 [expr {min($y0, $y)}]
-            set x1 [expr {max($x1, $x)}]
-            set y1 [expr {max($y1, $y)}]
-        }
-        if {$x1 < $x0} {
-            continue
-        }
-        set capacitance [expr {[dict get $::eco_wire_fF_per_um $type] * \
-            [ord::dbu_to_microns [expr {($x1 - $x0) + ($y1 - $y0)}]]}]
-        set_load $capacitance [get_nets [$net getName]]
-        incr estimated
-        set total [expr {$total + $capacitance}]
+
+# Estimate every net, read the extraction again and estimate the new and changed nets. With the placement estimate as
+# the source, the estimator marks each net that the database changes outside timing repair, and timing repair stops
+# on a marked net (EST-0104, inconsistent parasitics state; seen on run 34's route with the change order's own clock
+# splits); the estimate of every net clears the marks. Called before each timing repair (repair_timing below).
+proc reset_eco_parasitics {} {
+    estimate_parasitics -placement
+    foreach corner $::corners {
+        read_spef -corner $corner $::eco_spef
     }
-    puts [format "flow: %d new nets given %.1f fF of estimated wire" $estimated $total]
+    if {![est::have_estimated_parasitics]} {
+        error "reset_eco_parasitics: the session's parasitics source is not the placement estimate"
+    }
+    estimate_changed_nets
+}
+proc estimate_changed_nets {} {
+    set new 0
+    set changed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $::eco_extracted_nets $name]} {
+            incr new
+        } elseif {[dict get $::eco_extracted_nets $name] ne [net_pin_signature $net]} {
+            incr changed
+        } else {
+            continue
+        }
+        set sta_net [get_nets -quiet $name]
+        if {[llength $sta_net] != 1} {
+            error "estimate_changed_nets: the timer finds no net $name"
+        }
+        est::estimate_parasitic_net $sta_net
+    }
+    sta::delays_invalid
+    puts "flow: $new new nets and $changed nets with changed pins given the placement estimate"
 }
 
 # Sign-off's port skew holds each clk port register within 50 ps of the mean clock arrival of all registers, at every
@@ -126,10 +139,30 @@ proc estimate_new_net_loads {} {
 # within eco_port_target_ps or eco_port_delay_limit are in; setup repair below then mends the core reset's paths,
 # which start later by as much. Arrivals are the midpoint of early and late latency, as the global route's steps
 # count them.
+# Between the window and the target a buffer goes in only while the register's own paths keep eco_port_launch_ps of
+# setup slack at SS: the core reset synchronizer's second stage, which drives pt_tready, starts the core reset's
+# paths into every register with a synchronous reset, and on run 34 its three delay buffers (528.7 to 597.6 ps at SS,
+# against a mean of 622.7 ps) put u_core_reset_sync.stage2 into u_regs.coefficient[15][3], which had 1.3 ps at the
+# route stage, on the change order's setup repair. Timed on its database with the route stage's extraction and the
+# wire estimate of its new nets, the path kept 6.5 ps (a 40-load reset repeater with 68 ps of wire, then a NAND2x1 of
+# 10 loads at 218 ps of slew); the final stage's extraction read it 11.3 ps worse (launch clock 3.7 ps later against
+# the capture clock, the reset's logic 8.3 ps slower on wires routed again), and sign-off read setup -4.8 ps at SS
+# on 20 such endpoints.
 set eco_port_window_ps 45.0
 set eco_port_target_ps 20.0
 set eco_port_delay_limit 3
 set eco_port_delay_master BUFx2_ASAP7_75t_R
+set eco_port_launch_ps 40.0
+
+# Return the worst setup slack at SS in ps of the paths that start at a cell
+proc eco_launch_slack_ps {inst} {
+    set ends [find_timing_paths -from [get_cells [string map {\\ {}} [$inst getName]]] -path_delay max \
+        -corner ss -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return 1e9
+    }
+    return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
 proc eco_port_midpoint_ps {pin} {
     # Bring arrivals up to date after a change
     sta::worst_slack_cmd max
@@ -152,6 +185,11 @@ proc delay_early_port_registers {} {
         set before $arrival
         lappend ::eco_delayed_clock_pins $pin
         for {set step 0} {$step < $::eco_port_delay_limit && $arrival < $mean - $::eco_port_target_ps} {incr step} {
+            if {$arrival >= $mean - $::eco_port_window_ps && [eco_launch_slack_ps $inst] < $::eco_port_launch_ps} {
+                puts [format "flow: %s keeps %.1f ps of setup slack at SS on its own paths, no further delay" \
+                    [get_full_name $pin] [eco_launch_slack_ps $inst]]
+                break
+            }
             set name port_clock_delay_$inserted
             set delay [odb::dbInst_create $block $master $name]
             set feed [$iterm getNet]
@@ -165,7 +203,7 @@ proc delay_early_port_registers {} {
             $delay setPlacementStatus PLACED
             $delay setDoNotTouch 1
             incr inserted
-            estimate_new_net_loads
+            estimate_changed_nets
             set arrival [eco_port_midpoint_ps $pin]
         }
         puts [format "flow: %s clocked at %.1f ps against a mean of %.1f ps at SS; %d delay buffers bring it to\
@@ -576,7 +614,7 @@ proc eco_repair_design {} {
     }
     puts "flow: $sized drivers sized up for slew, $::eco_isolated loads of sequential cells isolated, $left nets\
         still over, [llength $::eco_repeated_nets] to repeat"
-    estimate_new_net_loads
+    estimate_changed_nets
 }
 
 # A register, whose master repair may not change, that drives a net of several loads over the limit gives its loads
@@ -645,7 +683,7 @@ set eco_repeated_nets {}
 # repaired to the hold margin here, read 15.5 ps worse in the final stage on run 29 and 10.7 ps worse on run 30.
 rename before_hold_repair level_before_hold_repair
 proc before_hold_repair {} {
-    estimate_new_net_loads
+    estimate_changed_nets
     level_before_hold_repair
     if {[llength $::eco_delayed_clock_pins]} {
         set_clock_uncertainty -hold $::boundary_hold_uncertainty_ps $::eco_delayed_clock_pins
@@ -655,17 +693,17 @@ proc before_hold_repair {} {
 }
 
 # Keep hold repair from taking the setup margin: on run 30 a third hold buffer on pt_tvalid left setup -5.3 ps at SS
-# in the final stage into u_ingress.input_word[2]. Hold repair times the nets that it makes with their pins' load
-# alone, since this session's parasitics are the extracted ones: on run 32 it put hold20204 (BUFx2) after the AND of
-# pt_tvalid that feeds the ingress's skid register enables, driving 23 loads, which read 24.1 fF and 189.3 ps of slew
-# on the routed wires, and the final stage read setup -69.9 ps at SS into u_ingress.skid_word[27] (sign-off -103.2 ps),
-# where the change order's start had read no miss on that path. So each round of hold repair is followed by the wire
-# estimate of the new nets and, while setup misses its margin at SS, by setup repair that only sizes cells, and hold
-# is repaired again on those estimates, for at most eco_hold_rounds rounds.
+# in the final stage into u_ingress.input_word[2], and on run 32 hold repair, timing the nets that it made with their
+# pins' load alone, put hold20204 (BUFx2) after the AND of pt_tvalid that feeds the ingress's skid register enables,
+# driving 23 loads, which read 24.1 fF and 189.3 ps of slew on the routed wires (setup -103.2 ps in sign-off). Each
+# round of hold repair is followed by the estimate of the new and changed nets (estimate_changed_nets) and, while
+# setup misses its margin at SS, by setup repair that only sizes cells, and hold is repaired again on those
+# estimates, for at most eco_hold_rounds rounds.
 set eco_hold_rounds 3
 rename repair_timing level_repair_timing
 proc repair_timing {args} {
     if {"-hold" ni $args} {
+        reset_eco_parasitics
         level_repair_timing {*}$args
         return
     }
@@ -673,17 +711,26 @@ proc repair_timing {args} {
         lappend args -setup_margin $::eco_setup_margin_ps
     }
     for {set round 1} {$round <= $::eco_hold_rounds} {incr round} {
+        reset_eco_parasitics
         level_repair_timing {*}$args
-        estimate_new_net_loads
+        estimate_changed_nets
         set setup [sta::worst_slack -corner ss -max]
         puts [format "flow: hold round %d, worst setup slack at ss %.1f ps, worst hold slack at ff %.1f ps" $round \
             $setup [sta::worst_slack -corner ff -min]]
         if {$setup >= $::eco_setup_margin_ps || $round == $::eco_hold_rounds} {
             break
         }
+        reset_eco_parasitics
         level_repair_timing -setup -setup_margin $::eco_setup_margin_ps -repair_tns 100 -skip_last_gasp \
             -skip_gate_cloning -skip_buffering -skip_buffer_removal
     }
+}
+
+# Buffer bare ports on a consistent parasitics state too, since insert_buffer checks it as timing repair does
+rename buffer_bare_ports level_buffer_bare_ports
+proc buffer_bare_ports {args} {
+    reset_eco_parasitics
+    level_buffer_bare_ports {*}$args
 }
 
 # Put in the repeaters once timing repair is done: the timer read a net that had just taken repeaters with the wires
