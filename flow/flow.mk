@@ -58,7 +58,7 @@ endef
 .PHONY: synth-cam floorplan-cam pdn-cam place-cam scan-cam cts-cam groute-cam route-cam eco-cam final-cam gds-cam abstract-cam ci-place-cam
 
 .PHONY: handoff handoff-cam scan-definitions
-.PHONY: synth-top floorplan-top pdn-top place-top scan-top cts-top groute-top route-top eco-top final-top gds-top FORCE
+.PHONY: synth-top floorplan-top pdn-top place-top scan-top cts-top groute-top route-top eco-top trim-top final-top gds-top FORCE
 
 synth-cam: $(CAM)/synth.v
 floorplan-cam: $(CAM)/floorplan.odb
@@ -81,6 +81,7 @@ cts-top: $(TOP)/cts.odb
 groute-top: $(TOP)/groute.odb
 route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
+trim-top: $(TOP)/trim.odb
 final-top: $(TOP)/final.odb $(TOP)/reports/final.png
 gds-top: $(TOP)/final.gds
 
@@ -255,7 +256,18 @@ $(TOP)/eco.odb: $(TOP)/eco.hash
 	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/eco_extract.tcl,eco_extract)
 	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/eco.tcl,eco)
 
-$(eval $(call top_stage,final,eco,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
+# Mend the routed change order's last misses on its own extraction by threshold swaps, wiring kept, and by hold
+# buffers routed alone
+$(TOP)/trim.hash: $(TOP)/eco.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/trim.tcl $(FLOW_DIR)/lcp_top/trim_extract.tcl \
+	$(FLOW_DIR)/lcp_top/trim_hold.tcl $(FLOW_DIR)/common/extract.tcl FORCE
+	$(hash_inputs)
+
+$(TOP)/trim.odb: $(TOP)/trim.hash
+	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/trim_extract.tcl,trim_extract)
+	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/trim.tcl,trim)
+	$(call run_openroad,lcp_top,$(TOP_FLOW_SDC),$(FLOW_DIR)/lcp_top/trim_hold.tcl,trim_hold)
+
+$(eval $(call top_stage,final,trim,$(FLOW_DIR)/common/final_steps.tcl $(FLOW_DIR)/common/extract.tcl))
 
 # Report the clock arrival at the top's registers beside the partitions' ports and its own ports
 $(TOP)/reports/cts_port_clocks.rpt: $(TOP)/cts.odb $(TOP_SETUP) $(FLOW_DIR)/lcp_top/clock_report.tcl

@@ -1,9 +1,9 @@
 # Top final views
 
 source [file dirname [info script]]/setup.tcl
-# Start from the change order's database (flow/lcp_top/eco.tcl), timed on its built tree
+# Start from the trimmed change order's database (flow/lcp_top/trim.tcl), timed on its built tree
 set clock_tree_built 1
-load_stage eco
+load_stage trim
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
