@@ -6,8 +6,8 @@ connect it to the point source, the ring host and the test controller on its wes
 east edge, and to the scan tester on its north and south edges. Power comes from bumps over the whole block.
 Ports, registers and formats are given in the interface document, and the design in the specification.
 
-**The block is not signed off.** The figures below name the run that gave them, and the last section lists what is
-still open.
+**Both levels give SIGNOFF PASS** (the top on run 35, the partition on its sixth pass). The figures below name the
+run that gave them, and the last section lists what is still open.
 
 Placement and supplies
 ----------------------
@@ -86,23 +86,23 @@ The table gives that mean arrival, the insertion delay at the ports, at each cor
    * - top
      - ``clk``
      - 1.0 ns, 10 ns in ``shift`` and ``capture``
-     - 625
-     - 505
-     - 436
-     - 39 ps over 232 registers
+     - 617
+     - 498
+     - 431
+     - 46 ps over 232 registers
    * - top
      - ``ring_clk``
      - 10 ns
-     - 505
-     - 417
-     - 365
+     - 524
+     - 432
+     - 379
      - 5 ps over 43 registers
    * - top
      - ``tck``
      - 20 ns
-     - 556
-     - 458
-     - 400
+     - 560
+     - 460
+     - 402
      - 42 ps over 28 registers
    * - partition
      - ``clk``
@@ -126,7 +126,7 @@ The table gives that mean arrival, the insertion delay at the ports, at each cor
      - 39
      - 1 ps over 74 registers
 
-The top's figures come from the sign-off run of run 34 and the partition's from that of its sixth pass, both in the
+The top's figures come from the sign-off run of run 35 and the partition's from that of its sixth pass, both in the
 ``func`` mode. They rest on the SRAM's typical-only view and are estimates. The partition's Liberty views also carry
 the spread of its whole tree as clock tree path attributes.
 
@@ -281,10 +281,9 @@ Hand-off views
 
 ``make handoff`` collects the views of both levels under ``build/handoff/LEVEL``, and ``make handoff-cam`` those of
 the partition alone. The partition's 15 files were written from its sixth routed pass, which gives SIGNOFF PASS
-(``runs/sixth_partition.rst``), and the top's 15 from run 34 (``runs/top_run34.rst``), which is not signed off (see
-below). The top's timing views are written from ``constraints/lcp_top/views.sdc``, which leaves out the ports'
+(``runs/sixth_partition.rst``), and the top's 15 from run 35 (``runs/top_run35.rst``), which also gives SIGNOFF PASS. The top's timing views are written from ``constraints/lcp_top/views.sdc``, which leaves out the ports'
 driving cell, and ``make check-views`` confirms for both levels that no port arc and no clock insertion attribute of
-``clk``, ``ring_clk`` or ``tck`` carries a driver's delay (PASS on run 34 and the sixth pass: every table of each
+``clk``, ``ring_clk`` or ``tck`` carries a driver's delay (PASS on run 35 and the sixth pass: every table of each
 hand-off view equals the view written again without a driver, and a driver would add 30 to 35 ps to ``clk``'s
 insertion at SS).
 
@@ -349,20 +348,20 @@ The timing views are written from the routed database with its extracted parasit
 with the ports driven by a sharp edge. The partition's views rest on the SRAM's typical-only view, so their timing is
 an estimate.
 
-Not signed off
---------------
+Open items
+----------
 
-The partition is signed off on the present RTL (sixth pass, SIGNOFF PASS); the top is not. The open items stand in
-``signoff/pending`` with their figures and causes, and that list is the one to read. In short, on run 34, the routed
-top on the sixth pass's views (its final stage starts from a change order on the routed database; outline, pins and
+Both levels are signed off on the present RTL. What stands open is listed in ``signoff/pending`` with its figure and
+cause, and that list is the one to read. In short, on run 35, the routed top on the sixth pass's views (its final
+stage starts from a change order on the routed database and a trim on that database's extraction; outline, pins and
 bumps as run 26's):
 
-* ``slack``: hold -39.9 ps at FF on 271 endpoints (-27.5 ps at TT, -7.4 ps at SS), in every mode, on scan hops
-  between entry registers of merge node 3's buffers; setup -4.8 ps at SS in ``func`` and ``mbist`` on 20 reset
-  paths from the core reset synchronizer into the coefficient registers.
-* Every other check of the whole sign-off run passes, among them ``clocks``, ``electrical``, ``drc``, ``lvs``,
-  ``ir`` and ``routing``.
-* Flat timing across both levels fails on the same paths. The scan shift, memory test and reset simulations of the
-  final netlists pass.
+* Flat timing across both levels passes in 6 of 8 sessions and fails in ``func`` and ``mbist`` at SS by 5.3 ps on
+  one endpoint: ``scan_in[13]`` into ``u_cam3/u_ring_node.out_data[4]``, the head of the partition's scan chain 1 on
+  ``ring_clk``, under the 1 ns bound between ``clk`` and ``ring_clk``. The top's input buffer drives 38.3 fF to
+  ``u_cam3/scan_in[1]``, which reads 418 ps of slew there; sign-off, timing the partition by its view, reads +82.7 ps.
+  In those modes ``scan_en`` is held low, so the register does not take its scan input; the constraints bound the path
+  all the same, and it stays open.
+* The scan shift, memory test and reset simulations of the final netlists pass.
 * ``scan_in`` enters each partition without a lockup latch (design review row V2), which the flow repairs as port
   hold.

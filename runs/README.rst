@@ -480,6 +480,18 @@ estimates.
      - 672.9 x 400.1 um die
      - top_run34.rst
 
+   * - run 35, top on the sixth partition's views, cut gates on their nearest register's leaf, estimates of changed
+       nets in the change order, trim on the change order's extraction
+     - lcp_top
+     - final and GDS, one whole sign-off run, SIGNOFF PASS
+     - +13.4
+     - 0
+     - +3.6
+     - 1,506 on the global route, resolved by detailed routing
+     - 0 router violations, signoff ``drc`` and ``lvs`` pass
+     - 672.9 x 400.1 um die
+     - top_run35.rst
+
 The protocol models are recorded in models.rst. The layout pictures are ``lcp_cam_place.png``,
-``lcp_top_place.png`` and ``lcp_top_final.png`` (run 34's routed top), copied by ``make runs-pictures``, and
+``lcp_top_place.png`` and ``lcp_top_final.png`` (run 35's routed top), copied by ``make runs-pictures``, and
 ``lcp_cam_final.png`` (the sixth partition pass).

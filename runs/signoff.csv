@@ -24,16 +24,16 @@ lcp_top,bench_ingress_points_per_kcycle,1000
 lcp_top,bench_mbist_cycles,15110
 lcp_top,bench_mbist_frame_end_cycles,15890
 lcp_top,bench_mbist_frame_end_random_cycles,17190
-lcp_top,cell_area_um2,7825.68
+lcp_top,cell_area_um2,7767.26
 lcp_top,core_area_um2,268094
 lcp_top,die_area_um2,269252
 lcp_top,excepted_endpoints,304
 lcp_top,exceptions,18
-lcp_top,hold_slack_ns,-0.03987
+lcp_top,hold_slack_ns,0.003642
 lcp_top,max_delays_ns,1
 lcp_top,period_ns,1
-lcp_top,power_mw,415.228
-lcp_top,setup_slack_ns,-0.004799
+lcp_top,power_mw,415.012
+lcp_top,setup_slack_ns,0.013443
 lcp_top,synth_cells,40675
 lcp_top,timed_endpoints,71432
-lcp_top,wire_length_um,443031
+lcp_top,wire_length_um,441758
